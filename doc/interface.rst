@@ -1,0 +1,565 @@
+Dewberry-DME interface
+======================
+
+Dewberry-DME carries out demote hints for one core. The load-store unit
+names a line that it will not need soon. The block asks the L2 controller
+for the line, holds the answer in staging, and sends a write-through or a
+data-less notice to the shared last-level cache (LLC) through the mesh
+stop. L2 write-backs pass through the block on their way east. This
+document gives what you see at the ports and registers, cycle by cycle
+where the order of events matters, so that you can verify the block from it
+alone.
+
+All core-domain ports are sampled and driven on the rising edge of ``clk``.
+Every input is captured in a register at the pins, and every output comes
+straight from a register. A *cycle* below is one ``clk`` period, numbered
+by the cycle in which a signal is seen at the pins. The AHB-Lite port and
+``irq`` are on ``fclk``.
+
+Parameters
+----------
+
+=========== ======= ==========================================================
+Name        Value   Meaning
+=========== ======= ==========================================================
+``ENTRIES`` 32      In-flight tracker entries. Tags 0 to ``ENTRIES``-1 are used.
+=========== ======= ==========================================================
+
+The tag field is five bits wide at every size.
+
+Ports
+-----
+
+Clocks, resets and test
+~~~~~~~~~~~~~~~~~~~~~~~
+
+================= ===== ======================================================
+Port              Dir   Function
+================= ===== ======================================================
+``clk``           in    Core clock, 1.0 GHz.
+``fclk``          in    Fabric clock, 400 MHz, asynchronous to ``clk``.
+``rst_n``         in    Core reset, active low, asserted asynchronously.
+``frst_n``        in    Fabric reset, active low, asserted asynchronously.
+``scan_en``       in    Scan shift enable. Hold at 0 in functional use.
+``test_mode``     in    Scan test mode. Hold at 0 in functional use.
+``scan_in[16:0]`` in    Scan chain inputs. Chains 0 to 15 are on ``clk``,
+                        chain 16 on ``fclk``.
+``scan_out[16:0]`` out  Scan chain outputs.
+================= ===== ======================================================
+
+L2 controller (west)
+~~~~~~~~~~~~~~~~~~~~
+
+===================== ===== ==================================================
+Port                  Dir   Function
+===================== ===== ==================================================
+``l2_in_valid``       in    A line and header arrive this cycle.
+``l2_in_hdr[63:0]``   in    Header, in the format of `Header`_.
+``l2_in_line[575:0]`` in    Line, eight SEC-DED granules (see `Line and ECC`_).
+``l2_req_valid``      out   Demote request.
+``l2_req_addr[41:0]`` out   Line address of the request.
+``l2_req_tag[4:0]``   out   Tag of the entry that made the request.
+``l2_req_op``         out   Target state: 1 keeps a shared copy, 0 keeps none.
+``l2_upd_valid``      out   State update.
+``l2_upd_op[1:0]``    out   0 CANCEL, 1 COMMIT to shared, 2 COMMIT to invalid.
+``l2_upd_addr[41:0]`` out   Line address of the update.
+``l2_upd_tag[4:0]``   out   Tag of the update.
+``l2_st_hit``         out   Store match result (see `Store match`_).
+``l2_fill_hit``       out   Fill match result (see `Fill match`_).
+``l2_wb_credit``      out   One pulse grants one write-back credit.
+===================== ===== ==================================================
+
+The L2 accepts a request and an update in every cycle, so neither port has a
+ready signal.
+
+Load-store unit (west)
+~~~~~~~~~~~~~~~~~~~~~~
+
+======================== ===== ===============================================
+Port                     Dir   Function
+======================== ===== ===============================================
+``lsu_hint_valid``       in    A hint is offered.
+``lsu_hint[47:0]``       in    Bits 41:0 line address, bit 42 target state
+                               (1 keeps a shared copy), bits 47:43 reserved
+                               and ignored.
+``lsu_hint_ready``       out   The hint is taken in a cycle with valid and
+                               ready both high.
+``lsu_st_valid``         in    A store address is presented.
+``lsu_st_addr[41:0]``    in    Line address of the store.
+``lsu_fill_valid``       in    A fill address is presented.
+``lsu_fill_addr[41:0]``  in    Line address of the fill.
+======================== ===== ===============================================
+
+Mesh stop (east)
+~~~~~~~~~~~~~~~~
+
+======================== ===== ===============================================
+Port                     Dir   Function
+======================== ===== ===============================================
+``mesh_tx_valid``        out   A flit leaves this cycle.
+``mesh_tx_flit[639:0]``  out   Bits 63:0 header, bits 639:64 line.
+``mesh_tx_credit``       in    One pulse returns one flit credit.
+``mesh_snp_valid``       in    A snoop arrives. The mesh stop sends one only
+                               with a snoop credit.
+``mesh_snp_addr[41:0]``  in    Line address of the snoop.
+``mesh_snp_id[3:0]``     in    Identifier that the response echoes.
+``mesh_snp_credit``      out   One pulse returns one snoop credit.
+``mesh_ack_valid``       in    An LLC acknowledgment arrives.
+``mesh_ack[15:0]``       in    Bits 4:0 tag, bit 5 generation, bits 15:6
+                               reserved and ignored.
+======================== ===== ===============================================
+
+AHB-Lite and interrupt (north, on ``fclk``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+===================== ===== ==================================================
+Port                  Dir   Function
+===================== ===== ==================================================
+``ahb_hsel``          in    Slave select from the fabric's decoder.
+``ahb_haddr[7:0]``    in    Byte address within the register window.
+``ahb_htrans[1:0]``   in    Transfer type. NONSEQ and SEQ start an access.
+``ahb_hwrite``        in    1 for a write.
+``ahb_hsize[2:0]``    in    Transfer size. Only word accesses (2) are served.
+``ahb_hwdata[31:0]``  in    Write data, in the data phase.
+``ahb_hready``        in    The previous transfer on the bus has ended.
+``ahb_hreadyout``     out   This slave's data phase ends.
+``ahb_hresp``         out   1 for ERROR.
+``ahb_hrdata[31:0]``  out   Read data.
+``irq``               out   Level interrupt, synchronous to ``fclk``.
+===================== ===== ==================================================
+
+Header
+------
+
+One 64-bit header format is used on ``l2_in_hdr`` and in bits 63:0 of
+``mesh_tx_flit``.
+
+======= ============ =========================================================
+Bits    Field        Meaning
+======= ============ =========================================================
+3:0     opcode       See the tables below.
+45:4    address      Line address.
+50:46   tag          Entry tag of a demote answer, notice or snoop hit.
+51      generation   Generation of the tag (see `Generation`_).
+55:52   snoop id     ``mesh_snp_id`` of the snoop that a response answers.
+63:56   poison       Bit g marks granule g as uncorrectable.
+======= ============ =========================================================
+
+Ingress opcodes. The L2 sends only these four values. The block decodes
+bit 3 alone for the kind of transfer and bits 1:0 for the kind of answer,
+so any other value is taken as the nearest of them.
+
+====== ============= =========================================================
+Value  Name          Meaning
+====== ============= =========================================================
+0x0    WB            Write-back with a line. Needs a write-back credit.
+0x8    ANS_DIRTY     Answer to a request, with the dirty line.
+0x9    ANS_CLEAN     Answer to a request. The line is clean, so no data.
+0xA    ANS_ABSENT    Answer to a request. The L2 does not hold the line, or
+                     holds it already in the target state.
+====== ============= =========================================================
+
+Egress opcodes.
+
+====== ============= =========================================================
+Value  Name          Meaning
+====== ============= =========================================================
+0x0    WB            L2 write-back, passed through.
+0x1    WT_INV        Demote write-through. The core keeps no copy.
+0x2    WT_SHR        Demote write-through. The core keeps a shared copy.
+0x3    EVICT         Data-less eviction notice of a clean line.
+0x4    DOWNGRADE     Data-less downgrade notice of a clean line.
+0x5    SNP_DATA      Snoop hit on a dirty line in flight, with the line.
+0x6    SNP_CLEAN     Snoop hit on a clean line in flight, without data.
+0x7    SNP_MISS      Snoop miss, without data.
+====== ============= =========================================================
+
+A write-back leaves with the header that the L2 gave it, except that the
+poison field is the OR of the incoming poison field and the granules found
+uncorrectable on the way. The block builds every other header itself. Its
+fields are the entry's address, tag and generation for a demote message, and
+the snoop's address and id for a snoop response, with the entry's tag and
+generation on a hit. Fields that a message does not use are zero. The line
+field of a data-less flit is not defined, and the LLC ignores it.
+
+Line and ECC
+------------
+
+A line is eight granules. Granule g occupies bits 72g+71 to 72g of the line
+field, with data bits d0 to d63 in bits 72g+63 to 72g, check bits c0 to c6
+in bits 72g+70 to 72g+64, and c7 in bit 72g+71.
+
+The code is an extended Hamming code. Number the codeword positions 1 to 71.
+Check bit c\ :sub:`i` (i = 0 to 6) sits at position 2\ :sup:`i`, and the data
+bits d0 to d63 fill the other positions in increasing order (d0 at 3, d1 at
+5, d2 at 6, d3 at 7, d4 at 9, and so on up to d63 at 71). Check bit
+c\ :sub:`i` is the XOR of the data bits whose position has bit i set. c7 is
+the XOR of all 64 data bits and c0 to c6.
+
+The block decodes each granule on ingress. The syndrome s is the 7-bit
+position code recomputed from the received data XOR the received c0 to c6,
+and p is the XOR of all 72 received bits.
+
+========================= ================ ===================================
+Case                      Outcome          Counted as
+========================= ================ ===================================
+s = 0, p = 0              unchanged        no error
+p = 1, s = 0              c7 is flipped    corrected error
+p = 1, 1 <= s <= 71       bit at position  corrected error
+                          s is flipped
+p = 1, s > 71             unchanged,       uncorrectable error
+                          poisoned
+p = 0, s != 0             unchanged,       uncorrectable error
+                          poisoned
+========================= ================ ===================================
+
+A corrected granule leaves as a valid codeword, check bits included. A
+poisoned granule leaves exactly as it came, and its poison bit is set in
+the header of the write-back, the write-through or the snoop response that
+carries it. Only write-backs and dirty answers are decoded and counted. The
+line of a clean or absent answer is ignored.
+
+Write-back pass-through
+-----------------------
+
+The block grants write-back credits on ``l2_wb_credit``, at most one a
+cycle, and keeps at most two granted credits unused. Each grant reserves one
+mesh flit credit. The L2 sends a write-back (``l2_in_valid`` with a WB
+opcode) only while it holds a credit, and the write-back uses it up.
+
+A write-back presented in cycle c leaves on the mesh in cycle c+3, always.
+Nothing else can delay it. The write-back bound of the specification is four
+cycles.
+
+Demote hints
+------------
+
+Hint intake
+~~~~~~~~~~~
+
+A hint taken at the pins joins the intake queue, which holds 512 hints in
+arrival order. ``lsu_hint_ready`` falls when fewer than three places are
+free, and is low during and right after a core reset (see `Core reset`_).
+While ``CTRL.DEMOTE_EN`` is 0, hints are taken and discarded, and each is
+counted in ``DROP_COUNT``. Hints already in the queue are still carried out.
+
+Hints leave the queue in order. A hint leaves the queue to be compared with
+every live entry. If its line address equals a live entry's, it is dropped
+and counted in ``DUP_COUNT``. Otherwise it is allocated to the free entry
+with the lowest tag. An entry is live from its allocation until it is free
+again, whatever its phase. A hint waits at the head of the queue while no
+entry is free, and while ``THROTTLE.GAP`` holds it back. Two allocations are
+at least GAP+1 cycles apart.
+
+Entry phases
+~~~~~~~~~~~~
+
+=============== ==============================================================
+Phase           Meaning
+=============== ==============================================================
+FREE            Not in use.
+REQ             Requested. Waits for the L2's answer.
+REQ_CANCELLED   Cancelled while in REQ. Waits for the answer, to discard it.
+STAGED          Answered dirty (line in staging) or clean. Waits to launch.
+CANCEL_PENDING  Cancelled. Waits for ``l2_upd`` to send CANCEL.
+SENT            Launched and committed. Waits for the LLC acknowledgment.
+=============== ==============================================================
+
+Each entry also keeps its line address, target state, dirty bit (set by a
+dirty answer), a snoop-pending bit and an acknowledged bit.
+
+Life of an entry
+~~~~~~~~~~~~~~~~
+
+1. Allocation in cycle A. The request leaves on ``l2_req_*`` in cycle A+1,
+   with the hint's address, the entry's tag and the target state. The entry
+   is in REQ from cycle A+1.
+2. The L2 answers every request once, in an ingress cycle R with an answer
+   opcode and the tag in the header. The entry leaves REQ in cycle R+3.
+
+   ========== ================================================================
+   Answer     Effect on an entry in REQ
+   ========== ================================================================
+   ANS_DIRTY  The corrected line is written to the entry's staging slot, the
+              dirty bit is set, and the entry is STAGED from R+3.
+   ANS_CLEAN  STAGED from R+3, not dirty.
+   ANS_ABSENT FREE from R+3. No LLC message and no state update. Counted in
+              ``ABSENT_COUNT``.
+   ========== ================================================================
+
+   An entry in REQ_CANCELLED discards a dirty or clean answer and is in
+   CANCEL_PENDING from R+3. An absent answer frees it with no CANCEL, since
+   the L2 holds nothing demote-pending for that line. An answer whose tag is
+   in any other phase is ignored and sets ``PROT_ERR.ANSWER``.
+3. Launch. The egress picks one STAGED entry a cycle, a cycle ahead of its
+   launch. An entry that becomes STAGED in cycle R+3 is picked in R+3 at the
+   earliest and launched in R+4. A launch in cycle t needs a flit credit and
+   a free egress slot, and is blocked by a store or snoop match (see
+   `Races at the launch`_). The flit leaves on the mesh in cycle t+1, and in
+   the same cycle COMMIT goes west on ``l2_upd``, to shared or to invalid as
+   the target state says. The entry is SENT from t+1. The order in which
+   STAGED entries launch is free.
+
+   ====================== ========= =============================================
+   Entry                  Target    Flit
+   ====================== ========= =============================================
+   dirty                  invalid   WT_INV with the staged line
+   dirty                  shared    WT_SHR with the staged line
+   clean                  invalid   EVICT
+   clean                  shared    DOWNGRADE
+   ====================== ========= =============================================
+
+4. The LLC acknowledges every demote flit once. An acknowledgment presented
+   in cycle K for a SENT entry of the current generation frees it in cycle
+   K+2, and the tag can be allocated again in K+2, so its next request leaves
+   in K+3 at the earliest. Each such entry is counted in ``DEMOTE_COUNT``. If
+   a snoop response for the entry is still waiting to read staging, the
+   entry is marked acknowledged and is freed once the response has read
+   staging.
+
+Snoop responses go ahead of demote launches. A launch may wait for a flit
+credit, an egress slot or a snoop response, and never waits for anything
+else.
+
+Store match
+~~~~~~~~~~~
+
+A store presented in cycle c is compared in cycle c+1 with every entry, in
+its phase of cycle c+1. ``l2_st_hit`` is high in cycle c+2 if the store's
+line matches an entry that the L2 holds demote-pending and that has not sent
+COMMIT.
+
+=============== ============== ===============================================
+Phase in c+1    l2_st_hit      Effect from c+2
+=============== ============== ===============================================
+FREE            0              none
+REQ             1              REQ_CANCELLED
+REQ_CANCELLED   1              none
+STAGED          1              CANCEL_PENDING
+CANCEL_PENDING  1              none
+SENT            0              none
+=============== ============== ===============================================
+
+A store that hits keeps the L2 copy modified. A store that arrives after
+COMMIT finds the L2 already committed, and does not hit.
+
+Snoop match
+~~~~~~~~~~~
+
+The block grants four snoop credits on ``mesh_snp_credit`` after each core
+reset, one a cycle from the first cycle in which ``lsu_hint_ready`` is high,
+and returns one for each response that leaves. A snoop
+presented in cycle c is compared in cycle c+1 with every entry, in its phase
+of cycle c+1, and gets exactly one response.
+
+=============== ============================ =================================
+Phase in c+1    Effect from c+2              Response
+=============== ============================ =================================
+SENT, dirty     snoop-pending set            SNP_DATA with the staged line
+SENT, clean     snoop-pending set            SNP_CLEAN
+REQ             REQ_CANCELLED                SNP_MISS
+STAGED          CANCEL_PENDING               SNP_MISS
+other           none                         SNP_MISS
+=============== ============================ =================================
+
+A snoop that cancels an entry gets a miss from this block, because the L2
+still owns the line and answers the snoop itself. A snoop hit on a SENT
+entry is counted in ``SNOOP_HIT_COUNT``. Responses leave in the order of
+their snoops, at the earliest in cycle c+4, and the snoop-pending bit clears
+as the response leaves. Several snoops to one line each get their response.
+
+Fill match
+~~~~~~~~~~
+
+A fill presented in cycle c is compared in cycle c+1 with every entry.
+``l2_fill_hit`` is high in cycle c+2 if the line matches an entry in SENT.
+The L2 then presents the fill again later, since the LLC could otherwise
+return data older than the write-through. Fills change no entry.
+
+Races at the launch
+~~~~~~~~~~~~~~~~~~~
+
+The block guarantees that no store or snoop gets both a hit and a COMMIT for
+one line. With a launch in cycle t and COMMIT in t+1:
+
+======================================= ======================================
+Store or snoop at the pins              Outcome
+======================================= ======================================
+cycle t-2 or earlier                    hits the STAGED entry and cancels it,
+                                        the launch does not happen
+cycle t-1                               hits, and blocks the launch in t
+cycle t or later                        finds the entry SENT. A store gets no
+                                        hit, a snoop gets a response from
+                                        staging.
+======================================= ======================================
+
+The L2 applies an update before a store or snoop result that it takes in a
+later cycle. A store presented in cycle t has its result in t+2, after the
+COMMIT of t+1, so the L2 already holds the committed state when it takes the
+result.
+
+State updates
+~~~~~~~~~~~~~
+
+``l2_upd`` carries one update a cycle. COMMIT takes it in its launch's
+cycle. An entry in CANCEL_PENDING sends CANCEL in a cycle without a COMMIT,
+lowest tag first, is counted in ``CANCEL_COUNT``, and is FREE from the next
+cycle. A tag is never reused before its CANCEL has gone, and a CANCEL never
+leaves before the answer to its request has arrived.
+
+Generation
+~~~~~~~~~~
+
+A one-bit generation goes out in every demote header and comes back in the
+acknowledgment. It flips at the end of each core reset and has no other
+reset, because the LLC is not reset with the core. An acknowledgment of the
+other generation is dropped and counted in ``STALE_ACK_COUNT``. One of the
+current generation whose tag is not SENT is dropped and sets
+``PROT_ERR.ACK``. The LLC echoes the generation that it received, whatever
+it is, so its power-up value does not matter.
+
+Credits
+~~~~~~~
+
+The block sends a flit only with a flit credit. It counts up to 15 credits,
+and the mesh stop returns them after each core reset on ``mesh_tx_credit``.
+A credit returned in cycle c can be used for a flit in c+2. Write-back
+grants take credits first, snoop responses next, launches last.
+
+Resets
+------
+
+Core reset
+~~~~~~~~~~
+
+``rst_n`` resets everything in the core domain: the tracker (all entries
+FREE), the intake queue, the snoop queue, all credits, the registers and the
+counters. It is applied together with the reset of the L2 controller and of
+the mesh stop port, which also drop their pending snoops. Line, address and
+held data registers keep their contents, since only control and valid bits
+are reset.
+
+While ``rst_n`` is low, and for two to four ``clk`` cycles after it rises,
+``lsu_hint_ready``, ``l2_req_valid``, ``l2_upd_valid``, ``l2_st_hit``,
+``l2_fill_hit``, ``l2_wb_credit``, ``mesh_tx_valid`` and
+``mesh_snp_credit`` are low, and the block takes no input of the core
+domain. The first cycle in which ``lsu_hint_ready`` is high is the first in
+which every core input is taken, so a transfer in that cycle counts. The
+mesh stop returns its flit credits after the reset, and the block grants its
+snoop and write-back credits from that cycle on.
+
+An AHB access that meets a core reset ends with an ERROR response. An access
+that starts while the core is in reset gets ERROR, and one already in flight
+across the handshake when the core reset arrives gets ERROR too and is not
+carried out on the core side. Hold ``rst_n`` low for at least 16 ``fclk``
+cycles, so that the fabric side can see the reset.
+
+Fabric reset
+~~~~~~~~~~~~
+
+``frst_n`` resets the AHB slave alone. The core side, with its registers and
+counters, keeps running. While ``frst_n`` is low the slave holds
+``ahb_hreadyout`` high, ``ahb_hresp`` low and ``irq`` low, and takes no
+transfer. An access in flight across the handshake when the fabric reset
+arrives is completed on the core side, so a write takes effect, and is
+discarded on the fabric side. The first access after the reset may wait
+until that handshake has closed, and is then served normally.
+
+Registers
+---------
+
+Registers are 32 bits wide at word offsets. Only word accesses are served,
+and any other size gets an ERROR response. Offsets that are not listed read
+as zero and ignore writes. Each access crosses into the core domain by a
+four-phase handshake, so it takes several ``fclk`` cycles of wait states.
+All registers are in the core domain and are reset by ``rst_n``.
+
+====== ================= ===== ===============================================
+Offset Name              Type  Contents
+====== ================= ===== ===============================================
+0x00   CTRL              RW    Bit 0 DEMOTE_EN, bit 1 UE_IRQ_EN, bit 2
+                               CE_IRQ_EN. Reset 0.
+0x04   THROTTLE          RW    Bits 7:0 GAP. Reset 0.
+0x08   STATUS            RO    Bits 5:0 live entries, bits 25:16 hints in the
+                               intake queue.
+0x0C   ECC_STATUS        W1C   Bit 0 CE, bit 1 UE (sticky), bits 4:2 granule
+                               of the last error, bits 15:8 its syndrome
+                               {p, s[6:0]}.
+0x10   CE_COUNT          RW    Granules corrected.
+0x14   UE_COUNT          RW    Granules found uncorrectable.
+0x18   HINT_COUNT        RW    Hints taken into the queue.
+0x1C   DUP_COUNT         RW    Hints dropped as duplicates.
+0x20   DROP_COUNT        RW    Hints dropped while DEMOTE_EN was 0.
+0x24   DEMOTE_COUNT      RW    Entries freed by an acknowledgment.
+0x28   CANCEL_COUNT      RW    CANCEL updates sent.
+0x2C   ABSENT_COUNT      RW    Absent answers.
+0x30   SNOOP_HIT_COUNT   RW    Snoops answered from staging.
+0x34   WB_COUNT          RW    Write-backs passed through.
+0x38   STALE_ACK_COUNT   RW    Acknowledgments of the other generation.
+0x3C   PROT_ERR          W1C   Bit 0 ANSWER, bit 1 ACK (sticky).
+====== ================= ===== ===============================================
+
+Counters are 32 bits, wrap at 2\ :sup:`32`, and reset to 0. A write to a
+counter sets it to the written value. A write that meets an increment in
+the same cycle wins. A read returns the value in the core domain's cycle
+that carries out the access. Writing 1 to a sticky bit clears it, and an
+event in the same cycle sets it again.
+
+``irq`` is high while (``ECC_STATUS.UE`` and ``CTRL.UE_IRQ_EN``) or
+(``ECC_STATUS.CE`` and ``CTRL.CE_IRQ_EN``). It is synchronized to ``fclk``,
+so it follows a change within four ``fclk`` cycles.
+
+AHB-Lite behavior
+~~~~~~~~~~~~~~~~~
+
+A transfer starts in an address phase with ``ahb_hsel``, ``ahb_hready`` and
+``ahb_htrans`` NONSEQ or SEQ. The data phase holds ``ahb_hreadyout`` low
+until the core side has carried out the access, then ends with
+``ahb_hreadyout`` high, ``ahb_hresp`` low and, for a read, the data. An ERROR
+takes the usual two cycles: ``ahb_hresp`` high with ``ahb_hreadyout`` low,
+then both high. IDLE and BUSY transfers get a zero-wait OKAY.
+
+Meeting on one address or resource
+----------------------------------
+
+=============================================== ==============================
+Event                                           Outcome
+=============================================== ==============================
+Two hints to one line, back to back or far      The second is dropped while
+apart                                           the first's entry is live,
+                                                and allocated once it is free.
+Hint compared in the cycle before its line's    Dropped. An entry that is
+entry is free                                   FREE in the compare cycle
+                                                counts as free.
+Hint after a write-back of that line            Allocated. The L2 answers
+                                                absent if it no longer holds
+                                                the line.
+Store, snoop or fill against each phase         See the match tables above.
+Store or snoop at the launch                    See `Races at the launch`_.
+Store and snoop hit on two entries and a        All three act in that cycle.
+launch of a third in one cycle                  COMMIT takes ``l2_upd``, and
+                                                the CANCELs follow one a
+                                                cycle.
+CANCEL against its request                      CANCEL leaves after the
+                                                answer to the request.
+Acknowledgment of the other generation          Dropped.
+Acknowledgment while a snoop response waits     The entry frees after the
+                                                response has read staging.
+Answer and write-back in one cycle              Impossible: one ingress
+                                                transfer a cycle.
+Write-back and launch for one egress slot       The write-back goes first.
+Snoop response and launch for one egress slot   The snoop response goes first.
+AHB access against each reset                   See `Resets`_.
+=============================================== ==============================
+
+Throughput
+----------
+
+An entry is busy from its allocation to the first cycle in which it can be
+allocated again. With the request in cycle A+1, the answer R cycles after
+the request and the acknowledgment K cycles after the flit, an entry that
+launches as soon as it is staged is busy for 8 + R + K cycles: one cycle from
+allocation to request, five from answer to flit, and two from
+acknowledgment to reuse. The testbench answers 8 cycles after each request
+and acknowledges 48 cycles after each flit, which makes the 64-cycle LLC
+loop, so 32 entries carry one line every two cycles.

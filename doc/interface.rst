@@ -146,8 +146,10 @@ Bits    Field        Meaning
 ======= ============ =========================================================
 
 Ingress opcodes. The L2 sends only these four values. The block decodes
-bit 3 alone for the kind of transfer and bits 1:0 for the kind of answer,
-so any other value is taken as the nearest of them.
+bit 3 for the kind of transfer and bits 1:0 for the kind of answer, and
+ignores bit 2. So a value with bit 3 clear is a write-back, and with bit 3
+set, bits 1:0 of 0 give ANS_DIRTY, 1 gives ANS_CLEAN, and 2 or 3 give
+ANS_ABSENT.
 
 ====== ============= =========================================================
 Value  Name          Meaning
@@ -451,16 +453,22 @@ snoop and write-back credits from that cycle on.
 An AHB access that meets a core reset ends with an ERROR response. An access
 that starts while the core is in reset gets ERROR, and one already in flight
 across the handshake when the core reset arrives gets ERROR too and is not
-carried out on the core side. Hold ``rst_n`` low for at least 16 ``fclk``
-cycles, so that the fabric side can see the reset.
+carried out on the core side. The reset state reaches the fabric side
+through synchronizers, so the edges of this window are blurred by a few
+cycles. An access that the core side carried out just before ``rst_n`` fell
+can still end OKAY up to three ``fclk`` cycles after the fall, and the reset
+then clears its effect. An access that starts within four ``fclk`` cycles
+after ``rst_n`` rises can still get ERROR. Hold ``rst_n`` low for at least
+16 ``fclk`` cycles, so that the fabric side can see the reset.
 
 Fabric reset
 ~~~~~~~~~~~~
 
 ``frst_n`` resets the AHB slave alone. The core side, with its registers and
-counters, keeps running. While ``frst_n`` is low the slave holds
-``ahb_hreadyout`` high, ``ahb_hresp`` low and ``irq`` low, and takes no
-transfer. An access in flight across the handshake when the fabric reset
+counters, keeps running. While ``frst_n`` is low, and for two ``fclk``
+cycles after it rises, the slave holds ``ahb_hreadyout`` high, ``ahb_hresp``
+low and ``irq`` low, and takes no transfer. A transfer in those cycles ends
+at once with OKAY and has no effect. An access in flight across the handshake when the fabric reset
 arrives is completed on the core side, so a write takes effect, and is
 discarded on the fabric side. The first access after the reset may wait
 until that handshake has closed, and is then served normally.
@@ -469,7 +477,7 @@ Registers
 ---------
 
 Registers are 32 bits wide at word offsets. Only word accesses are served,
-and any other size gets an ERROR response. Offsets that are not listed read
+and any other size gets an ERROR response. Address bits 1:0 are ignored. Offsets that are not listed read
 as zero and ignore writes. Each access crosses into the core domain by a
 four-phase handshake, so it takes several ``fclk`` cycles of wait states.
 All registers are in the core domain and are reset by ``rst_n``.

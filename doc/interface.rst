@@ -178,7 +178,9 @@ Value  Name          Meaning
 
 A write-back leaves with the header that the L2 gave it, except that the
 poison field is the OR of the incoming poison field and the granules found
-uncorrectable on the way. The block builds every other header itself. Its
+uncorrectable on the way. A write-through's poison field is likewise the OR
+of the dirty answer's poison field and the granules found uncorrectable in
+it. The block builds every other header itself. Its
 fields are the entry's address, tag and generation for a demote message, and
 the snoop's address and id for a snoop response, with the entry's tag and
 generation on a hit. Fields that a message does not use are zero. The line
@@ -251,7 +253,8 @@ and counted in ``DUP_COUNT``. Otherwise it is allocated to the free entry
 with the lowest tag. An entry is live from its allocation until it is free
 again, whatever its phase. A hint waits at the head of the queue while no
 entry is free, and while ``THROTTLE.GAP`` holds it back. Two allocations are
-at least GAP+1 cycles apart.
+at least GAP+1 cycles apart. A duplicate at the head is dropped even while
+the throttle holds allocations back.
 
 Entry phases
 ~~~~~~~~~~~~
@@ -289,6 +292,7 @@ Life of an entry
               ``ABSENT_COUNT``.
    ========== ================================================================
 
+   The answer is matched with the phase of its tag's entry in cycle R+1.
    An entry in REQ_CANCELLED discards a dirty or clean answer and is in
    CANCEL_PENDING from R+3. An absent answer frees it with no CANCEL, since
    the L2 holds nothing demote-pending for that line. An answer whose tag is
@@ -317,7 +321,8 @@ Life of an entry
    in K+3 at the earliest. Each such entry is counted in ``DEMOTE_COUNT``. If
    a snoop response for the entry is still waiting to read staging, the
    entry is marked acknowledged and is freed once the response has read
-   staging.
+   staging. A second acknowledgment of an entry already marked acknowledged
+   is dropped and sets ``PROT_ERR.ACK``.
 
 Snoop responses go ahead of demote launches. A launch may wait for a flit
 credit, an egress slot or a snoop response, and never waits for anything
@@ -350,7 +355,7 @@ Snoop match
 
 The block grants four snoop credits on ``mesh_snp_credit`` after each core
 reset, one a cycle from the first cycle in which ``lsu_hint_ready`` is high,
-and returns one for each response that leaves. A snoop
+and returns one for each response in the cycle after it leaves. A snoop
 presented in cycle c is compared in cycle c+1 with every entry, in its phase
 of cycle c+1, and gets exactly one response.
 
@@ -498,9 +503,10 @@ Offset Name              Type  Contents
 0x18   HINT_COUNT        RW    Hints taken into the queue.
 0x1C   DUP_COUNT         RW    Hints dropped as duplicates.
 0x20   DROP_COUNT        RW    Hints dropped while DEMOTE_EN was 0.
-0x24   DEMOTE_COUNT      RW    Entries freed by an acknowledgment.
+0x24   DEMOTE_COUNT      RW    Acknowledgments taken for SENT entries.
 0x28   CANCEL_COUNT      RW    CANCEL updates sent.
-0x2C   ABSENT_COUNT      RW    Absent answers.
+0x2C   ABSENT_COUNT      RW    Absent answers to entries in REQ or
+                               REQ_CANCELLED.
 0x30   SNOOP_HIT_COUNT   RW    Snoops answered from staging.
 0x34   WB_COUNT          RW    Write-backs passed through.
 0x38   STALE_ACK_COUNT   RW    Acknowledgments of the other generation.

@@ -1,0 +1,52 @@
+# Detailed placement stage
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+puts "dplace: $variant outline"
+
+# Read the global placement
+foreach lib $slow_libs {
+    read_liberty $lib
+}
+read_db $layout_dir/gplace.odb
+read_sdc $func_sdc
+source $flow_dir/parasitics.tcl
+set_dont_use $dont_use_cells
+source $flow_dir/routing.tcl
+
+# Repair slew, load and fanout
+# This also gives scan_en its buffer tree, now that the chains are in.
+estimate_parasitics -placement
+repair_design
+
+# Legalize
+detailed_placement
+check_placement -verbose
+global_connect
+source $flow_dir/supply_check.tcl
+
+# Check that every legal cell reaches the grid
+foreach net_name {VDD VSS} {
+    check_power_grid -net $net_name
+}
+
+# Report timing at the slow corner
+# Clocks are still ideal, so setup slack here counts data paths, scan flops,
+# clock gates, derates and uncertainty, without the tree.
+estimate_parasitics -placement
+set timing_report $layout_dir/timing.rpt
+report_worst_slack -max -digits 1 > $timing_report
+report_tns -digits 1 >> $timing_report
+report_design_area >> $timing_report
+report_checks -path_delay max -format end -group_path_count 20 -sort_by_slack -digits 1 >> $timing_report
+report_checks -path_delay max -group_path_count 5 -sort_by_slack \
+    -fields {capacitance slew fanout} -digits 1 >> $timing_report
+puts "dplace: [exec grep -m1 {worst slack} $timing_report]"
+
+write_db $layout_dir/placed.odb
+write_def $layout_dir/placed.def
+write_verilog $layout_dir/placed.v
+puts "dplace: wrote placed.odb, placed.def and placed.v in $layout_dir"
+
+# Route globally for the congestion figures
+source $flow_dir/congestion.tcl

@@ -1,0 +1,116 @@
+# Layout settings
+# Lengths in microns. Every stage sources this file first.
+
+# Run
+proc required_env {name} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        error "environment variable $name is not set"
+    }
+    return $::env($name)
+}
+
+set variant [required_env LAYOUT_VARIANT]
+set layout_dir [required_env LAYOUT_DIR]
+set threads [required_env THREADS]
+set seed 1
+set_thread_count $threads
+
+# Kit
+set tech_lef [required_env TECH_LEF]
+set cell_lefs [required_env CELL_LEFS]
+set macro_lefs [required_env MACRO_LEFS]
+set slow_libs [concat [required_env SLOW_LIBS] [required_env MACRO_LIBS]]
+set rc_script [file join [required_env PLATFORM_DIR] setRC.tcl]
+set func_sdc [required_env FUNC_SDC]
+set dont_use_cells [required_env DONT_USE_CELLS]
+set site asap7sc7p5t
+set row_height 0.270
+set tap_master TAPCELL_ASAP7_75t_L
+
+# Outline
+# The base outline holds the netlist at 42 % utilization with a height of
+# 1.4 times the width. The strip outline gives the top 46 rows (8.0 % of the
+# base height) to the block to the north and keeps everything else.
+set target_utilization 42.0
+set die_width 110.268
+set base_height 154.440
+set core_margin 2.160
+set strip_rows 46
+if {$variant eq "base"} {
+    set die_height $base_height
+} elseif {$variant eq "strip"} {
+    set die_height [expr {$base_height - $strip_rows * $row_height}]
+} else {
+    error "unknown outline $variant"
+}
+set core_left $core_margin
+set core_bottom $core_margin
+set core_right [expr {$die_width - $core_margin}]
+set core_top [expr {$die_height - $core_margin}]
+
+# Heights that both outlines share, from the base outline
+set macro_limit [expr {0.90 * $base_height}]
+set side_pin_limit [expr {0.80 * $base_height}]
+
+# Pins
+# The line band holds the header and the 576 line bits on the west and east
+# edges in flit order from the bottom, so each granule is one slice. The
+# control pins of the west and east edges sit above it at about the same
+# pitch, and all of them stay below the intake macros.
+set side_pin_layers {M4 M6}
+set end_pin_layer M5
+set pin_length 0.200
+set line_band_bottom 2.700
+set control_band_bottom 76.900
+set control_band_top 104.400
+set north_pin_span {0.25 0.75}
+set south_scan_span {0.04 0.96}
+
+# Staging macros
+# Five rows of three columns, all facing east. The row pitch leaves a 6 um
+# channel between rows, under a soft blockage, for M2 and M4 across the
+# columns, and the columns stand 8 um apart.
+set staging_master fakeregfile_32x46
+set staging_columns {51.840 65.920 80.000}
+set staging_bottom 4.320
+set staging_row_pitch 22.800
+set staging_orient MY
+
+# Intake macros
+# One row along the top of the west side, right above the hint pins and up
+# to the macro limit. The macros face each other in pairs across 5.7 um
+# channels that hold their pins.
+set intake_master fakeregfile_128x64
+set intake_places {
+    {2.160 105.312 MY} {16.240 105.312 R0}
+    {24.600 105.312 MY} {38.680 105.312 R0}
+}
+
+# Macro halos and keep-outs
+set halo_x 1.080
+set halo_y 0.540
+
+# Taps
+set tap_distance 25
+
+# Power grid
+# M5 and M6 straps cover the whole core and the macros, M7 joins M6 to the
+# M8 straps, and the M8 straps are the supply pins. Pitches are for a
+# VDD and VSS pair, and offsets count from the core's lower left corner.
+set rail_width 0.018
+set m5_strap {width 0.120 pitch 5.400 offset 1.350}
+set m6_strap {width 0.288 pitch 10.800 offset 2.700}
+set m7_strap {width 0.288 pitch 10.800 offset 2.700}
+set m8_strap {width 1.600 pitch 10.800 offset 4.000}
+set m6_m7_cut_pitch {0.340 0.080}
+set m7_m8_cut_pitch 0.080
+
+# Routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_signal_layer M7
+set layer_adjustment 0.25
+set staging_m6_adjustment 0.45
+
+# Placement
+set place_density 0.60

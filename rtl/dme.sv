@@ -83,12 +83,10 @@ module dme #(
   logic [4:0]         i1_tag;
   logic [63:0]        i1_hdr;
   logic [575:0]       i1_line;
-  logic [7:0]         i1_poison;
-  logic [3:0]         i1_ce_count;
-  logic [3:0]         i1_ue_count;
-  logic [2:0]         i1_err_granule;
-  logic [7:0]         i1_err_syndrome;
-  logic [7:0]         unused_i1_poison;
+  logic [3:0]         err_ce_count;
+  logic [3:0]         err_ue_count;
+  logic [2:0]         err_granule;
+  logic [7:0]         err_syndrome;
 
   logic               head_valid;
   logic [41:0]        head_addr;
@@ -193,7 +191,6 @@ module dme #(
 
   // ingress and ECC
   assign ingress_valid = l2_in_valid & core_run;
-  assign unused_i1_poison = i1_poison;
 
   dme_ingress u_ingress (
     .clk             (clk),
@@ -209,11 +206,10 @@ module dme #(
     .i1_tag          (i1_tag),
     .i1_hdr          (i1_hdr),
     .i1_line         (i1_line),
-    .i1_poison       (i1_poison),
-    .i1_ce_count     (i1_ce_count),
-    .i1_ue_count     (i1_ue_count),
-    .i1_err_granule  (i1_err_granule),
-    .i1_err_syndrome (i1_err_syndrome),
+    .err_ce_count    (err_ce_count),
+    .err_ue_count    (err_ue_count),
+    .err_granule     (err_granule),
+    .err_syndrome    (err_syndrome),
     .scan_en         (scan_en)
   );
 
@@ -400,7 +396,7 @@ module dme #(
   );
 
   // registers and AHB-Lite slave
-  assign err_valid = (i1_ce_count != 4'd0) | (i1_ue_count != 4'd0);
+  assign err_valid = (err_ce_count != 4'd0) | (err_ue_count != 4'd0);
 
   dme_regs u_regs (
     .fclk            (fclk),
@@ -423,11 +419,11 @@ module dme #(
     .throttle_gap    (throttle_gap),
     .live_entries    (live_entries),
     .queue_level     (queue_level),
-    .ce_inc          (i1_ce_count),
-    .ue_inc          (i1_ue_count),
+    .ce_inc          (err_ce_count),
+    .ue_inc          (err_ue_count),
     .err_valid       (err_valid),
-    .err_granule     (i1_err_granule),
-    .err_syndrome    (i1_err_syndrome),
+    .err_granule     (err_granule),
+    .err_syndrome    (err_syndrome),
     .hint_taken      (hint_taken),
     .dup_drop        (dup_drop),
     .disabled_drop   (disabled_drop),

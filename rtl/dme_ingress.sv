@@ -14,11 +14,10 @@ module dme_ingress (
   output logic [4:0]   i1_tag,
   output logic [63:0]  i1_hdr,
   output logic [575:0] i1_line,
-  output logic [7:0]   i1_poison,
-  output logic [3:0]   i1_ce_count,
-  output logic [3:0]   i1_ue_count,
-  output logic [2:0]   i1_err_granule,
-  output logic [7:0]   i1_err_syndrome,
+  output logic [3:0]   err_ce_count,
+  output logic [3:0]   err_ue_count,
+  output logic [2:0]   err_granule,
+  output logic [7:0]   err_syndrome,
   input  logic         scan_en
 );
 
@@ -93,24 +92,13 @@ module dme_ingress (
     );
   end
 
-  // count and locate errors
+  // locate errors
   logic [7:0] corrected;
   logic [7:0] poisoned;
-  logic [3:0] ce_total;
-  logic [3:0] ue_total;
   logic [2:0] first_error;
 
   assign corrected = granule_ce & {8{i0_valid & i0_decoded}};
   assign poisoned = granule_ue & {8{i0_valid & i0_decoded}};
-
-  always_comb begin
-    ce_total = 4'd0;
-    ue_total = 4'd0;
-    for (int granule = 0; granule < 8; granule++) begin
-      ce_total = ce_total + {3'd0, corrected[granule]};
-      ue_total = ue_total + {3'd0, poisoned[granule]};
-    end
-  end
 
   always_comb begin
     first_error = 3'd0;
@@ -142,10 +130,15 @@ module dme_ingress (
     end
   end
 
-  // The counts load every cycle, so they read zero outside valid cycles.
+  // The masks load every cycle, so they read zero outside valid cycles.
+  logic [7:0] i1_corrected;
+  logic [7:0] i1_poisoned;
+  logic [2:0] i1_err_granule;
+  logic [7:0] i1_err_syndrome;
+
   always_ff @(posedge clk) begin
-    i1_ce_count <= ce_total;
-    i1_ue_count <= ue_total;
+    i1_corrected <= corrected;
+    i1_poisoned <= poisoned;
   end
 
   always_ff @(posedge i1_gclk) begin
@@ -153,9 +146,29 @@ module dme_ingress (
     i1_tag <= i0_hdr[50:46];
     i1_hdr <= {i0_hdr[63:56] | poisoned, i0_hdr[55:0]};
     i1_line <= fixed_line;
-    i1_poison <= poisoned;
     i1_err_granule <= first_error;
     i1_err_syndrome <= granule_syndrome[first_error];
+  end
+
+  // Count the errors one stage after I1. Counting in the decode stage put
+  // an adder chain behind the syndrome trees and missed the cycle.
+  logic [3:0] ce_total;
+  logic [3:0] ue_total;
+
+  always_comb begin
+    ce_total = 4'd0;
+    ue_total = 4'd0;
+    for (int granule = 0; granule < 8; granule++) begin
+      ce_total = ce_total + {3'd0, i1_corrected[granule]};
+      ue_total = ue_total + {3'd0, i1_poisoned[granule]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    err_ce_count <= ce_total;
+    err_ue_count <= ue_total;
+    err_granule <= i1_err_granule;
+    err_syndrome <= i1_err_syndrome;
   end
 
 endmodule

@@ -1,0 +1,179 @@
+# Dewberry-DME build
+
+TOP = dme
+ENTRIES ?= 32
+VARIANT ?= base
+VARIANTS = base strip
+THREADS ?= 4
+BUILD = build
+
+SHELL = bash
+.SHELLFLAGS = -o pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL = synth
+
+# Kit
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR = $(PLATFORM_DIR)/lef
+SLOW_LIBS = $(foreach vt,LVT SLVT,$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)))
+TYPICAL_LIBS = $(foreach vt,LVT SLVT,$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_TT_nldm_2*.lib*)))
+FAST_LIBS = $(foreach vt,LVT SLVT,$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_FF_nldm_2*.lib*)))
+MACROS = fakeregfile_32x46 fakeregfile_128x64
+MACRO_LIBS = $(MACROS:%=$(LIB_DIR)/%.lib)
+TECH_LEF = $(LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS = $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
+MACRO_LEFS = $(MACROS:%=$(LEF_DIR)/%.lef)
+
+# Cells barred from synthesis and repair
+# Every flop must have a scan twin for the swap after the floorplan, so the
+# four-drive flops, the falling-edge flops, latches and the scan flops
+# themselves are barred. The smallest drives follow the platform's own list.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DHL* DLL* SDF*
+
+# Design
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FUNC_SDC = constraints/dme_func.sdc
+SHIFT_SDC = constraints/dme_shift.sdc
+SDC_FILES = $(sort $(wildcard constraints/*.sdc))
+SIGNOFF_CONFIG = signoff/dme.toml
+SIGNOFF = signoff
+
+# The layout's scripts read these from the environment
+export THREADS FLOW_HOME PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS
+export SLOW_LIBS TYPICAL_LIBS FAST_LIBS MACRO_LIBS DONT_USE_CELLS FUNC_SDC SHIFT_SDC
+
+include tools/tools.mk
+-include flow/layout.mk
+
+.PHONY: synth place ci-place eq eq-synth bench early early-synth model test signoff xcheck clean FORCE
+
+# Checksum stamps
+# A stamp is rewritten only when the contents of its inputs change, so a
+# step restarts from the stage that changed and not from file dates.
+define refresh_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
+endef
+
+# Synthesis
+# The netlist is replaced only when its contents change, so the layout
+# does not restart for a synthesis that gave the same netlist.
+SYNTH_DIR = $(BUILD)/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/dme.v
+
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	$(call refresh_stamp,design.json $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk,$(ENTRIES) $(SLOW_LIBS) $(MACRO_LIBS) $(DONT_USE_CELLS) $(SYNTH_VERSION))
+
+$(SYNTH_DIR)/synth.done: $(SYNTH_DIR)/inputs.sha256
+	$(SYNTH_RECIPE)
+	@cmp -s $(SYNTH_DIR)/run/dme.v $(SYNTH_NETLIST) || cp $(SYNTH_DIR)/run/dme.v $(SYNTH_NETLIST)
+	@touch $@
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/synth.done ;
+
+synth: $(SYNTH_NETLIST)
+
+# Layout
+# The layout's own rules come from flow/layout.mk, and write into
+# $(BUILD)/$(VARIANT).
+LAYOUT_DIR = $(BUILD)/$(VARIANT)
+GPLACE_ODB = $(LAYOUT_DIR)/gplace.odb
+PLACED_DEF = $(LAYOUT_DIR)/placed.def
+PLACED_NETLIST = $(LAYOUT_DIR)/placed.v
+
+place: $(PLACED_DEF) $(PLACED_NETLIST)
+
+ci-place: $(LAYOUT_DIR)/gplace.def $(LAYOUT_DIR)/gplace.v $(LAYOUT_DIR)/gplace.gate
+
+# Write DEF and netlist of the global placement for the checks
+$(LAYOUT_DIR)/gplace.def $(LAYOUT_DIR)/gplace.v: $(GPLACE_ODB)
+	$(EXPORT_RECIPE)
+
+# Hold the global placement to the router's own end checks
+$(LAYOUT_DIR)/gplace.gate: $(GPLACE_ODB) $(FUNC_SDC)
+	$(GATE_RECIPE)
+
+# Equivalence
+# Proves the last netlist of the flow against the RTL. EQ_STAGE picks it:
+# placed (the default) or gplace, where CI stops.
+EQ_STAGE ?= placed
+EQ_DIR = $(BUILD)/eq/$(VARIANT)-$(EQ_STAGE)
+EQ_NETLIST = $(LAYOUT_DIR)/$(EQ_STAGE).v
+
+$(BUILD)/eq/$(VARIANT)-$(EQ_STAGE)/inputs.sha256: $(EQ_NETLIST) FORCE
+	$(call refresh_stamp,$(EQ_NETLIST) design.json $(RTL_FILES) tools/eq_hook.sh tools/eq_job.yaml,$(ENTRIES) $(SLOW_LIBS) $(EQ_VERSION))
+
+$(BUILD)/eq/$(VARIANT)-$(EQ_STAGE)/pass: $(BUILD)/eq/$(VARIANT)-$(EQ_STAGE)/inputs.sha256 $(SYNTH_NETLIST)
+	$(EQ_RECIPE)
+
+eq: $(BUILD)/eq/$(VARIANT)-$(EQ_STAGE)/pass
+
+# Equivalence of the synthesized netlist
+$(BUILD)/eq/synth/inputs.sha256: $(SYNTH_NETLIST) FORCE
+	$(call refresh_stamp,$(SYNTH_NETLIST) design.json $(RTL_FILES) tools/eq_hook.sh tools/eq_job.yaml,$(ENTRIES) $(SLOW_LIBS) $(EQ_VERSION))
+
+$(BUILD)/eq/synth/pass: EQ_DIR = $(BUILD)/eq/synth
+$(BUILD)/eq/synth/pass: EQ_NETLIST = $(SYNTH_NETLIST)
+$(BUILD)/eq/synth/pass: $(BUILD)/eq/synth/inputs.sha256
+	$(EQ_RECIPE)
+
+eq-synth: $(BUILD)/eq/synth/pass
+
+# Sign-off
+# bench and early judge what is built, so they run every time.
+bench:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) -D variant=$(VARIANT) --only lock,design,bench
+
+EARLY_STAGE ?= placed
+early: $(LAYOUT_DIR)/$(EARLY_STAGE).def
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) -D variant=$(VARIANT) --early $<
+
+early-synth: $(SYNTH_NETLIST)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) -D variant=$(VARIANT) --early $<
+
+# Run the full sign-off on each outline, after building it to GDS, and the
+# project's own checks beside it
+signoff:
+	@status=0; \
+	for variant in $(VARIANTS); do \
+	  echo "== sign-off of $$variant"; \
+	  $(MAKE) --no-print-directory VARIANT=$$variant final || status=1; \
+	  $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) -D variant=$$variant || status=1; \
+	  $(MAKE) --no-print-directory VARIANT=$$variant EARLY_STAGE=final check-floorplan || status=1; \
+	done; \
+	$(MAKE) --no-print-directory xcheck || status=1; \
+	exit $$status
+
+# Four-state reset check
+xcheck:
+	bash tools/xcheck.sh
+
+# Protocol models, outside CI
+model:
+	bash models/run.sh
+
+# CI
+# Runs every step even after a failure, and ends with a count of steps.
+TEST_STEPS = bench synth ci-place eq early check-floorplan
+
+test:
+	@passed=0; failed=0; \
+	for step in $(TEST_STEPS); do \
+	  echo "== $$step"; \
+	  start=$$SECONDS; \
+	  if $(MAKE) --no-print-directory EQ_STAGE=gplace EARLY_STAGE=gplace $$step; then \
+	    echo "== $$step passed in $$((SECONDS - start)) s"; passed=$$((passed + 1)); \
+	  else \
+	    echo "== $$step FAILED in $$((SECONDS - start)) s"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/eq $(BUILD)/signoff $(addprefix $(BUILD)/,$(VARIANTS))
+
+FORCE:

@@ -1,0 +1,113 @@
+Design review
+=============
+
+The plan was reviewed once before design work, from the requirements and the
+plan alone. Each finding below was shown with a concrete failing case, and
+the plan was changed before the RTL was written. The last column names the
+test or run that covers the finding. Test names are runs of the top-level
+testbench (``+test=NAME``) unless another check is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A store or snoop compared in the launch cycle still sees the entry
+       STAGED, so the L2 gets a store hit in the same cycle as COMMIT, or a
+       snoop gets a miss from both the block and the committed L2.
+     - high
+     - The launch entry is picked one cycle ahead into a register. The
+       launch and COMMIT are blocked by an S1 hit on it and by a compare of
+       the S0 store and snoop against its address. The L2 applies an update
+       before a result that it takes later.
+     - Pipeline model. ``races`` (store and snoop in S0 and in S1 of the
+       launch cycle).
+   * - DR-2
+     - Two hints for one clean line far apart in the queue, or a hint after
+       a write-back of the line, send a second eviction notice and the LLC
+       loses a sharer that another core still has.
+     - high
+     - The L2 may answer absent, which frees the entry with no LLC message
+       and no update.
+     - Message model. ``hints`` (repeated hints far apart, hint after a
+       write-back).
+   * - DR-3
+     - A snoop answered from staging on a clean entry sends an older line
+       left in the slot, and a queued response can outlive its entry and
+       read the next owner's line.
+     - high
+     - Each entry keeps its dirty bit, and a clean hit is answered without
+       data. A hit sets snoop-pending, which holds the entry until the
+       response has read staging. Snoop responses go ahead of launches.
+     - Pipeline model. ``races`` (snoop hit on a clean SENT entry) and
+       ``credits`` (response held back across the acknowledgment).
+   * - DR-4
+     - CANCEL, sent two cycles after a request on the separate update port,
+       reaches the L2 before the request, and the line stays demote-pending.
+     - high
+     - An entry cancelled in REQ waits for the answer, discards it, and
+       only then sends CANCEL. The L2 answers every request.
+     - Message model. ``races`` (store right after the request, slow
+       answer).
+   * - DR-5
+     - With a 64-cycle loop from request pin to acknowledgment pin, 32
+       entries give 478 to 485 lines per 1,000 cycles, short of 500.
+     - high
+     - The loop is the entry's occupancy from allocation to reuse. The
+       specification lists the block's eight cycles in it and the
+       testbench's answer and acknowledgment latencies (8 and 48).
+     - ``workload`` figures against the throughput goals.
+   * - DR-6
+     - After a core reset alone, an acknowledgment of an old tag retires a
+       new entry with the same tag, which then never sends COMMIT or CANCEL.
+     - high
+     - A generation bit in each demote header and acknowledgment flips at
+       every core reset. Acknowledgments of the other generation are
+       dropped.
+     - ``core_reset`` (reset in mid-traffic with old acknowledgments after
+       it).
+   * - DR-7
+     - With ``scan_en`` held in both modes, sign-off's constrained check
+       fails and half the flops get no hold repair in shift.
+     - high
+     - In ``shift`` only ``test_mode`` is held. ``scan_en`` is free and
+       timed as a scan port.
+     - ``signoff run`` in mode ``shift``, and the scan shift simulation.
+   * - DR-8
+     - A gated register keeps its state through a core reset, and a fabric
+       reset just after an AHB write clears the held data before the core
+       side samples it.
+     - medium
+     - The synchronized reset forces every clock gate's enable. Only
+       control and valid bits are reset.
+     - ``core_reset`` and ``fabric_reset`` (each reset alone in
+       mid-traffic, access in the first cycle after). Four-state reset
+       check.
+   * - DR-9
+     - Only M6 crosses the staging macros horizontally, with about 1,130
+       free tracks for about 1,100 nets.
+     - high
+     - Rows of staging macros are 6 um apart under soft blockages, so M2
+       and M4 cross between them. M6 use over the columns stays under 60%.
+     - Global-route congestion of the placed design. Floorplan check in CI.
+   * - DR-10
+     - A store hit, a snoop hit and a launch in one cycle all want the
+       single update port.
+     - medium
+     - COMMIT takes the port in its launch cycle. Each CANCEL waits in its
+       entry and goes in a free cycle, and the tag is not reused before.
+     - Pipeline model. ``races`` (store hit, snoop hit and launch in one
+       cycle).
+   * - DR-11
+     - M8 supply straps above 0.92 H disappear in the strip outline, so the
+       pin diff shows west and east changes.
+     - medium
+     - M8 straps lie below 0.90 H, with pitch and offset counted from the
+       bottom of the core. The top band is fed through M5 and M6.
+     - Pin-location diff between the outlines, supply pins included.
+       Floorplan check in CI.

@@ -1,0 +1,202 @@
+# Dewberry-DME sign-off
+include = "signoff/dme.limits.toml"
+name = "dme-$variant"
+design = "design.json"
+
+# The base outline, and the strip outline that gives the top 8% to the
+# block to the north. Between layouts, -D stage=placed judges the placed
+# design with --only.
+[vars]
+variant = "base"
+stage = "final"
+
+[files]
+synth = "build/synth/dme.v"
+def = "build/$variant/$stage.def"
+gds = "build/$variant/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dme_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dme_shift.sdc"]
+
+# Clocks and resets, which the port budgets leave out
+[[timing.port]]
+name = "clk"
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "fclk"
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "frst_n"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_L"
+
+# Scan ports in functional use
+# The chains are static there, and their ports get half a period of the
+# chain's clock so that the shift paths stay timed.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+# Functional ports in shift
+# The tester drives and samples every port on the shift clocks with the
+# budget of the scan ports. The resets act as inputs there, since test mode
+# bypasses their synchronizers.
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "frst_n"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "l2_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "lsu_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "mesh_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "irq"
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["sim/fakeregfile_32x46.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout swaps every flop for its scan twin and stitches the chains to scan_in and scan_out"
+
+# Input bits that the interface leaves unread
+[[allow]]
+what = "unread_input"
+names = [
+    "lsu_hint[43]",
+    "lsu_hint[44]",
+    "lsu_hint[45]",
+    "lsu_hint[46]",
+    "lsu_hint[47]",
+    "mesh_ack[6]",
+    "mesh_ack[7]",
+    "mesh_ack[8]",
+    "mesh_ack[9]",
+    "mesh_ack[10]",
+    "mesh_ack[11]",
+    "mesh_ack[12]",
+    "mesh_ack[13]",
+    "mesh_ack[14]",
+    "mesh_ack[15]",
+    "ahb_haddr[0]",
+    "ahb_haddr[1]",
+    "ahb_htrans[0]",
+]
+reason = "reserved hint and acknowledgment bits are ignored, only word accesses are served, and NONSEQ and SEQ start an access alike"
+
+# Crossings between clk and fclk, and the asynchronous resets
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "frst_n"]
+to = ["u_core_reset.stages*", "u_fabric_reset.stages*"]
+modes = ["func"]
+reason = "both resets assert asynchronously and are released through their own two-flop reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["func"]
+reason = "synthesis builds the test-mode bypass of the core reset synchronizer as a hazard-free multiplexer, whose consensus term keeps rst_n in the structure with test_mode at 0, although the synchronized reset then follows the synchronizer's last stage alone"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request*", "u_regs.acknowledge*"]
+reason = "four-phase handshake of an AHB access, request into clk and acknowledge into fclk, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.stages*"]
+to = ["u_regs.u_core_reset_sync.first_stage*"]
+reason = "the core reset state enters fclk through a two-flop synchronizer, so that an access during a core reset ends with ERROR"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+to = ["u_regs.u_core_reset_sync.first_stage*"]
+modes = ["shift"]
+reason = "with the reset synchronizer bypassed, the core reset pin itself enters fclk through the two-flop synchronizer of the core reset state"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test mode bypasses the reset synchronizers, so the tester drives the core reset straight to the registers that it resets"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.irq_core*"]
+reason = "the interrupt is computed in clk and enters fclk through a two-flop synchronizer before its pin register"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.held_*"]
+reason = "held address, write flag and data load a fclk cycle before the request rises, and the core side loads them only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.read_data*"]
+reason = "held read data load in the access cycle, and the fabric side loads them only on the synchronized acknowledge"

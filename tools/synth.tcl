@@ -19,13 +19,12 @@ read_lef {*}$env(SYNTH_LEFS)
 set_dont_use $env(DONT_USE_CELLS)
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 
-# Keep every register under its RTL name, and every macro
+# Keep every register under its RTL name
 # Registers that are constant or equal from reset stay, so that the
-# register-by-register proofs against the RTL can pair them. Macros stay
-# even where nothing reads them, so the floorplan sees every planned one.
+# register-by-register proofs against the RTL can pair them.
 set_register_policy keep
 set_keep_registers
-set_design_rules -same_polarity -keep_macros
+set_design_rules -same_polarity
 
 # Read the RTL
 set parameters {}

@@ -108,9 +108,12 @@ module dme #(
   logic               snoop_hit;
   logic               snoop_hit_dirty;
   logic [4:0]         snoop_hit_tag;
-  logic               stage_write;
+  logic               line_write;
+  logic               header_write;
+  logic [41:0]        answer_addr;
+  logic               answer_target;
+  logic [63:0]        answer_header;
   logic [ENTRIES-1:0] staged;
-  logic [ENTRIES-1:0] dirty;
   logic [ENTRIES-1:0] target;
   logic [ENTRIES*42-1:0] entry_addr;
   logic [ENTRIES-1:0] cancel_pending;
@@ -249,9 +252,11 @@ module dme #(
     .i1_valid         (i1_valid),
     .i1_kind          (i1_kind),
     .i1_tag           (i1_tag),
-    .stage_write      (stage_write),
+    .line_write       (line_write),
+    .header_write     (header_write),
+    .answer_addr      (answer_addr),
+    .answer_target    (answer_target),
     .staged           (staged),
-    .dirty            (dirty),
     .target           (target),
     .entry_addr       (entry_addr),
     .launch           (launch),
@@ -272,15 +277,16 @@ module dme #(
 
   // staging
   dme_staging u_staging (
-    .clk     (clk),
-    .wr_en   (stage_write),
-    .wr_slot (i1_tag),
-    .wr_line (i1_line),
-    .wr_side ({84'd0, i1_hdr[63:56]}),
-    .rd_en   (stage_read),
-    .rd_slot (stage_slot),
-    .rd_line (stage_line),
-    .rd_side (stage_side)
+    .clk        (clk),
+    .wr_line_en (line_write),
+    .wr_side_en (header_write),
+    .wr_slot    (i1_tag),
+    .wr_line    (i1_line),
+    .wr_side    ({28'd0, answer_header}),
+    .rd_en      (stage_read),
+    .rd_slot    (stage_slot),
+    .rd_line    (stage_line),
+    .rd_side    (stage_side)
   );
 
   // snoops
@@ -326,12 +332,14 @@ module dme #(
     .i1_kind          (i1_kind),
     .i1_hdr           (i1_hdr),
     .i1_line          (i1_line),
+    .answer_addr      (answer_addr),
+    .answer_target    (answer_target),
+    .answer_header    (answer_header),
     .stage_read       (stage_read),
     .stage_slot       (stage_slot),
     .stage_line       (stage_line),
     .stage_side       (stage_side),
     .staged           (staged),
-    .dirty            (dirty),
     .target           (target),
     .entry_addr       (entry_addr),
     .launch           (launch),

@@ -13,12 +13,14 @@ module dme_egress #(
   input  logic [1:0]            i1_kind,
   input  logic [63:0]           i1_hdr,
   input  logic [575:0]          i1_line,
+  input  logic [41:0]           answer_addr,
+  input  logic                  answer_target,
+  output logic [63:0]           answer_header,
   output logic                  stage_read,
   output logic [4:0]            stage_slot,
   input  logic [575:0]          stage_line,
   input  logic [91:0]           stage_side,
   input  logic [ENTRIES-1:0]    staged,
-  input  logic [ENTRIES-1:0]    dirty,
   input  logic [ENTRIES-1:0]    target,
   input  logic [ENTRIES*42-1:0] entry_addr,
   output logic                  launch,
@@ -61,6 +63,7 @@ module dme_egress #(
   localparam logic [3:0] SNP_MISS = 4'h7;
 
   localparam logic [1:0] KIND_WB = 2'd0;
+  localparam logic [1:0] KIND_DIRTY = 2'd1;
 
   logic                generation;
   logic                wb_slot;
@@ -72,7 +75,6 @@ module dme_egress #(
   logic                pick_valid;
   logic [41:0]         pick_addr;
   logic [4:0]          pick_tag;
-  logic                pick_dirty;
   logic                pick_target;
   logic [ENTRIES-1:0]  turn_mask;
   logic [ENTRIES-1:0]  pick_above;
@@ -94,8 +96,6 @@ module dme_egress #(
   logic [3:0]          next_opcode;
   logic [41:0]         next_addr;
   logic [4:0]          next_tag;
-  logic [3:0]          next_id;
-  logic                next_owned;
   logic                next_data;
   logic                next_target;
   logic [ENTRIES-1:0]  next_select;
@@ -106,13 +106,16 @@ module dme_egress #(
   logic                two_credits;
   logic                grant;
   logic                wb_arrived;
+  logic                answer_dirty;
+  logic [3:0]          answer_opcode;
+  logic [63:0]         response_header;
   logic [63:0]         header;
   logic                flit_enable;
   logic                flit_clk;
   logic                ack_captured;
   logic                ack_generation;
   logic [9:0]          unused_ack_bits;
-  logic [83:0]         unused_side_bits;
+  logic [27:0]         unused_side_bits;
 
   // The generation flips once at the end of each core reset and has no
   // reset of its own, because the LLC keeps its acknowledgments across it.
@@ -134,7 +137,6 @@ module dme_egress #(
   assign pick_any = candidates & (~candidates + ENTRIES'(1));
   assign pick = (|upper) ? pick_upper : pick_any;
   assign pick_valid = |candidates;
-  assign pick_dirty = |(pick & dirty);
   assign pick_target = |(pick & target);
 
   always_comb begin
@@ -160,25 +162,22 @@ module dme_egress #(
   // new response and is picked again later.
   always_comb begin
     if (response_valid) begin
-      next_opcode = response_hit ? (response_dirty ? SNP_DATA : SNP_CLEAN) : SNP_MISS;
       next_addr = response_addr;
       next_tag = response_hit ? response_tag : 5'd0;
-      next_id = response_id;
-      next_owned = response_hit;
-      next_data = response_hit & response_dirty;
       next_target = 1'b0;
       next_select = response_select;
     end else begin
-      next_opcode = pick_dirty ? (pick_target ? WT_SHR : WT_INV) : (pick_target ? DOWNGRADE : EVICT);
       next_addr = pick_addr;
       next_tag = pick_tag;
-      next_id = 4'd0;
-      next_owned = 1'b1;
-      next_data = pick_dirty;
       next_target = pick_target;
       next_select = pick;
     end
   end
+
+  // Only a snoop response builds its header here. A demote's header comes
+  // from staging.
+  assign next_opcode = response_hit ? (response_dirty ? SNP_DATA : SNP_CLEAN) : SNP_MISS;
+  assign next_data = response_hit & response_dirty;
 
   // count flit credits
   always_ff @(posedge clk) begin
@@ -218,9 +217,9 @@ module dme_egress #(
   end
 
   // Read staging at the edge that loads the launch register, so the line
-  // is on the macro output in the launch cycle. A held launch does not read
-  // again, and the macro keeps its word.
-  assign stage_read = !keep & (response_valid ? (response_hit & response_dirty) : pick_dirty);
+  // and header are on the macro outputs in the launch cycle. A held launch
+  // does not read again, and the macros keep their words.
+  assign stage_read = !keep & (response_valid ? next_data : pick_valid);
   assign stage_slot = response_valid ? response_tag : pick_tag;
 
   // load the launch register
@@ -238,8 +237,8 @@ module dme_egress #(
     launch_opcode <= next_opcode;
     launch_addr <= next_addr;
     launch_tag <= next_tag;
-    launch_id <= next_id;
-    launch_owned <= next_owned;
+    launch_id <= response_id;
+    launch_owned <= response_hit;
     launch_data <= next_data;
     launch_target <= next_target;
     launch_select <= next_select;
@@ -257,9 +256,15 @@ module dme_egress #(
     end
   end
 
+  // build the demote header for staging
+  assign answer_dirty = i1_kind == KIND_DIRTY;
+  assign answer_opcode = answer_dirty ? (answer_target ? WT_SHR : WT_INV) : (answer_target ? DOWNGRADE : EVICT);
+  assign answer_header = {answer_dirty ? i1_hdr[63:56] : 8'd0, 4'd0, generation, i1_hdr[50:46], answer_addr, answer_opcode};
+
   // load the flit register
-  assign unused_side_bits = stage_side[91:8];
-  assign header = {launch_data ? stage_side[7:0] : 8'd0, launch_id, launch_owned & generation, launch_tag, launch_addr, launch_opcode};
+  assign unused_side_bits = stage_side[91:64];
+  assign response_header = {launch_data ? stage_side[63:56] : 8'd0, launch_id, launch_owned & generation, launch_tag, launch_addr, launch_opcode};
+  assign header = launch_response ? response_header : stage_side[63:0];
   assign flit_enable = wb_slot | launch_valid | !rst_n_sync;
 
   dme_icg u_flit_gate (

@@ -8,6 +8,7 @@ module dme_reset_sync (
 );
 
   logic [1:0] stages;
+  logic       functional;
 
   // assert at once, release after two edges
   always_ff @(posedge clk or negedge rst_n) begin
@@ -19,7 +20,17 @@ module dme_reset_sync (
   end
 
   // In test mode the reset comes straight from the pin, so that scan can
-  // control it.
-  assign rst_n_sync = test_mode ? rst_n : stages[1];
+  // control it. The bypass is a kit cell, because synthesis builds a
+  // multiplexer here with a consensus term that keeps the pin wired to the
+  // registers while test mode is off.
+  assign functional = !test_mode;
+
+  AO22x1_ASAP7_75t_L u_bypass (
+    .A1 (test_mode),
+    .A2 (rst_n),
+    .B1 (functional),
+    .B2 (stages[1]),
+    .Y  (rst_n_sync)
+  );
 
 endmodule

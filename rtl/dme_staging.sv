@@ -2,7 +2,8 @@
 
 module dme_staging (
   input  logic         clk,
-  input  logic         wr_en,
+  input  logic         wr_line_en,
+  input  logic         wr_side_en,
   input  logic [4:0]   wr_slot,
   input  logic [575:0] wr_line,
   input  logic [91:0]  wr_side,
@@ -30,7 +31,7 @@ module dme_staging (
       .rd_en   (rd_en),
       .rd_addr (rd_slot),
       .rd_data (line_read[WORD*column +: WORD]),
-      .wr_en   (wr_en),
+      .wr_en   (wr_line_en),
       .wr_addr (wr_slot),
       .wr_data (line_write[WORD*column +: WORD])
     );
@@ -46,7 +47,7 @@ module dme_staging (
       .rd_en   (rd_en),
       .rd_addr (rd_slot),
       .rd_data (rd_side[WORD*column +: WORD]),
-      .wr_en   (wr_en),
+      .wr_en   (wr_side_en),
       .wr_addr (wr_slot),
       .wr_data (wr_side[WORD*column +: WORD])
     );

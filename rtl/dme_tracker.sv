@@ -33,9 +33,11 @@ module dme_tracker #(
   input  logic                    i1_valid,
   input  logic [1:0]              i1_kind,
   input  logic [4:0]              i1_tag,
-  output logic                    stage_write,
+  output logic                    line_write,
+  output logic                    header_write,
+  output logic [41:0]             answer_addr,
+  output logic                    answer_target,
   output logic [ENTRIES-1:0]      staged,
-  output logic [ENTRIES-1:0]      dirty,
   output logic [ENTRIES-1:0]      target,
   output logic [ENTRIES*42-1:0]   entry_addr,
   input  logic                    launch,
@@ -70,6 +72,7 @@ module dme_tracker #(
   logic [2:0]         phase [ENTRIES];
   logic [2:0]         phase_next [ENTRIES];
   logic [41:0]        address [ENTRIES];
+  logic [ENTRIES-1:0] dirty;
   logic [ENTRIES-1:0] acked;
   logic [ENTRIES-1:0] live;
   logic [ENTRIES-1:0] requested;
@@ -87,6 +90,10 @@ module dme_tracker #(
   logic [ENTRIES-1:0] lowest_free;
   logic [ENTRIES-1:0] alloc_select;
   logic [ENTRIES-1:0] lookup_select;
+  logic [41:0]        lookup_addr;
+  logic               lookup_target;
+  logic               answer_enable;
+  logic               answer_clk;
   logic               answer_open;
   logic [ENTRIES-1:0] answer_select;
   logic               answer_absent;
@@ -219,6 +226,32 @@ module dme_tracker #(
     end
   end
 
+  // select the answer's address for its header
+  always_comb begin
+    lookup_addr = 42'd0;
+    lookup_target = 1'b0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (lookup_select[entry]) begin
+        lookup_addr = lookup_addr | address[entry];
+        lookup_target = lookup_target | target[entry];
+      end
+    end
+  end
+
+  assign answer_enable = i0_valid | !rst_n_sync;
+
+  dme_icg u_answer_gate (
+    .clk     (clk),
+    .en      (answer_enable),
+    .test_en (scan_en),
+    .gclk    (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk) begin
+    answer_addr <= lookup_addr;
+    answer_target <= lookup_target;
+  end
+
   // apply answers
   assign answer_absent = i1_kind == KIND_ABSENT;
 
@@ -228,7 +261,8 @@ module dme_tracker #(
     end
   end
 
-  assign stage_write = answer_open & (i1_kind == KIND_DIRTY);
+  assign line_write = answer_open & (i1_kind == KIND_DIRTY);
+  assign header_write = answer_open & !answer_absent;
   assign absent_answer = answer_open & answer_absent;
   assign prot_err_answer = i1_valid & (i1_kind != KIND_WB) & !answer_open;
 

@@ -157,12 +157,6 @@ modes = ["func"]
 reason = "both resets assert asynchronously and are released through their own two-flop reset synchronizers"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["func"]
-reason = "synthesis builds the test-mode bypass of the core reset synchronizer as a hazard-free multiplexer, whose consensus term keeps rst_n in the structure with test_mode at 0, although the synchronized reset then follows the synchronizer's last stage alone"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.request*", "u_regs.acknowledge*"]
 reason = "four-phase handshake of an AHB access, request into clk and acknowledge into fclk, each through a two-flop synchronizer"

@@ -19,26 +19,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "fclk", "period_ns": 2.5, "target_ns": 2.5}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "fclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "frst_n", "active": "low", "sync": false}
+    {
+      "port": "frst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "dme_tb",
-    "files": ["tb/dme_tb.sv"],
-    "inc": [],
+    "files": [
+      "tb/dme_line_pkg.sv",
+      "tb/dme_ref_pkg.sv",
+      "tb/dme_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=reset_core",
+      "+test=reset_fabric",
+      "+test=ecc",
+      "+test=races",
+      "+test=hints",
+      "+test=credits",
+      "+test=registers",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
+    ]
   },
-  "spec": "doc/interface.rst",
-  "model": null,
-  "macros": ["fakeregfile_32x46", "fakeregfile_128x64"],
+  "spec": "doc/plan.rst",
+  "model": "tb/dme_ref_pkg.sv",
+  "macros": [
+    "fakeregfile_32x46",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/layout.mk", "sdc": ["constraints/dme_func.sdc"]},
-  "goal": {"figure": "bench_demote_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/layout.mk",
+    "sdc": [
+      "constraints/dme_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_demote_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -271,7 +271,8 @@ SENT            Launched and committed. Waits for the LLC acknowledgment.
 =============== ==============================================================
 
 Each entry also keeps its line address, target state, dirty bit (set by a
-dirty answer), a snoop-pending bit and an acknowledged bit.
+dirty answer), an acknowledged bit, and whether a snoop response for it is
+still waiting to read staging (snoop-pending).
 
 Life of an entry
 ~~~~~~~~~~~~~~~~
@@ -362,8 +363,8 @@ of cycle c+1, and gets exactly one response.
 =============== ============================ =================================
 Phase in c+1    Effect from c+2              Response
 =============== ============================ =================================
-SENT, dirty     snoop-pending set            SNP_DATA with the staged line
-SENT, clean     snoop-pending set            SNP_CLEAN
+SENT, dirty     snoop-pending                SNP_DATA with the staged line
+SENT, clean     snoop-pending                SNP_CLEAN
 REQ             REQ_CANCELLED                SNP_MISS
 STAGED          CANCEL_PENDING               SNP_MISS
 other           none                         SNP_MISS
@@ -372,8 +373,11 @@ other           none                         SNP_MISS
 A snoop that cancels an entry gets a miss from this block, because the L2
 still owns the line and answers the snoop itself. A snoop hit on a SENT
 entry is counted in ``SNOOP_HIT_COUNT``. Responses leave in the order of
-their snoops, at the earliest in cycle c+4, and the snoop-pending bit clears
-as the response leaves. Several snoops to one line each get their response.
+their snoops, at the earliest in cycle c+4. Several snoops to one line each
+get their response, and the entry stays snoop-pending until the last of
+them has read staging. A single pending bit would not do: with two hits
+queued, the first response would clear it and the acknowledgment could then
+free the slot under the second.
 
 Fill match
 ~~~~~~~~~~
@@ -424,6 +428,27 @@ other generation is dropped and counted in ``STALE_ACK_COUNT``. One of the
 current generation whose tag is not SENT is dropped and sets
 ``PROT_ERR.ACK``. The LLC echoes the generation that it received, whatever
 it is, so its power-up value does not matter.
+
+What the block expects of its neighbors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The protocol models showed that the rules above are safe only if the L2,
+the mesh and the LLC keep these orders.
+
+* The L2 takes a store or snoop result before a request of the same cycle,
+  and applies an update before any result that it takes in a later cycle.
+* The mesh delivers this block's flits for one line to the LLC in the
+  order in which they leave, so a snoop response never overtakes the
+  write-through or notice of the same line.
+* The LLC's fills and acknowledgments to one core stay in order, so a fill
+  that the block has asked the L2 to present again cannot meet a freed
+  entry.
+* Two core resets are further apart than the LLC's longest acknowledgment
+  latency, and after a core reset the L2 sends no miss to the LLC until
+  that time has passed. The tracker is cleared by the reset, so it can no
+  longer hold back a fill or answer a snoop for a line whose demote flit is
+  still on its way, and a one-bit generation tells apart only two
+  consecutive generations.
 
 Credits
 ~~~~~~~
@@ -485,7 +510,8 @@ Registers are 32 bits wide at word offsets. Only word accesses are served,
 and any other size gets an ERROR response. Address bits 1:0 are ignored. Offsets that are not listed read
 as zero and ignore writes. Each access crosses into the core domain by a
 four-phase handshake, so it takes several ``fclk`` cycles of wait states.
-All registers are in the core domain and are reset by ``rst_n``.
+All registers are in the core domain and are reset by ``rst_n``. Bits that
+the table does not list read as zero and ignore writes.
 
 ====== ================= ===== ===============================================
 Offset Name              Type  Contents
@@ -495,9 +521,10 @@ Offset Name              Type  Contents
 0x04   THROTTLE          RW    Bits 7:0 GAP. Reset 0.
 0x08   STATUS            RO    Bits 5:0 live entries, bits 25:16 hints in the
                                intake queue.
-0x0C   ECC_STATUS        W1C   Bit 0 CE, bit 1 UE (sticky), bits 4:2 granule
-                               of the last error, bits 15:8 its syndrome
-                               {p, s[6:0]}.
+0x0C   ECC_STATUS        W1C   Bit 0 CE, bit 1 UE (sticky), bits 4:2 the
+                               lowest granule with an error in the last
+                               transfer that had one, bits 15:8 that
+                               granule's syndrome {p, s[6:0]}.
 0x10   CE_COUNT          RW    Granules corrected.
 0x14   UE_COUNT          RW    Granules found uncorrectable.
 0x18   HINT_COUNT        RW    Hints taken into the queue.

@@ -1,0 +1,1067 @@
+// Dewberry-DME bench tests
+
+  // Feed hints
+
+  bit feeding = 0;
+  int pool_percent = 70;
+  int shared_percent = 50;
+
+  task automatic feed_fresh(int depth);
+    while (feeding) begin
+      if (hint_fifo.size() < depth) send_hints(depth, shared_percent);
+      @(cycle_done);
+    end
+  endtask
+
+  task automatic feed_mixed();
+    bit [41:0] address;
+    while (feeding) begin
+      if (hint_fifo.size() < 4) begin
+        address = (traffic_lines.size() > 0 && chance(pool_percent)) ? traffic_lines[draw_below(traffic_lines.size())]
+                                                                     : new_line();
+        hint_fifo.push_back('{address: address, shared: chance(shared_percent)});
+      end
+      @(cycle_done);
+    end
+  endtask
+
+  function void make_pool(int count);
+    traffic_lines.delete();
+    for (int index = 0; index < count; index++) traffic_lines.push_back(42'h300_0000 + 42'(index) * 42'h40);
+  endfunction
+
+  task automatic wait_idle(int limit);
+    int waited;
+    waited = 0;
+    while (hint_fifo.size() > 0 || model.live_entries() > 0 || l2_requests.size() > 0 ||
+           model.responses.size() > 0 || cycle < last_hint_taken + 40) begin
+      @(cycle_done);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("still busy after %0d cycles: %0d live entries", limit, model.live_entries()));
+        return;
+      end
+    end
+    model.resolve_tail();
+  endtask
+
+  // Send a write-back
+  task automatic send_write_back(input bit [41:0] address, input error_plan_t plan, output longint at);
+    int waited;
+    l2_state[address] = LINE_MODIFIED;
+    l2_version[address] = draw();
+    wb_orders.push_back('{address: address, plan: plan, earliest: cycle + 1});
+    waited = 0;
+    while (wb_orders.size() > 0) begin
+      @(cycle_done);
+      waited++;
+      if (waited > 1000) begin
+        fail("write-back not sent for want of a credit");
+        wb_orders.delete();
+        break;
+      end
+    end
+    at = wb_sent;
+    wait_until(at + 6);
+  endtask
+
+  function error_plan_t plan_of(int granule, int first, int second, int third, int count);
+    error_plan_t plan;
+    plan = NO_ERRORS;
+    plan.count = count;
+    plan.granules = '{granule, granule, granule, 0, 0, 0};
+    plan.positions = '{first, second, third, 0, 0, 0};
+    return plan;
+  endfunction
+
+  // Sustained workload
+  task automatic test_workload();
+    longint window_start;
+    longint window_end;
+    longint demotes_start;
+    longint demotes_end;
+    real per_kcycle;
+    real loop_cycles;
+    int entries_seen;
+
+    note("DR-5: sustained demotes, THROTTLE.GAP 1, answers after 8 cycles, acknowledgments after 48");
+    l2_latency_min = 8;
+    l2_latency_max = 8;
+    l2_dirty_percent = 50;
+    l2_clean_percent = 50;
+    ack_latency_min = 48;
+    ack_latency_max = 48;
+    credit_latency = 2;
+    wb_percent = 50;
+    store_percent = 10;
+    fill_percent = 10;
+    make_pool(64);
+    ahb_write(REG_THROTTLE, 32'd1);
+    ahb_write(REG_CTRL, 32'h1);
+
+    feeding = 1;
+    fork
+      feed_fresh(16);
+    join_none
+
+    window_start = cycle + 1500;
+    window_end = window_start + 12800;
+    model.loop_window_start = window_start;
+    model.loop_window_end = window_end;
+    wait_until(window_start);
+    demotes_start = model.demotes_freed;
+    note("steady window starts");
+    wait_until(window_end);
+    demotes_end = model.demotes_freed;
+    feeding = 0;
+    note("steady window ends");
+
+    per_kcycle = real'(demotes_end - demotes_start) * 1000.0 / real'(window_end - window_start);
+    loop_cycles = (model.loop_count > 0) ? real'(model.loop_sum) / real'(model.loop_count) : 0.0;
+    entries_seen = 0;
+    foreach (model.tag_used[tag]) if (model.tag_used[tag]) entries_seen++;
+    note($sformatf("%0d demotes in %0d cycles, %0d write-backs, %0d tags in use",
+                   demotes_end - demotes_start, window_end - window_start, model.counts[CNT_WB], entries_seen));
+    $display("FIGURE demote_per_kcycle %0.2f", per_kcycle);
+    $display("FIGURE tracker_entries %0d", entries_seen);
+    $display("FIGURE entry_loop_cycles %0.2f", loop_cycles);
+    $display("FIGURE steady_start_ns %0.1f", real'(window_start) * 2.0 * clk_half);
+    $display("FIGURE steady_end_ns %0.1f", real'(window_end) * 2.0 * clk_half);
+    if (per_kcycle < 495.0) fail($sformatf("throughput %0.2f demotes per 1,000 cycles, below 495", per_kcycle));
+    if (model.loop_count == 0) fail("no entry was reused in the steady window");
+  endtask
+
+  // Start background traffic
+  task automatic start_traffic(int ack_min, int ack_max);
+    make_pool(48);
+    hint_percent = 60;
+    l2_latency_min = 4;
+    l2_latency_max = 20;
+    l2_dirty_percent = 50;
+    l2_clean_percent = 40;
+    ack_latency_min = ack_min;
+    ack_latency_max = ack_max;
+    wb_percent = 20;
+    store_percent = 5;
+    fill_percent = 5;
+    snoop_percent = 3;
+    feeding = 1;
+    fork
+      feed_mixed();
+    join_none
+  endtask
+
+  // Core reset in mid-traffic
+  task automatic test_reset_core();
+    ahb_outcome_t outcome;
+    bit [31:0] value;
+    longint first;
+    longint last;
+
+    ahb_write(REG_CTRL, 32'h1);
+    start_traffic(200, 300);
+    wait_cycles(600);
+    note($sformatf("%0d live entries, %0d acknowledgments outstanding", model.live_entries(), ack_queue.size()));
+
+    note("DR-6, DR-8: core reset in mid-traffic, during an AHB write");
+    fork
+      begin
+        ahb_access(1, REG_THROTTLE, 3'd2, HTRANS_NONSEQ, 32'd3, value, outcome, first, last);
+        if (outcome != AHB_ERROR) fail($sformatf("write met by a core reset ended with %s", outcome.name()));
+      end
+    join_none
+    while (!ahb_in_data_phase) @(cycle_done);
+    reset_junk = 1;
+    first_cycle_inputs = 1;
+    first_cycle_line = traffic_lines[0];
+    hint_percent = 100;
+    reset_request = 64;
+    while (core_state == CORE_RUN) @(cycle_done);
+    wait_cycles(20);
+
+    note("DR-8: AHB accesses during the core reset");
+    ahb_expect_error(0, REG_CTRL, 3'd2, "read in core reset");
+    ahb_expect_error(1, REG_THROTTLE, 3'd2, "write in core reset");
+
+    while (core_state != CORE_RUN) @(cycle_done);
+    ahb_expect(REG_THROTTLE, 32'd0, "THROTTLE in the first access after the core reset");
+    reset_junk = 0;
+    note($sformatf("out of reset, %0d stale acknowledgments waiting", ack_queue.size()));
+
+    ahb_write(REG_CTRL, 32'h1);
+    hint_percent = 60;
+    wait_cycles(500);
+    if (model.stale_on_live == 0) fail("no stale acknowledgment met a tag that a new line held");
+    note($sformatf("%0d stale acknowledgments, %0d of them on live tags", model.counts[CNT_STALE_ACK], model.stale_on_live));
+
+    note("DR-6: second core reset, with acknowledgments of the old generation in flight");
+    wait_cycles(100);
+    core_reset(50);
+    ahb_write(REG_CTRL, 32'h1);
+    wait_cycles(400);
+    feeding = 0;
+  endtask
+
+  // Fabric reset in mid-traffic
+  task automatic test_reset_fabric();
+    ahb_outcome_t outcome;
+    bit [31:0] value;
+    longint first;
+    longint last;
+    longint at;
+
+    ahb_write(REG_CTRL, 32'h5);
+    start_traffic(20, 60);
+    wait_cycles(200);
+    note("corrected error raises irq");
+    send_write_back(new_line(), plan_of(3, 17, 0, 0, 1), at);
+    wait_cycles(40);
+    if (irq !== 1'b1) fail("irq low after a corrected error with CE_IRQ_EN set");
+
+    note("DR-8: fabric reset during an AHB write");
+    fork
+      begin
+        ahb_access(1, REG_THROTTLE, 3'd2, HTRANS_NONSEQ, 32'd5, value, outcome, first, last);
+        if (outcome != AHB_ABORTED) fail($sformatf("write met by a fabric reset ended with %s", outcome.name()));
+      end
+    join_none
+    model.throttle_window(8'd5);
+    while (!(ahb_in_data_phase && ahb_data_phase_edges >= 2)) @(negedge fclk);
+    frst_n = 1'b0;
+    repeat (3) @(negedge fclk);
+
+    note("address phase during the fabric reset is not taken");
+    ahb_bus.get(1);
+    ahb_hsel = 1'b1;
+    ahb_htrans = HTRANS_NONSEQ;
+    ahb_haddr = REG_CTRL;
+    ahb_hwrite = 1'b1;
+    @(negedge fclk);
+    ahb_hsel = 1'b0;
+    ahb_htrans = HTRANS_IDLE;
+    ahb_hwdata = 32'h0;
+    ahb_hwrite = 1'b0;
+    repeat (3) begin
+      @(negedge fclk);
+      if (ahb_hreadyout !== 1'b1) fail("hreadyout low during the fabric reset");
+    end
+    ahb_bus.put(1);
+    repeat (6) @(negedge fclk);
+    frst_n = 1'b1;
+    model.write_throttle(8'd5, cycle);
+
+    note("DR-8: first access after the fabric reset");
+    ahb_expect(REG_THROTTLE, 32'd5, "THROTTLE written across the fabric reset");
+    ahb_expect(REG_CTRL, 32'h5, "CTRL after an access during the fabric reset");
+    wait_cycles(40);
+    if (irq !== 1'b1) fail("irq did not return after the fabric reset");
+    ahb_write(REG_ECC_STATUS, 32'h3);
+    wait_cycles(40);
+    if (irq !== 1'b0) fail("irq high after ECC_STATUS was cleared");
+
+    note("fabric reset with no access in flight");
+    ahb_write(REG_THROTTLE, 32'd9);
+    ahb_expect(REG_CTRL, 32'h5, "CTRL");
+    @(negedge fclk);
+    frst_n = 1'b0;
+    repeat (10) @(negedge fclk);
+    frst_n = 1'b1;
+    ahb_expect(REG_THROTTLE, 32'd9, "THROTTLE in the first access after the fabric reset");
+    ahb_write(REG_THROTTLE, 32'd0);
+    wait_cycles(300);
+    feeding = 0;
+  endtask
+
+  // Errors in write-backs and demote data
+  task automatic ecc_case(input string what, input error_plan_t plan, input bit extra);
+    longint at;
+    wb_header_extra = extra ? make_header(4'h0, 42'h0, 5'h15, 1'b1, 4'ha, 8'h00) : '0;
+    send_write_back(new_line(), plan, at);
+    wb_header_extra = '0;
+    check_ecc_status();
+    ahb_expect(counter_offset(CNT_CE), model.counts[CNT_CE], {"CE_COUNT after ", what});
+    ahb_expect(counter_offset(CNT_UE), model.counts[CNT_UE], {"UE_COUNT after ", what});
+  endtask
+
+  task automatic demote_case(input string what, input error_plan_t plan, input bit shared);
+    bit [41:0] line;
+    int tag;
+    longint requested;
+    line = new_line();
+    l2_state[line] = LINE_MODIFIED;
+    l2_version[line] = draw();
+    answer_plan[line] = plan;
+    request_log.delete(line);
+    hint_fifo.push_back('{address: line, shared: shared});
+    wait_request(line, tag, requested);
+    wait_idle(400);
+    check_ecc_status();
+    ahb_expect(counter_offset(CNT_CE), model.counts[CNT_CE], {"CE_COUNT after ", what});
+    ahb_expect(counter_offset(CNT_UE), model.counts[CNT_UE], {"UE_COUNT after ", what});
+  endtask
+
+  task automatic test_ecc();
+    error_plan_t plan;
+    bit [41:0] line;
+    int tag;
+    longint requested;
+    longint flit;
+
+    quiet_environment();
+    ahb_write(REG_CTRL, 32'h7);
+
+    note("write-backs");
+    ecc_case("a clean write-back", NO_ERRORS, 0);
+    ecc_case("data bit d0", plan_of(0, 3, 0, 0, 1), 0);
+    ecc_case("data bit d63", plan_of(7, 71, 0, 0, 1), 1);
+    for (int bit_index = 0; bit_index < 7; bit_index++) begin
+      ecc_case($sformatf("check bit c%0d", bit_index), plan_of(2, 1 << bit_index, 0, 0, 1), 0);
+    end
+    ecc_case("check bit c7", plan_of(5, 0, 0, 0, 1), 0);
+    ahb_write(REG_ECC_STATUS, 32'h1);
+    ecc_case("a double error", plan_of(1, 5, 9, 0, 2), 0);
+    ecc_case("a double error with c7", plan_of(4, 0, 17, 0, 2), 1);
+    ecc_case("a triple error with syndrome 73", plan_of(6, 64, 8, 1, 3), 0);
+    ahb_write(REG_ECC_STATUS, 32'h2);
+    plan = NO_ERRORS;
+    plan.count = 3;
+    plan.granules = '{3, 6, 6, 0, 0, 0};
+    plan.positions = '{40, 3, 6, 0, 0, 0};
+    ecc_case("errors in two granules", plan, 0);
+    plan = NO_ERRORS;
+    plan.poison_in = 8'h81;
+    ecc_case("incoming poison", plan, 1);
+    plan = plan_of(2, 10, 12, 0, 2);
+    plan.poison_in = 8'h10;
+    ecc_case("incoming poison and a double error", plan, 0);
+    ahb_write(REG_ECC_STATUS, 32'h3);
+    check_ecc_status();
+
+    note("demote data");
+    demote_case("a clean dirty answer", NO_ERRORS, 0);
+    demote_case("a data error in a dirty answer", plan_of(1, 33, 0, 0, 1), 0);
+    demote_case("a check-bit error in a dirty answer", plan_of(7, 16, 0, 0, 1), 1);
+    demote_case("c7 in a dirty answer", plan_of(0, 0, 0, 0, 1), 0);
+    demote_case("a double error in a dirty answer", plan_of(5, 6, 70, 0, 2), 1);
+    demote_case("a triple error in a dirty answer", plan_of(3, 64, 8, 1, 3), 0);
+    plan = NO_ERRORS;
+    plan.count = 4;
+    plan.granules = '{0, 2, 2, 7, 0, 0};
+    plan.positions = '{9, 11, 13, 0, 0, 0};
+    demote_case("errors in three granules of a dirty answer", plan, 1);
+
+    note("snoop response carries poison");
+    line = new_line();
+    l2_state[line] = LINE_MODIFIED;
+    l2_version[line] = draw();
+    answer_plan[line] = plan_of(4, 20, 21, 0, 2);
+    request_log.delete(line);
+    hint_fifo.push_back('{address: line, shared: 0});
+    wait_request(line, tag, requested);
+    ack_held[tag] = 1;
+    wait_flit(tag, requested, flit);
+    snoop_at[cycle + 1] = line;
+    wait_cycles(12);
+    ack_held[tag] = 0;
+    wait_idle(400);
+
+    note("clean and absent answers carry no decoded line");
+    for (int index = 0; index < 4; index++) begin
+      line = new_line();
+      l2_state[line] = (index % 2 == 0) ? LINE_EXCLUSIVE : LINE_INVALID;
+      hint_fifo.push_back('{address: line, shared: index[1]});
+    end
+    wait_idle(400);
+    check_ecc_status();
+    ahb_write(REG_ECC_STATUS, 32'h3);
+    check_ecc_status();
+  endtask
+
+  // Races at the launch and against the answer
+  function void schedule_probe(int kind, longint at, bit [41:0] line);
+    case (kind)
+      0: store_at[at] = line;
+      1: snoop_at[at] = line;
+      default: fill_at[at] = line;
+    endcase
+  endfunction
+
+  task automatic launch_race(int kind, int offset);
+    bit [41:0] line;
+    int tag;
+    longint requested;
+    longint answered;
+    line = new_line();
+    demote_held(line, LINE_MODIFIED, 1'b0, tag, requested);
+    answered = requested + 3;
+    answer_at(line, answered);
+    schedule_probe(kind, answered + offset, line);
+    if (offset == 2 && kind == 0) fill_at[answered + 2] = line;
+    wait_until(answered + 10);
+    case (offset)
+      2, 3: begin
+        expect_event(flit_log[tag] < answered, $sformatf("entry launched although a %s at R+%0d hit it",
+                                                          kind ? "snoop" : "store", offset));
+        if (kind == 0) expect_event(logged(store_hit_log, answered + offset + 2), "store in the launch race did not hit");
+      end
+      default: begin
+        expect_event(flit_log[tag] == answered + 5, "entry did not launch at R+4");
+        if (kind == 0) expect_event(!logged(store_hit_log, answered + 6), "store after the launch hit");
+      end
+    endcase
+    wait_idle(400);
+  endtask
+
+  task automatic test_races();
+    bit [41:0] lines [3];
+    int tags [3];
+    longint requests [3];
+    longint launch;
+    bit [41:0] line;
+    bit [41:0] other;
+    int tag;
+    int other_tag;
+    longint requested;
+    longint answered;
+    longint flit;
+    int waited;
+
+    quiet_environment();
+    ahb_write(REG_CTRL, 32'h1);
+
+    note("probes of a line with no entry");
+    line = new_line();
+    store_at[cycle + 2] = line;
+    snoop_at[cycle + 3] = line;
+    fill_at[cycle + 2] = line;
+    wait_cycles(10);
+
+    note("DR-1: store and snoop in S1, in S0 and after the launch cycle");
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int offset = 2; offset <= 4; offset++) launch_race(kind, offset);
+    end
+
+    note("DR-10: store hit, snoop hit and launch in one cycle");
+    foreach (lines[index]) lines[index] = new_line();
+    demote_held(lines[0], LINE_MODIFIED, 1'b0, tags[0], requests[0]);
+    demote_held(lines[1], LINE_EXCLUSIVE, 1'b1, tags[1], requests[1]);
+    demote_held(lines[2], LINE_MODIFIED, 1'b0, tags[2], requests[2]);
+    launch = requests[2] + 6;
+    answer_at(lines[0], launch - 4);
+    answer_at(lines[1], launch - 3);
+    store_at[launch - 1] = lines[1];
+    snoop_at[launch - 1] = lines[2];
+    answer_at(lines[2], launch + 2);
+    wait_until(launch + 16);
+    expect_event(flit_log[tags[0]] == launch + 1, "the third entry did not launch beside the two hits");
+    expect_event(logged(store_hit_log, launch + 1), "the store beside the launch did not hit");
+    expect_event(cancel_log[tags[1]] >= launch + 2, "no CANCEL for the store's entry");
+    expect_event(cancel_log[tags[2]] >= launch + 5, "no CANCEL after the answer for the snoop's entry");
+    wait_idle(400);
+
+    note("DR-3: snoop hit on a clean SENT entry whose slot held a dirty line");
+    line = new_line();
+    l2_state[line] = LINE_MODIFIED;
+    request_log.delete(line);
+    hint_fifo.push_back('{address: line, shared: 0});
+    wait_request(line, tag, requested);
+    wait_idle(400);
+    other = new_line();
+    l2_state[other] = LINE_EXCLUSIVE;
+    request_log.delete(other);
+    hint_fifo.push_back('{address: other, shared: 0});
+    wait_request(other, other_tag, requested);
+    expect_event(other_tag == tag, "the clean line did not reuse the dirty line's tag");
+    ack_held[other_tag] = 1;
+    wait_flit(other_tag, requested, flit);
+    fill_at[cycle + 1] = other;
+    store_at[cycle + 1] = other;
+    snoop_at[cycle + 1] = other;
+    wait_cycles(12);
+    ack_held[other_tag] = 0;
+    wait_idle(400);
+
+    note("DR-3: snoop response held back by credits across the acknowledgment");
+    line = new_line();
+    l2_state[line] = LINE_MODIFIED;
+    request_log.delete(line);
+    hint_fifo.push_back('{address: line, shared: 1});
+    wait_request(line, tag, requested);
+    ack_held[tag] = 1;
+    wait_flit(tag, requested, flit);
+    credit_hold = 1;
+    wb_percent = 100;
+    waited = 0;
+    while (model.mesh_credits_free() > 0 || l2_wb_credits > 0 || model.writebacks.size() > 0) begin
+      @(cycle_done);
+      waited++;
+      if (waited > 400) begin
+        fail("credits were not used up");
+        break;
+      end
+    end
+    wb_percent = 0;
+    wait_cycles(8);
+    snoop_at[cycle + 1] = line;
+    wait_cycles(4);
+    ack_held[tag] = 0;
+    wait_cycles(12);
+    expect_event(model.phase_of(tag) == SENT, "entry freed while its snoop response waited");
+    other = new_line();
+    l2_state[other] = LINE_EXCLUSIVE;
+    request_log.delete(other);
+    hint_fifo.push_back('{address: other, shared: 0});
+    wait_request(other, other_tag, requested);
+    expect_event(other_tag != tag, "tag reused while its snoop response waited");
+    wait_cycles(20);
+    credit_hold = 0;
+    wait_flit(other_tag, requested, flit);
+    expect_event(response_log.size() > 0 && response_log[response_log.size() - 1] < flit,
+                 "the launch went ahead of the waiting snoop response");
+    wait_idle(600);
+
+    note("DR-4: store right after the request, with a slow answer");
+    for (int variant = 0; variant < 2; variant++) begin
+      line = new_line();
+      demote_held(line, LINE_MODIFIED, 1'b0, tag, requested);
+      store_at[requested + 1 + variant] = line;
+      fill_at[requested + 1] = line;
+      store_at[requested + 6] = line;
+      snoop_at[requested + 6] = line;
+      fill_at[requested + 6] = line;
+      answered = requested + 40;
+      answer_at(line, answered);
+      store_at[answered + 2] = line;
+      snoop_at[answered + 2] = line;
+      fill_at[answered + 2] = line;
+      wait_until(answered + 12);
+      expect_event(logged(store_hit_log, requested + 3 + variant), "store after the request did not hit");
+      expect_event(cancel_log[tag] >= answered + 3, "CANCEL missing, or ahead of the answer");
+      expect_event(flit_log[tag] < requested, "cancelled entry launched");
+      wait_idle(400);
+    end
+
+    note("DR-4: snoop cancels an entry whose answer is absent");
+    line = new_line();
+    demote_held(line, LINE_INVALID, 1'b0, tag, requested);
+    snoop_at[requested + 1] = line;
+    answered = requested + 30;
+    answer_at(line, answered);
+    wait_until(answered + 10);
+    expect_event(cancel_log[tag] < requested, $sformatf("CANCEL of tag %0d in %0d for an absent answer to the request of %0d",
+                                                       tag, cancel_log[tag], requested));
+    wait_idle(400);
+
+    note("DR-4: snoop cancels an entry in REQ");
+    line = new_line();
+    demote_held(line, LINE_EXCLUSIVE, 1'b1, tag, requested);
+    snoop_at[requested + 1] = line;
+    answered = requested + 25;
+    answer_at(line, answered);
+    wait_until(answered + 10);
+    expect_event(cancel_log[tag] >= answered + 3, "CANCEL after a snoop in REQ missing, or early");
+    wait_idle(400);
+
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int phase = 0; phase < PHASES; phase++) begin
+        if (model.compares[kind][phase] == 0) begin
+          fail($sformatf("no %s compared against %s", kind == 0 ? "store" : kind == 1 ? "snoop" : "fill",
+                         phase_t'(phase)));
+        end
+      end
+    end
+    if (model.launch_races == 0) fail("no launch beside a hit on another entry");
+  endtask
+
+  // Duplicates, repeated hints and intake settings
+  function int requests_for(bit [41:0] address);
+    return requests_of.exists(address) ? requests_of[address] : 0;
+  endfunction
+
+  function int flits_for(bit [41:0] address);
+    return demote_flits_of.exists(address) ? demote_flits_of[address] : 0;
+  endfunction
+
+  task automatic check_spacing(int gap, int count);
+    int start;
+    int waited;
+    start = request_cycles.size() + 1;
+    waited = 0;
+    while (request_cycles.size() < start + count) begin
+      @(cycle_done);
+      waited++;
+      if (waited > 2000) begin
+        fail($sformatf("too few requests with THROTTLE.GAP %0d", gap));
+        return;
+      end
+    end
+    for (int index = start + 1; index < start + count; index++) begin
+      if (request_cycles[index] - request_cycles[index - 1] != gap + 1) begin
+        fail($sformatf("requests %0d cycles apart with a backlog and THROTTLE.GAP %0d",
+                       request_cycles[index] - request_cycles[index - 1], gap));
+        return;
+      end
+    end
+  endtask
+
+  task automatic test_hints();
+    bit [7:0] gap_values [4] = '{8'd1, 8'd2, 8'd3, 8'd6};
+    bit [41:0] lines [4];
+    int duplicates;
+    int absent;
+    int drops;
+    int tag;
+    longint requested;
+    longint flit;
+    longint at;
+
+    quiet_environment();
+    l2_latency_min = 4;
+    l2_latency_max = 10;
+    ack_latency_min = 16;
+    ack_latency_max = 30;
+    ahb_write(REG_CTRL, 32'h1);
+
+    note("duplicates back to back");
+    duplicates = model.counts[CNT_DUP];
+    for (int index = 0; index < 3; index++) lines[index] = new_line();
+    hint_fifo.push_back('{address: lines[0], shared: 0});
+    hint_fifo.push_back('{address: lines[0], shared: 0});
+    hint_fifo.push_back('{address: lines[0], shared: 0});
+    hint_fifo.push_back('{address: lines[1], shared: 1});
+    hint_fifo.push_back('{address: lines[1], shared: 1});
+    hint_fifo.push_back('{address: lines[2], shared: 0});
+    wait_idle(600);
+    if (model.counts[CNT_DUP] - duplicates != 3) fail($sformatf("%0d duplicates dropped, expected 3", model.counts[CNT_DUP] - duplicates));
+    for (int index = 0; index < 3; index++) begin
+      if (requests_for(lines[index]) != 1) fail($sformatf("line %h requested %0d times", lines[index], requests_for(lines[index])));
+    end
+
+    note("duplicates behind a head that THROTTLE.GAP holds back");
+    foreach (gap_values[gap]) begin
+      ahb_write(REG_THROTTLE, gap_values[gap]);
+      duplicates = model.counts[CNT_DUP];
+      for (int index = 0; index < 4; index++) begin
+        lines[index] = new_line();
+        hint_fifo.push_back('{address: lines[index], shared: 0});
+        hint_fifo.push_back('{address: lines[index], shared: 0});
+        if (index % 2 == 1) hint_fifo.push_back('{address: lines[index], shared: 0});
+      end
+      wait_idle(600);
+      ahb_expect(counter_offset(CNT_DUP), model.counts[CNT_DUP], $sformatf("DUP_COUNT with THROTTLE.GAP %0d", gap_values[gap]));
+      if (model.counts[CNT_DUP] - duplicates != 6) begin
+        fail($sformatf("%0d duplicates dropped with THROTTLE.GAP %0d, expected 6", model.counts[CNT_DUP] - duplicates, gap_values[gap]));
+      end
+    end
+    ahb_write(REG_THROTTLE, 0);
+
+    note("DR-2: repeated hints far apart");
+    absent = model.counts[CNT_ABSENT];
+    lines[0] = new_line();
+    lines[1] = new_line();
+    l2_state[lines[0]] = LINE_EXCLUSIVE;
+    l2_state[lines[1]] = LINE_EXCLUSIVE;
+    hint_fifo.push_back('{address: lines[0], shared: 0});
+    hint_fifo.push_back('{address: lines[1], shared: 1});
+    send_hints(100, 50);
+    hint_fifo.push_back('{address: lines[0], shared: 0});
+    hint_fifo.push_back('{address: lines[1], shared: 1});
+    wait_idle(2000);
+    for (int index = 0; index < 2; index++) begin
+      if (requests_for(lines[index]) != 2) fail($sformatf("line %h requested %0d times, expected 2", lines[index], requests_for(lines[index])));
+      if (flits_for(lines[index]) != 1) fail($sformatf("line %h sent %0d notices, expected 1", lines[index], flits_for(lines[index])));
+    end
+    if (model.counts[CNT_ABSENT] - absent < 2) fail("repeated hints were not answered absent");
+
+    note("repeated hint while the first entry is live");
+    lines[2] = new_line();
+    l2_state[lines[2]] = LINE_MODIFIED;
+    request_log.delete(lines[2]);
+    hint_fifo.push_back('{address: lines[2], shared: 0});
+    wait_request(lines[2], tag, requested);
+    ack_held[tag] = 1;
+    send_hints(50, 50);
+    hint_fifo.push_back('{address: lines[2], shared: 0});
+    wait_cycles(200);
+    ack_held[tag] = 0;
+    wait_idle(600);
+    if (requests_for(lines[2]) != 1) fail("a hint for a live line was allocated");
+
+    note("DR-2: hint after a write-back of its line");
+    lines[3] = new_line();
+    send_write_back(lines[3], NO_ERRORS, at);
+    hint_fifo.push_back('{address: lines[3], shared: 0});
+    wait_idle(400);
+    if (requests_for(lines[3]) != 1 || flits_for(lines[3]) != 0) fail("hint after a write-back was not answered absent");
+
+    note("duplicate hints around the cycle that frees the entry");
+    for (int offset = 0; offset < 8; offset++) begin
+      lines[0] = new_line();
+      l2_state[lines[0]] = LINE_EXCLUSIVE;
+      request_log.delete(lines[0]);
+      hint_fifo.push_back('{address: lines[0], shared: 1});
+      wait_request(lines[0], tag, requested);
+      wait_flit(tag, requested, flit);
+      wait_until(flit + 8 + offset);
+      hint_fifo.push_back('{address: lines[0], shared: 1});
+      wait_idle(400);
+    end
+
+    note("DEMOTE_EN cleared and set under traffic");
+    ack_latency_min = 60;
+    ack_latency_max = 90;
+    ahb_write(REG_THROTTLE, 32'd20);
+    send_hints(40, 50);
+    wait_cycles(120);
+    drops = model.counts[CNT_DROP];
+    ahb_write(REG_CTRL, 32'h0);
+    send_hints(20, 50);
+    while (hint_fifo.size() > 0) @(cycle_done);
+    if (model.counts[CNT_DROP] - drops != 20) fail($sformatf("%0d hints dropped with DEMOTE_EN 0, expected 20", model.counts[CNT_DROP] - drops));
+    ahb_write(REG_CTRL, 32'h1);
+    send_hints(20, 50);
+    wait_idle(4000);
+
+    note("THROTTLE.GAP changed under traffic");
+    l2_latency_min = 3;
+    l2_latency_max = 3;
+    ack_latency_min = 4;
+    ack_latency_max = 6;
+    ahb_write(REG_THROTTLE, 32'd200);
+    send_hints(120, 50);
+    while (hint_fifo.size() > 0) @(cycle_done);
+    wait_cycles(20);
+    ahb_write(REG_THROTTLE, 32'd0);
+    check_spacing(0, 12);
+    ahb_write(REG_THROTTLE, 32'd3);
+    check_spacing(3, 8);
+    ahb_write(REG_THROTTLE, 32'd1);
+    check_spacing(1, 8);
+    ahb_write(REG_THROTTLE, 32'd0);
+    wait_idle(4000);
+  endtask
+
+  // Credits, a full queue and a full tracker
+  task automatic test_credits();
+    longint returns [4];
+    bit [31:0] value;
+    ahb_outcome_t outcome;
+    longint first;
+    longint last;
+    int sent;
+    int waited;
+
+    quiet_environment();
+
+    note("credits withheld after a core reset");
+    initial_credit_hold = 1;
+    core_reset(50);
+    initial_credit_hold = 0;
+    ahb_write(REG_CTRL, 32'h1);
+    for (int index = 0; index < 4; index++) begin
+      fresh_line++;
+      l2_state[fresh_line] = LINE_MODIFIED;
+      hint_fifo.push_back('{address: fresh_line, shared: 0});
+    end
+    sent = demote_log.size();
+    wait_cycles(80);
+    if (model.grants != 0 || demote_log.size() != sent) fail("grant or flit without a credit");
+
+    note("credits returned one at a time");
+    returns[0] = cycle + 2;
+    if (debug) $display("debug: credits return at %0d", returns[0]);
+    for (int index = 1; index < 4; index++) returns[index] = returns[index - 1] + 10;
+    foreach (returns[index]) credit_release[returns[index]] = 1;
+    wait_until(returns[3] + 6);
+    if (model.grants != WB_CREDITS_MAX) fail($sformatf("%0d write-back grants from the first credits, expected 2", model.grants));
+    if (!logged(demote_log, returns[2] + 2)) fail("third credit did not carry a flit two cycles later");
+    if (!logged(demote_log, returns[3] + 2)) fail("fourth credit did not carry a flit two cycles later");
+    credit_hold = 0;
+    wait_idle(400);
+
+    note("credits returned late");
+    credit_latency = 40;
+    wb_percent = 30;
+    send_hints(60, 50);
+    wait_idle(6000);
+    wb_percent = 0;
+    credit_latency = 2;
+
+    note("queue full and every entry busy");
+    l2_hold_new = 1;
+    l2_dirty_percent = 0;
+    l2_clean_percent = 100;
+    send_hints(ENTRIES + QUEUE_PLACES + 16, 50);
+    waited = 0;
+    sent = 0;
+    while (sent < 20) begin
+      @(cycle_done);
+      sent = lsu_hint_ready ? 0 : sent + 1;
+      waited++;
+      if (waited > 2000) begin
+        fail("lsu_hint_ready never fell with the queue full");
+        break;
+      end
+    end
+    ahb_access(0, REG_STATUS, 3'd2, HTRANS_NONSEQ, 0, value, outcome, first, last);
+    if (value[5:0] != ENTRIES) fail($sformatf("STATUS shows %0d live entries, expected 32", value[5:0]));
+    if (value[25:16] < QUEUE_PLACES - 2 || value[25:16] > QUEUE_PLACES) begin
+      fail($sformatf("STATUS shows %0d hints with lsu_hint_ready low", value[25:16]));
+    end
+    note($sformatf("queue full at %0d hints, %0d taken", value[25:16], hints_taken));
+    l2_hold_new = 0;
+    answer_all_soon();
+    wait_idle(6000);
+
+    note("every entry SENT with acknowledgments held");
+    foreach (ack_held[tag]) ack_held[tag] = 1;
+    send_hints(ENTRIES + 8, 50);
+    waited = 0;
+    while (model.live_entries() < ENTRIES || model.held_hints() < 8 || l2_requests.size() > 0 ||
+           cycle < last_hint_taken + 20) begin
+      @(cycle_done);
+      waited++;
+      if (waited > 2000) begin
+        fail("tracker did not fill");
+        break;
+      end
+    end
+    wait_cycles(20);
+    ahb_expect(REG_STATUS, {6'd0, 10'd8, 10'd0, 6'(ENTRIES)}, "STATUS with every entry SENT");
+    release_acks();
+    wait_idle(2000);
+  endtask
+
+  // Registers
+  task automatic idle_transfer(input bit [1:0] trans, input bit select);
+    ahb_bus.get(1);
+    @(negedge fclk);
+    ahb_hsel = select;
+    ahb_htrans = trans;
+    ahb_haddr = REG_CTRL;
+    ahb_hwrite = 1'b1;
+    @(negedge fclk);
+    ahb_hsel = 1'b0;
+    ahb_htrans = HTRANS_IDLE;
+    ahb_hwdata = 32'h0;
+    ahb_hwrite = 1'b0;
+    if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) fail($sformatf("transfer %0d with select %0d was not a zero-wait OKAY", trans, select));
+    ahb_bus.put(1);
+  endtask
+
+  task automatic test_registers();
+    bit [31:0] controls [4] = '{32'h7, 32'h2, 32'h4, 32'h0};
+    bit [31:0] gaps [4] = '{32'ha5, 32'h5a, 32'hff, 32'h0};
+    bit [2:0] sizes [3] = '{3'd0, 3'd1, 3'd3};
+    bit [31:0] value;
+    ahb_outcome_t outcome;
+    longint first;
+    longint last;
+    longint at;
+    bit [41:0] line;
+    int tag;
+    longint requested;
+    longint flit;
+
+    quiet_environment();
+
+    note("reset values");
+    ahb_expect(REG_CTRL, 0, "CTRL at reset");
+    ahb_expect(REG_THROTTLE, 0, "THROTTLE at reset");
+    ahb_expect(REG_STATUS, 0, "STATUS at reset");
+    ahb_expect(REG_ECC_STATUS, 0, "ECC_STATUS at reset");
+    for (int index = 0; index < COUNTERS; index++) ahb_expect(counter_offset(index), 0, {counter_name(index), " at reset"});
+    ahb_expect(REG_PROT_ERR, 0, "PROT_ERR at reset");
+    ahb_expect(8'h40, 0, "offset 40");
+    ahb_expect(8'h80, 0, "offset 80");
+    ahb_expect(8'hfc, 0, "offset fc");
+
+    note("read and write");
+    foreach (controls[index]) begin
+      ahb_write(REG_CTRL, controls[index]);
+      ahb_expect(REG_CTRL, controls[index], "CTRL");
+    end
+    foreach (gaps[index]) begin
+      ahb_write(REG_THROTTLE, gaps[index]);
+      ahb_expect(REG_THROTTLE, gaps[index], "THROTTLE");
+    end
+    ahb_access(1, REG_CTRL, 3'd2, HTRANS_NONSEQ, 32'hffff_fff8, value, outcome, first, last);
+    ahb_access(0, REG_CTRL, 3'd2, HTRANS_NONSEQ, 0, value, outcome, first, last);
+    if (value[2:0] != 0) fail("CTRL changed by a write of its unused bits");
+    note($sformatf("CTRL reads %h after a write of its unused bits", value));
+    ahb_write(REG_CTRL, 0);
+    ahb_access(1, REG_STATUS, 3'd2, HTRANS_NONSEQ, 32'hffff_ffff, value, outcome, first, last);
+    ahb_expect(REG_STATUS, 0, "STATUS after a write");
+    ahb_access(1, 8'h40, 3'd2, HTRANS_NONSEQ, 32'hffff_ffff, value, outcome, first, last);
+    ahb_expect(8'h40, 0, "offset 40 after a write");
+    for (int index = 0; index < COUNTERS; index++) begin
+      value = 32'h1000_0000 * (index + 1) + 32'h0101 * index;
+      ahb_write(counter_offset(index), value);
+      ahb_expect(counter_offset(index), value, counter_name(index));
+    end
+    for (int index = 0; index < COUNTERS; index++) ahb_write(counter_offset(index), 0);
+
+    note("transfers of the wrong size");
+    ahb_write(REG_THROTTLE, 32'h33);
+    foreach (sizes[index]) begin
+      ahb_expect_error(0, REG_THROTTLE, sizes[index], $sformatf("read of size %0d", sizes[index]));
+      ahb_expect_error(1, REG_THROTTLE, sizes[index], $sformatf("write of size %0d", sizes[index]));
+    end
+    ahb_expect(REG_THROTTLE, 32'h33, "THROTTLE after writes of the wrong size");
+    ahb_write(REG_THROTTLE, 0);
+
+    note("IDLE, BUSY and unselected transfers");
+    idle_transfer(HTRANS_IDLE, 1);
+    idle_transfer(HTRANS_BUSY, 1);
+    idle_transfer(HTRANS_NONSEQ, 0);
+    ahb_expect(REG_CTRL, 0, "CTRL after IDLE and unselected writes");
+
+    note("counters wrap");
+    ahb_write(REG_CTRL, 32'h1);
+    ahb_write(counter_offset(CNT_DEMOTE), 32'hffff_fffe);
+    ahb_write(counter_offset(CNT_HINT), 32'hffff_ffff);
+    send_hints(3, 0);
+    wait_idle(400);
+    ahb_expect(counter_offset(CNT_DEMOTE), model.counts[CNT_DEMOTE], "DEMOTE_COUNT after wrapping");
+    ahb_expect(counter_offset(CNT_HINT), 32'd2, "HINT_COUNT after wrapping");
+
+    note("ECC_STATUS and irq");
+    ahb_write(REG_CTRL, 32'h5);
+    send_write_back(new_line(), plan_of(6, 12, 0, 0, 1), at);
+    wait_cycles(40);
+    if (irq !== 1'b1) fail("irq low after a corrected error");
+    ahb_write(REG_CTRL, 32'h3);
+    send_write_back(new_line(), plan_of(1, 12, 13, 0, 2), at);
+    check_ecc_status();
+    ahb_write(REG_ECC_STATUS, 32'h1);
+    check_ecc_status();
+    wait_cycles(40);
+    if (irq !== 1'b1) fail("irq low with UE and UE_IRQ_EN");
+    ahb_write(REG_CTRL, 32'h1);
+    wait_cycles(40);
+    if (irq !== 1'b0) fail("irq high with both enables clear");
+    ahb_write(REG_ECC_STATUS, 32'h0);
+    check_ecc_status();
+    ahb_write(REG_ECC_STATUS, 32'h2);
+    check_ecc_status();
+
+    note("protocol errors and stale acknowledgments");
+    at = cycle + 2;
+    rogue_answer[at] = make_header(IN_ANS_CLEAN, new_line(), 5'd31, 1'b0, 4'h0, 8'h00);
+    wait_until(at + 8);
+    ahb_expect(REG_PROT_ERR, 32'h1, "PROT_ERR after an answer for a free tag");
+    line = new_line();
+    l2_state[line] = LINE_MODIFIED;
+    request_log.delete(line);
+    hint_fifo.push_back('{address: line, shared: 0});
+    wait_request(line, tag, requested);
+    ack_held[tag] = 1;
+    wait_flit(tag, requested, flit);
+    ack_extra[cycle + 2] = {10'd0, ~model.generation, 5'(tag)};
+    ack_extra[cycle + 3] = {10'd0, model.generation, 5'd30};
+    wait_cycles(10);
+    if (model.phase_of(tag) != SENT) fail("a stale acknowledgment freed an entry");
+    ahb_expect(REG_PROT_ERR, 32'h3, "PROT_ERR after an acknowledgment for a free tag");
+    ahb_expect(counter_offset(CNT_STALE_ACK), 32'd1, "STALE_ACK_COUNT");
+    ack_held[tag] = 0;
+    wait_idle(400);
+    ahb_write(REG_PROT_ERR, 32'h1);
+    ahb_expect(REG_PROT_ERR, 32'h2, "PROT_ERR after clearing ANSWER");
+    ahb_write(REG_PROT_ERR, 32'h2);
+    ahb_expect(REG_PROT_ERR, 32'h0, "PROT_ERR after clearing ACK");
+  endtask
+
+  // Random mix
+  // A small pool of lines makes hints, stores, snoops and fills meet in
+  // every phase.
+  task automatic test_random();
+    int tag;
+    longint stop;
+    longint reset_at;
+    bit fabric_reset_done;
+    bit core_reset_done;
+
+    make_pool(24 + seed % 16);
+    hint_percent = 50;
+    pool_percent = 75;
+    shared_percent = 40;
+    l2_latency_min = 2;
+    l2_latency_max = 30;
+    l2_dirty_percent = 45;
+    l2_clean_percent = 40;
+    ack_latency_min = 8;
+    ack_latency_max = 80;
+    credit_latency = 1 + seed % 5;
+    wb_percent = 20;
+    error_percent = 3;
+    store_percent = 8;
+    fill_percent = 8;
+    snoop_percent = 4;
+    ahb_write(REG_CTRL, 32'h7);
+
+    feeding = 1;
+    reader_on = 1;
+    fork
+      feed_mixed();
+      background_reader();
+    join_none
+
+    stop = cycle + 12000;
+    reset_at = cycle + 6000;
+    fabric_reset_done = 0;
+    core_reset_done = 0;
+    while (cycle < stop) begin
+      wait_cycles(100 + draw_below(150));
+      case (draw_below(6))
+        0: begin
+          credit_hold = 1;
+          wait_cycles(20 + draw_below(40));
+          credit_hold = 0;
+        end
+        1: begin
+          tag = draw_below(ENTRIES);
+          ack_held[tag] = 1;
+          wait_cycles(30 + draw_below(60));
+          ack_held[tag] = 0;
+        end
+        2: ahb_write(REG_THROTTLE, draw_below(4));
+        3: begin
+          ahb_write(REG_CTRL, 32'h6);
+          wait_cycles(50);
+          ahb_write(REG_CTRL, 32'h7);
+        end
+        4: begin
+          error_percent = 0;
+          wait_cycles(12);
+          ahb_write(REG_ECC_STATUS, 32'h3);
+          wait_cycles(12);
+          error_percent = 3;
+        end
+        default: begin
+          l2_hold_new = 1;
+          wait_cycles(40 + draw_below(40));
+          l2_hold_new = 0;
+          answer_all_soon();
+        end
+      endcase
+      if (cycle > reset_at && seed % 2 == 0 && !core_reset_done) begin
+        note("core reset");
+        core_reset_done = 1;
+        core_reset(48);
+        ahb_write(REG_CTRL, 32'h7);
+      end
+      if (cycle > reset_at && seed % 2 == 1 && !fabric_reset_done) begin
+        note("fabric reset");
+        fabric_reset_done = 1;
+        @(negedge fclk);
+        frst_n = 1'b0;
+        repeat (8) @(negedge fclk);
+        frst_n = 1'b1;
+      end
+    end
+    feeding = 0;
+    reader_on = 0;
+    note($sformatf("%0d hints, %0d demotes, %0d cancels, %0d snoop hits, %0d write-backs",
+                   model.counts[CNT_HINT], model.counts[CNT_DEMOTE], model.counts[CNT_CANCEL],
+                   model.counts[CNT_SNOOP_HIT], model.counts[CNT_WB]));
+  endtask

@@ -33,19 +33,19 @@ Ports
 Clocks, resets and test
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-================= ===== ======================================================
-Port              Dir   Function
-================= ===== ======================================================
-``clk``           in    Core clock, 1.0 GHz.
-``fclk``          in    Fabric clock, 400 MHz, asynchronous to ``clk``.
-``rst_n``         in    Core reset, active low, asserted asynchronously.
-``frst_n``        in    Fabric reset, active low, asserted asynchronously.
-``scan_en``       in    Scan shift enable. Hold at 0 in functional use.
-``test_mode``     in    Scan test mode. Hold at 0 in functional use.
-``scan_in[16:0]`` in    Scan chain inputs. Chains 0 to 15 are on ``clk``,
-                        chain 16 on ``fclk``.
-``scan_out[16:0]`` out  Scan chain outputs.
-================= ===== ======================================================
+================== ===== =====================================================
+Port               Dir   Function
+================== ===== =====================================================
+``clk``            in    Core clock, 1.0 GHz.
+``fclk``           in    Fabric clock, 400 MHz, asynchronous to ``clk``.
+``rst_n``          in    Core reset, active low, asserted asynchronously.
+``frst_n``         in    Fabric reset, active low, asserted asynchronously.
+``scan_en``        in    Scan shift enable. Hold at 0 in functional use.
+``test_mode``      in    Scan test mode. Hold at 0 in functional use.
+``scan_in[16:0]``  in    Scan chain inputs. Chains 0 to 15 are on ``clk``,
+                         chain 16 on ``fclk``.
+``scan_out[16:0]`` out   Scan chain outputs.
+================== ===== =====================================================
 
 L2 controller (west)
 ~~~~~~~~~~~~~~~~~~~~

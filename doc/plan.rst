@@ -1,0 +1,651 @@
+Dewberry-DME specification
+==========================
+
+Dewberry-DME is the cache-line demote engine that sits beside a server
+core's private L2. The chip has 128 cores and one instance of the block per
+core. A demote hint from the load-store unit names a line that the core will
+not need soon. The block pushes that line to the shared last-level cache
+(LLC) while the core keeps a shared copy or none, and so does the core's
+self-downgrade ahead of time. L2 write-backs pass through the block on their
+way to the core's mesh stop.
+
+The block follows the self-downgrade rules of *The Effects of Granularity and
+Adaptivity on Private/Shared Classification for Coherence* (sections 2.1 and
+3):
+
+* A dirty line is written through to the LLC.
+* A clean line demoted to invalid sends a data-less eviction notice, so the
+  LLC's count of sharers stays exact.
+* A clean line demoted to shared sends a data-less downgrade notice.
+
+The block is built in ASAP7 at 1.0 GHz and hardened flat, as one level named
+``dme``. It is closed in two outlines of one netlist. The ``base`` outline
+comes first. The ``strip`` outline then gives the top 8% of the height to the
+trace block to the north. The ports, header formats, match rules and
+registers are specified in the *Dewberry-DME interface* document, which you
+need beside this one.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 60 24
+
+   * - Unit
+     - Contents
+     - Planned placed cells
+   * - intake
+     - Hint capture, 512-entry queue in four 128x64 register files (bank
+       from pointer bits 8:7), throttle
+     - 800
+   * - tracker
+     - ``ENTRIES`` line addresses (42 bits) and phases in flip-flops,
+       match ports for stores, snoops, fills and new hints, allocation
+     - 16,000
+   * - ingress
+     - 641-bit capture, eight SEC-DED (72,64) decoders, corrected-line
+       register
+     - 7,500
+   * - staging
+     - 32 lines in fifteen 32x46 register files, 13 for the line and 2 for
+       the side word
+     - 600
+   * - egress
+     - Launch pick and register, 640-bit flit select and register, flit and
+       write-back credits, acknowledgment decode
+     - 3,500
+   * - L2 interface
+     - Requests and updates west, store and fill hit outputs
+     - 1,500
+   * - snoop
+     - Snoop capture, match, four-deep response queue
+     - 1,500
+   * - registers
+     - AHB-Lite slave on ``fclk``, handshake into ``clk``, control, counters,
+       ECC status, interrupt
+     - 4,500
+   * - other
+     - Clock gates, scan, clock tree, repair buffers
+     - 12,000
+
+The register files sit behind the wrappers ``dme_rf_128x64`` and
+``dme_rf_32x46`` around the kit's ``fakeregfile_128x64`` and
+``fakeregfile_32x46``. Both have separate read and write clocks, which are
+both tied to ``clk``. The kit gives them a typical Liberty view only (218 ps
+from clock to output, 50 ps setup and hold), so their timing carries a 10%
+derate and every figure that rests on them is an estimate. Their shipped
+simulation models have the wrong ports, so the project has its own in
+``sim/``.
+
+Pipelines
+---------
+
+Every input is registered at the pins and every output comes from a register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 52 24
+
+   * - Path
+     - Stages
+     - Bound
+   * - Write-back pass-through
+     - West pins, I0 capture, I1 corrected line, E0 flit register, east pins
+     - 3 cycles (at most 4)
+   * - Store match
+     - ``lsu_st_addr`` into S0, compare with every entry into S1,
+       ``l2_st_hit`` and the egress block from S1
+     - One cycle, register to register
+   * - Fill match
+     - ``lsu_fill_addr`` into F0, compare into F1, ``l2_fill_hit`` from F1
+     - One cycle
+   * - Demote
+     - Hint capture, queue write, queue read into a register, compare and
+       allocate, request west, answer into I0 and I1, staging write, pick,
+       staging read and launch, E0, east pins
+     - Throughput below
+   * - Snoop
+     - Capture, compare, response queue, staging read, E0
+     - One response a snoop
+
+The write-back bound leaves one spare cycle for wire. The placed design
+crosses the block in one cycle, so the spare cycle is not used.
+
+The store match is the known hard path. Its hit vector comes from 32
+comparators of 42 bits, and in the next cycle it blocks the launch, which
+steers the select of 640 flit bits. The launch also compares the S0 store
+and snoop addresses with the registered launch address in the same cycle.
+The allocation compares a queue read with every entry, so the queue read is
+registered first, because the register file alone spends 240 ps of the
+cycle with its derate.
+
+Entry life and races
+--------------------
+
+An entry goes through REQ, STAGED and SENT, with the cancelled phases
+REQ_CANCELLED and CANCEL_PENDING on the way. The *Dewberry-DME interface*
+document gives every transition, each match table and the races at the
+launch. The rules that close the design review's findings are these.
+
+* The launch entry is picked one cycle ahead into a register. A store or
+  snoop in S0 that matches its address, or an S1 hit on it, blocks the
+  launch and COMMIT (DR-1).
+* The L2 can answer absent, which frees the entry with no message (DR-2).
+* A snoop hit on a SENT entry holds the entry until the response has read
+  staging, and a clean entry is answered without data (DR-3).
+* An entry cancelled in REQ waits for the answer before it sends CANCEL
+  (DR-4).
+* A generation bit, flipped at each core reset, guards the acknowledgment
+  (DR-6).
+* COMMIT takes the update port in its launch cycle, and CANCELs wait in
+  their entries (DR-10).
+
+Throughput
+----------
+
+Sustained demote throughput is ``ENTRIES`` divided by the entry's occupancy,
+which the requirements set at 64 cycles for the LLC loop. The occupancy runs
+from the allocation cycle to the first cycle in which the entry can be
+allocated again. The block's own cycles in it are fixed by the pipeline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Step
+     - Owner
+     - Cycles
+   * - Allocation to request at the pins
+     - block
+     - 1
+   * - Request to answer at the pins
+     - L2 (testbench)
+     - 8
+   * - Answer to flit at the pins (I0, I1 and staging write, pick, launch)
+     - block
+     - 5
+   * - Flit to acknowledgment at the pins
+     - LLC (testbench)
+     - 48
+   * - Acknowledgment to reuse (capture, free)
+     - block
+     - 2
+   * - Entry occupancy
+     -
+     - 64
+
+With 32 entries that is one line every two cycles, 500 lines in 1,000
+cycles. The answer-to-flit latency is odd on purpose. A write-back takes
+three cycles from the west pins to the east pins, so when answers take every
+other ingress cycle and write-backs fill the rest, their flits fall on
+opposite egress cycles and do not delay each other.
+
+The testbench's workload run measures this. It sets ``THROTTLE.GAP`` to 1,
+so that allocations are two cycles apart, and prints
+``FIGURE demote_per_kcycle``, ``FIGURE tracker_entries`` and
+``FIGURE entry_loop_cycles`` over a steady window of at least 12,800 cycles.
+Write-backs in that run use at most half the egress slots.
+
+Resets
+------
+
+Each clock domain has its own reset, and either can be applied alone.
+
+A core reset (``rst_n``) clears the tracker, the queues and all credits, and
+resets the registers and counters. It is applied with the reset of the L2
+controller and of the mesh stop's port, which drop their pending snoops with
+it. During the reset and until ``lsu_hint_ready`` rises, no core-domain port
+takes a transfer and every valid output is low. AHB accesses during a core
+reset end with ERROR. The generation bit flips as the reset ends.
+
+A fabric reset (``frst_n``) resets the AHB slave alone. An access in flight
+across the handshake is completed on the core side and discarded on the
+fabric side. While the fabric is in reset, the slave takes no transfer.
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer in its own domain. All other flip-flops reset synchronously
+from the synchronized reset. Only control and valid bits are reset, so a
+reset never changes a line, an address or held crossing data that the other
+domain may still sample. The synchronized reset also forces the enable of
+every clock gate, so registers behind a gate see it. In test mode the
+synchronizers are bypassed, so that scan controls the reset.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 18 52
+
+   * - Clock
+     - Period
+     - Uncertainty (setup, hold)
+     - Loads
+   * - ``clk``
+     - 1.0 ns (10 ns in shift)
+     - 30 ps, 10 ps
+     - About 7,000 flip-flops and the 19 register files
+   * - ``fclk``
+     - 2.5 ns (10 ns in shift)
+     - 75 ps, 10 ps
+     - The AHB slave's fabric side
+
+``clk`` enters at the south centre. Its tree drives the flip-flops and the
+register files' clock pins from one register tree, with no separate macro
+tree. The west and east port registers hang on balanced branches, because
+port delays count from the mean clock arrival and registers on port paths
+must lie within 30 ps of it. Clock gates with a test enable sit at the root
+of every wide register group: the ingress line, the corrected line, the flit
+register, each tracker entry, the snoop queue and the counters. ``fclk``
+drives a small tree for the AHB slave.
+
+The two clocks are asynchronous. Each crossing is a four-phase request and
+acknowledge handshake through two-flop synchronizers, and the held address,
+write data and read data are qualified by it. The core reset state and the
+interrupt cross into ``fclk`` through synchronizers, and the interrupt is
+registered in ``fclk`` before the pin. Every crossing and asynchronous input
+is bounded by ``set_max_delay`` of at most 1.0 ns.
+
+Timing budgets
+--------------
+
+Port delays are the specification's and count from the mean clock arrival at
+the registers. The internal budget is what is left of the period after the
+outside delay and the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 18 34
+
+   * - Ports
+     - Clock
+     - Outside delay
+     - Inside budget
+   * - ``l2_*`` (west)
+     - ``clk``
+     - 400 ps
+     - 570 ps
+   * - ``lsu_*`` (west)
+     - ``clk``
+     - 550 ps
+     - 420 ps
+   * - ``mesh_*`` (east)
+     - ``clk``
+     - 450 ps
+     - 520 ps
+   * - ``ahb_*``, ``irq`` (north)
+     - ``fclk``
+     - 1.1 ns
+     - 1.325 ns
+   * - ``scan_*`` (south, shift)
+     - both, 10 ns
+     - 4.0 ns
+     - 5.97 ns
+
+The inside budget pays for the setup time or clock-to-output of the port
+register, the port buffer and the wire to the edge. The slow corner is SS at
+0.63 V and 100 C. Setup is checked there and hold at SS and FF, with 5%
+on-chip variation on cells and nets, early and late, and 10% on the register
+files. Cells are LVT, with SLVT where timing needs it, and SLVT stays at or
+below 32% of cells.
+
+Scan
+----
+
+Every flip-flop except the reset synchronizers' becomes a scan flip-flop
+after the floorplan. The chains are stitched by location after the first
+global placement: 16 chains on ``clk`` and one on ``fclk``, from
+``scan_in[i]`` to ``scan_out[i]``, with no chain crossing a clock and none
+ending on a synchronizer's first stage. The kit's scan flip-flops have only
+an inverted output, so a chain inverts at every stage it passes. The clock
+gates' test enable is ``scan_en``. In ``func``, ``scan_en`` and
+``test_mode`` are held at 0. In ``shift``, ``test_mode`` is held at 1 and
+``scan_en`` is left free and timed as a scan port, so that its tree and the
+shift paths through the clock gates are timed and repaired for hold.
+
+Floorplan
+---------
+
+The block is a rectangle 110.268 um wide and 154.440 um tall, 1.40 times
+taller than wide. The line runs from west to east in horizontal slices. It
+enters on the west edge, is captured and corrected in the ingress, is
+written to the staging macros in the middle of the lower band and leaves
+from the flit register on the east edge at the height at which it came in.
+The intake queue sits in the upper west corner next to the hint pins, and
+the tracker, the L2 interface, the snoop unit and the registers take the
+band above the staging columns. The top 12.42 um holds no macro and no
+west or east pin, so that the strip outline can give it away.
+
+All lengths are in microns, and all coordinates count from the lower left
+corner of the die.
+
+Outline and utilization
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline is sized from the synthesized netlist at 42% utilization,
+counting cells, taps and macros over the core. The scan swap is counted,
+because it takes place in the floorplan stage.
+
+===================================================== ===========
+Item                                                  Area (um2)
+===================================================== ===========
+Standard cells of the synthesized netlist (24,500)      3,467.3
+Growth of the scan swap (4,814 flops)                     350.9
+Taps and row end caps (4,164)                             121.4
+Staging macros, 15 of 6.080 x 16.800                    1,532.2
+Intake macros, 4 of 8.360 x 33.600                      1,123.6
+Total                                                   6,595.4
+Core at 42%                                            15,703
+===================================================== ===========
+
+A core of 15,703 um2 at 1.4 times its width is 105.9 um wide. The core is
+rounded to 105.948 um (981 steps of 0.108 um, a multiple of both the site
+width and the M1 and M3 pitch) and 150.120 um (556 rows of 0.270 um), and
+it sits 2.160 um inside the die on each side (8 rows, 20 steps of 0.108 um),
+which gives the die of 110.268 by 154.440 um. Rows are ASAP7 rows of 1,962
+sites of 0.054 by 0.270 um. Routing tracks take the pitch of each layer from
+the technology LEF, with the first track half a minimum width from the
+origin, and M2 has six tracks inside each row and one on its rail.
+
+The plan's estimate was 48,000 placed cells in about 125 by 175 um. The
+first synthesis gave 24,519 cells at 32 entries, 21,124 at 24 and 17,598 at
+16, about 430 cells an entry, so no size from 16 to 32 comes near 48,000.
+``ENTRIES`` stays at 32, which the throughput needs, and the planned size is
+corrected to about 33,000 placed cells after the clock tree and repair, in
+the outline above.
+
+================================== ============ ============
+Figure                             Base         Strip
+================================== ============ ============
+Die (um)                           110.268 x    110.268 x
+                                   154.440      142.020
+Core (um)                          105.948 x    105.948 x
+                                   150.120      137.700
+Rows                               556          510
+Utilization after the scan swap    41.5%        45.2%
+Utilization after placement repair 42.6%        46.4%
+================================== ============ ============
+
+The floorplan check holds the placed utilization within 2 points of 42% in
+the base outline, and of 45.8% in the strip outline, which is 42% scaled by
+the loss of core height.
+
+Pin plan
+~~~~~~~~
+
+West and east pins alternate between M4 and M6 on the routing tracks of
+their layer, and north and south pins are on M5. Every pin is a stub of
+0.200 um into the die, as wide as its layer. Side pins avoid the M6 tracks
+under the straps of the power grid.
+
+======= ===== ======================================= ================== ============
+Edge    Pins  Ports                                   Span (um)          Pitch (um)
+======= ===== ======================================= ================== ============
+West    640   ``l2_in_hdr``, ``l2_in_line``           y 2.700 to 76.900  0.116
+West    239   ``l2_in_valid``, ``l2_wb_credit``,      y 76.900 to        0.115
+              ``l2_req_*``, ``l2_upd_*``, hits,       104.400
+              ``lsu_*`` (hints last)
+East    640   ``mesh_tx_flit``                        y 2.700 to 76.900  0.116
+East    67    ``mesh_tx_valid``, ``mesh_tx_credit``,  y 76.900 to        0.410
+              ``mesh_snp_*``, ``mesh_ack*``           104.400
+North   83    ``ahb_*``, ``irq``                      x 27.900 to 82.380 0.664
+South   40    clocks, resets, scan                    x 6.012 to 104.316
+======= ===== ======================================= ================== ============
+
+The line band holds the flit in bit order from the bottom. Flit bit f
+enters on ``l2_in_hdr[f]`` (f below 64) or ``l2_in_line[f-64]`` and leaves on
+``mesh_tx_flit[f]`` at the same height and on the same layer, so each
+SEC-DED granule (line bits 72g to 72g+71) forms a slice 8.35 um tall and the
+pass-through runs straight across. The header slice at the bottom is
+7.42 um tall. The west control pins sit above the line band with the hint
+pins at the top, right below the intake macros. All west and east pins stay
+below 104.4 um, well under 0.80 of the base height (123.552 um) and under
+the top tenth of the strip outline (127.818 um).
+
+``clk`` enters at the south centre (x 55.164), with ``fclk`` 1.06 um east of
+it and the resets, ``scan_en`` and ``test_mode`` within 3.3 um. The south
+edge is cut into sixteen equal strips, and ``scan_in[i]`` and ``scan_out[i]``
+stand under the left and right halves of strip i. The ``fclk`` chain has its
+pins 4.3 and 5.4 um east of the centre.
+
+Macro plan
+~~~~~~~~~~
+
+The fifteen staging macros stand in three columns of five, in the bit order
+of the flit from the bottom. Each row holds three consecutive macros from
+west to east. The bottom row holds line bits 0 to 45 and the two macros of
+the side word, which holds the demote header, at its east end. All staging
+macros are mirrored (MY), so their pins face east, where the read data
+leaves for the flit register. The write data comes from the west and crosses
+its macro on M6 or in the channel below it.
+
+The four intake macros stand in one row in the upper west corner, right
+above the hint pins and below the macro limit. They face each other in pairs
+(MY and R0) across a channel that holds their pins. The plan had placed them
+between the ingress and the staging columns, but in the smaller outline
+there they overflowed global routing (1,394 tracks low, 126 high, against 26
+in the corner).
+
+================ ============ ============================ ==========
+Macros           Orientation  Lower left corners (um)      Top (um)
+================ ============ ============================ ==========
+Staging columns  MY           x 51.840, 65.920, 80.000     112.320
+Staging rows                  y 4.320, 27.120, 49.920,
+                              72.720, 95.520
+Intake           MY, R0, MY,  x 2.160, 16.240, 24.600,     138.912
+                 R0           38.680 at y 105.312
+================ ============ ============================ ==========
+
+Every macro lies below 0.90 of the base height (138.996 um), so the strip
+outline keeps the same macro placement. Macro y coordinates are multiples of
+0.048 um, which puts the macro pins on the M4 tracks. Rows are cut 1.08 um
+beside and 0.54 um above and below each macro. Macro edges are kept off the
+M5 straps, so every M5 strap over a macro lands fully on its M4 supply
+stripes.
+
+Channels
+~~~~~~~~
+
+================================ ========== =====================================
+Channel                          Width (um) Use
+================================ ========== =====================================
+Between staging rows             6.000      Soft blockage, M2 and M4 across the
+                                            column
+Between staging columns          8.000      Macro pins, cells in 5.8 um row
+                                            pieces
+Between intake macros that face  5.720      Macro pins
+Intake row to first column       4.800      Halos only
+================================ ========== =====================================
+
+Row pieces shorter than 14 um beside the macros are kept and get a tap at
+each end, so every cell lies within 25 um of a tap in its own row (30 um
+allowed).
+
+M6 budget
+~~~~~~~~~
+
+Over a staging macro only M6 runs east to west, because M4 is obstructed and
+M5 and M7 run north to south. Each macro row of a column is crossed by the
+corrected line on its way to the flit register (138 bits a row) and by the
+read data of the columns to its west (46 bits a macro), which makes about
+1,100 to 1,300 crossings a column. The five macros of a column are 84 um
+tall and have 1,312 M6 tracks, of which 92% are clear of the grid's M6
+straps. The 6 um channels between rows add M2 and M4 tracks across the
+column.
+
+Global routing holds back 45% of the M6 capacity over the staging macros,
+so that crossings move into the channels, and 25% on every signal layer. M6
+use over the macros is the share of clear M6 tracks, gcell by gcell, that
+carry a global route. It must stay below 60%.
+
+Power grid
+~~~~~~~~~~
+
+============= ========== ========== ============ ========================
+Layer         Width (um) Pair pitch Offset (um)  Extent
+                         (um)
+============= ========== ========== ============ ========================
+M1 and M2     0.018      rails      rows         Every row
+M5            0.120      5.400      1.350        Whole core, over macros
+M6            0.288      10.800     2.700        Whole core, over macros
+M7            0.288      10.800     2.700        Whole core
+M8 (pins)     1.600      10.800     4.000        12 pairs, below 131.16
+============= ========== ========== ============ ========================
+
+Pitches are for a VDD and VSS pair, with VSS half a pitch above or right of
+VDD, and offsets count from the lower left corner of the core to the centre
+of the first VDD strap. The macros' supply pins are M4 stripes, which the M5
+straps reach through M4 to M5 vias. M6 to M7 vias take a cut pitch of 0.340
+by 0.080 um and M7 to M8 vias 0.080 um, which keeps the 45 nm cut spacing of
+the rule deck. M8 and M9 get the resistance of the kit's extraction rules,
+since the platform gives them none. Signals stop at M7.
+
+The M8 straps are the block's supply pins. They lie only below 0.90 of the
+base height, counted from the bottom of the core, so the strip outline keeps
+every one of them and its pin diff shows no supply change. The top band is
+fed through M5, M6 and M7 from the top M8 pair.
+
+The static IR drop may take 3% of the supply on each rail. Because the drops
+of the levels add, the budget is shared between the block, from its M8 pins
+to the cells, and the chip's M9 grid and bumps above it. At the assumed 2 mW
+for each 32x46 macro and 3 mW for each 128x64 macro, and about 11 mW for the
+logic (an estimate at the typical corner with 10% activity before the clock
+tree), each rail carries about 76 mA. The sign-off run measures the block's
+drop from the feed points where the chip's M9 grid crosses the M8 straps.
+
+Strip outline
+-------------
+
+The strip outline keeps the netlist, the macros and the west, east and south
+pins. The die loses its top 46 rows (12.42 um, 8.04% of the height), so it
+is 142.020 um tall. The north pins move down with the edge by 12.42 um, in
+the same order and at the same x. The core keeps its margin, so it loses the
+same 46 rows. Cells, scan chains, the tree and the routes are made again.
+
+When you compare the pins of the placed strip outline with those of the
+base, the diff lists 83 moved pins, all on the north edge, each straight
+down by 12.42 um, and no change on the west, east or south edges or to the
+supply pins.
+
+Protocol models
+---------------
+
+The demote protocol and the tracker's pipeline were checked in two Murphi
+models before the tracker's RTL was trusted. ``make model`` builds and runs
+both, outside CI, and fails on any violated invariant, deadlock, unexpected
+message or a run over five minutes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Model
+     - Covers
+     - Leaves out
+   * - Messages (``models/dme_messages.m``)
+     - The L2 (M, S or I per line, demote-pending, one store waiting, miss
+       and fill states), this block's entries in all six phases with the
+       generation, and the LLC (sharer record, data up to date, snoop
+       collection). Stores, loads and fills with the retry after a fill
+       hit, write-backs, repeated hints, invalidating snoops, and a core
+       reset with acknowledgments in flight. Two entries and two lines.
+     - No E state, so no DOWNGRADE. Other cores only as snoops. One miss
+       and one snoop outstanding. No queue, throttle, enable, credits or
+       ECC. A core reset only with nothing in flight to the LLC.
+   * - Pipeline (``models/dme_pipeline.m``)
+     - Cycle by cycle: S0 and S1 for stores and snoops, I0 and I1 for
+       answers, the acknowledgment stage, the pick and launch register
+       with its S0 and S1 blocks, the update port (COMMIT first, CANCEL
+       lowest tag first), the ordered snoop response queue ahead of
+       launches, flit credits, the generation and core reset. Two entries
+       and two lines.
+     - No line data. One flit credit and two snoop credits. A credit is
+       usable one cycle after its return. No intake queue and no ready
+       delay after reset.
+
+Each checks ownership (the LLC's record of the core agrees with the L2 once
+messages have landed), data (a write-through carries the latest line, and a
+response reads a slot that still holds its line), order (CANCEL after its
+answer, never a store hit together with COMMIT, a tag reused only after its
+CANCEL) and progress (every entry frees and every snoop gets exactly one
+response). The message model explores about 6.0 million states in 214 s,
+and the pipeline model 0.59 million in 267 s, each on two threads.
+
+What the models found is now part of the *Dewberry-DME interface* document.
+
+* Two snoop hits on one SENT entry, with the acknowledgment between their
+  responses, freed the slot under the second response when one
+  snoop-pending bit was kept. The entry now stays snoop-pending until the
+  last queued response has read staging.
+* With the S0 compare against the launch address removed, a store got a
+  hit in the same cycle as COMMIT (DR-1). With CANCEL sent as soon as a
+  store hit an entry in REQ, CANCEL reached the L2 ahead of the request's
+  answer (DR-4). Both guards stay.
+* A core reset clears the tracker while demote flits may still be on the
+  mesh. A snoop or a new miss for such a line then finds no entry, and two
+  resets close together let an old acknowledgment match the one-bit
+  generation again. The specification therefore asks the neighbors to keep
+  two core resets further apart than the LLC's longest acknowledgment
+  latency, and the L2 to send no miss to the LLC until that time has
+  passed after a reset.
+* The models needed the L2 to take a store result before a request of the
+  same cycle, the mesh to keep this block's flits for one line in order,
+  and the LLC to keep its fills and acknowledgments to one core in order.
+  The interface document lists these as expectations of the neighbors.
+
+Each of these sequences is a directed test of the testbench.
+
+Verification
+------------
+
+The testbench (``tb/``) is written from the *Dewberry-DME interface*
+document by someone who did not write the RTL. Its reference model predicts
+the block's outputs transaction by transaction, checks every cycle that the
+interface fixes, and checks the invariants where the order is free. Each run
+has a watchdog and ends with ``BENCH PASS`` or ``BENCH FAIL``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - What it covers
+   * - ``workload``
+     - Sustained demotes at ``THROTTLE.GAP`` 1 with write-backs in the free
+       ingress cycles. Prints the throughput figures and gives the activity
+       for power.
+   * - ``reset_core``
+     - Core reset alone in mid-traffic, acknowledgments of the old
+       generation after it, AHB accesses during it, and a transfer in the
+       first cycle after it (DR-6, DR-8).
+   * - ``reset_fabric``
+     - Fabric reset alone during AHB accesses, and the first access after
+       it (DR-8).
+   * - ``ecc``
+     - Single, double and check-bit errors in write-backs and demote data,
+       poison, ``ECC_STATUS``, the counters and ``irq``.
+   * - ``races``
+     - Stores, snoops and fills against every phase, in S0 and S1 of the
+       launch cycle, snoop hits on clean and dirty SENT entries, a store
+       right after the request with a slow answer, and a store hit, a snoop
+       hit and a launch in one cycle (DR-1, DR-3, DR-4, DR-10).
+   * - ``hints``
+     - Duplicates back to back and far apart, a hint after a write-back,
+       the queue full, every entry busy, and ``DEMOTE_EN`` and ``THROTTLE``
+       changed under traffic (DR-2).
+   * - ``credits``
+     - Flit and snoop credits withheld and returned late, and a snoop
+       response held back across the acknowledgment (DR-3).
+   * - ``registers``
+     - Every register's reset value, access type, W1C bits, wrong sizes and
+       unlisted offsets.
+   * - ``random`` (three seeds)
+     - Mixed traffic of every kind against the reference model.
+
+An assertion in every run checks that each write-back leaves the east pins
+at most four cycles after it reached the west pins, and the reference model
+checks the exact three. The four-state reset check
+(``tests/xcheck/dme_xcheck_tb.sv``) resets the block from an unknown state
+and checks that no valid, ready, hit, credit, response or interrupt output
+is unknown after the reset.

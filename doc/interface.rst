@@ -498,7 +498,8 @@ Fabric reset
 counters, keeps running. While ``frst_n`` is low, and for two ``fclk``
 cycles after it rises, the slave holds ``ahb_hreadyout`` high, ``ahb_hresp``
 low and ``irq`` low, and takes no transfer. A transfer in those cycles ends
-at once with OKAY and has no effect. An access in flight across the handshake when the fabric reset
+at once with OKAY and has no effect, and the read data of such a transfer
+are not defined. An access in flight across the handshake when the fabric reset
 arrives is completed on the core side, so a write takes effect, and is
 discarded on the fabric side. The first access after the reset may wait
 until that handshake has closed, and is then served normally.

@@ -4,10 +4,13 @@
 # Synchronizers between clk and fclk
 # The request, acknowledge, core reset state and interrupt each enter the
 # other domain through the first stage of a two-flop synchronizer. Bound the
-# path into that stage to one core period, without clock latency, and drop
-# its hold check, since the stage samples an unrelated clock's data.
+# path from the other domain's register into that stage to one core period,
+# without clock latency, and drop its hold check, since the stage samples an
+# unrelated clock's data. In shift the core reset synchronizer is bypassed,
+# so rst_n reaches one first stage straight from its pin, which the shift
+# constraints time with the scan budget instead.
 set first_stages [get_pins u_regs.u_*_sync.first_stage*/D]
-set_max_delay 1000 -ignore_clock_latency -to $first_stages
+set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock_pins] -to $first_stages
 set_false_path -hold -to $first_stages
 
 # Held request, from fclk into clk

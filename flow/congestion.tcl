@@ -1,11 +1,36 @@
 # Congestion figures
 
 set block [ord::get_db_block]
-set report_file $layout_dir/congestion.rpt
+if {![info exists congestion_stage]} {
+    set congestion_stage congestion
+}
+set report_file $layout_dir/$congestion_stage.rpt
 
 # Route globally and keep the router's table of layers
-tee -variable route_log [list global_route -allow_congestion -verbose \
-    -congestion_report_file $layout_dir/congestion_overflow.rpt]
+# A stage that must end without overflow sets congestion_route_options
+# without -allow_congestion.
+if {![info exists congestion_route_options]} {
+    set congestion_route_options -allow_congestion
+}
+tee -variable route_log [list global_route {*}$congestion_route_options -verbose \
+    -congestion_report_file $layout_dir/${congestion_stage}_overflow.rpt]
+
+# Read the overflow of the last round
+# Edges over the capacity that the layer adjustments leave still have free
+# tracks. Edges short of tracks are overflow that detailed routing cannot
+# take.
+set short_edges ""
+set adjusted_edges 0
+foreach line [split $route_log "\n"] {
+    regexp {(\d+) edges short of tracks} $line -> short_edges
+    regexp {(\d+) gcell edges exceed the adjusted capacity} $line -> adjusted_edges
+}
+if {$short_edges eq ""} {
+    error "the global route gave no overflow count"
+}
+set overflow_line "Overflow: $short_edges gcell edges short of tracks, $adjusted_edges over the adjusted capacity with free tracks"
+puts "congestion: $overflow_line"
+
 set table {}
 set in_table 0
 foreach line [split $route_log "\n"] {
@@ -62,9 +87,9 @@ proc free_tracks {low high} {
 
 # Read the M6 routes from the guides
 # Guides are boxes of whole gcells, and the most common M6 box height is
-# the gcell size.
-write_guides $layout_dir/route.guide
-set guides [open $layout_dir/route.guide]
+# the gcell size. The file stays for the picture of the stage.
+write_guides $layout_dir/$congestion_stage.guide
+set guides [open $layout_dir/$congestion_stage.guide]
 set m6_boxes {}
 set net_name ""
 while {[gets $guides line] >= 0} {
@@ -75,7 +100,6 @@ while {[gets $guides line] >= 0} {
     }
 }
 close $guides
-file delete $layout_dir/route.guide
 set heights [dict create]
 foreach box $m6_boxes {
     dict incr heights [expr {[lindex $box 4] - [lindex $box 2]}]
@@ -141,6 +165,8 @@ puts $out "Global route of the $variant outline"
 puts $out ""
 puts $out [join $table "\n"]
 puts $out ""
+puts $out $overflow_line
+puts $out ""
 puts $out [join $column_lines "\n"]
 puts $out [format "M6 use over the staging macros, worst column: %.1f %% (limit 60 %%)" $worst]
 close $out
@@ -148,3 +174,8 @@ foreach line $column_lines {
     puts "congestion: $line"
 }
 puts "congestion: wrote $report_file"
+
+# Draw the congestion map
+set guide_file $layout_dir/$congestion_stage.guide
+set map_file $layout_dir/$congestion_stage.png
+source $flow_dir/congestion_map.tcl

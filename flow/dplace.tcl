@@ -14,6 +14,18 @@ source $flow_dir/parasitics.tcl
 set_dont_use $dont_use_cells
 source $flow_dir/routing.tcl
 
+# Buffer the inputs
+# The buffer tool leaves out inputs under case analysis, such as scan_en
+# in the functional mode, so those get theirs by hand.
+source $flow_dir/port_buffers.tcl
+buffer_ports -inputs -buffer_cell $port_buffer
+foreach port [unbuffered_inputs] {
+    insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects [get_ports $port]] \
+        -buffer_name ${port}_input -net_name ${port}_input
+    puts "dplace: buffered input $port by hand"
+}
+puts "dplace: [keep_input_buffers] input buffers kept from later repairs"
+
 # Repair slew, load and fanout
 # This also gives scan_en its buffer tree, now that the chains are in.
 estimate_parasitics -placement

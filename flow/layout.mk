@@ -7,16 +7,25 @@
 .SECONDEXPANSION:
 
 layout_env = LAYOUT_VARIANT=$(1) LAYOUT_DIR=$(BUILD)/$(1) THREADS=$(THREADS) \
-	NETLIST=$(SYNTH_NETLIST) FUNC_SDC=$(FUNC_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	NETLIST=$(SYNTH_NETLIST) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
 	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" \
-	SLOW_LIBS="$(SLOW_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" DONT_USE_CELLS="$(DONT_USE_CELLS)"
+	SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" TYPICAL_LIBS="$(TYPICAL_LIBS)" \
+	MACRO_LIBS="$(MACRO_LIBS)" DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
 FLOORPLAN_SCRIPTS = flow/settings.tcl flow/floorplan.tcl flow/tracks.tcl flow/macros.tcl \
 	flow/grid.tcl flow/pins.tcl flow/scan_swap.tcl
 GPLACE_SCRIPTS = flow/settings.tcl flow/gplace.tcl flow/parasitics.tcl flow/routing.tcl \
 	flow/scan_stitch.tcl flow/supply_check.tcl
 DPLACE_SCRIPTS = flow/settings.tcl flow/dplace.tcl flow/parasitics.tcl flow/routing.tcl \
-	flow/supply_check.tcl flow/congestion.tcl
+	flow/supply_check.tcl flow/congestion.tcl flow/congestion_map.tcl flow/port_buffers.tcl
+TIMING_SCRIPTS = flow/settings.tcl flow/corners.tcl flow/modes.tcl flow/parasitics.tcl \
+	flow/routing.tcl flow/supply_check.tcl flow/timing_report.tcl
+CTS_SCRIPTS = $(TIMING_SCRIPTS) flow/cts.tcl flow/clock_nets.tcl flow/clock_report.tcl
+GROUTE_SCRIPTS = $(TIMING_SCRIPTS) flow/groute.tcl flow/congestion.tcl flow/congestion_map.tcl
+ROUTE_SCRIPTS = $(TIMING_SCRIPTS) flow/route.tcl flow/pin_access.tcl flow/route_check.tcl
+ECO_SCRIPTS = $(TIMING_SCRIPTS) flow/eco.tcl flow/pin_access.tcl flow/route_check.tcl flow/clock_report.tcl \
+	flow/port_buffers.tcl
+HANDOFF_SCRIPTS = flow/settings.tcl flow/handoff.tcl flow/corners.tcl flow/modes.tcl
 
 # Run one stage script of an outline
 # The log stays beside the database, and its tail is shown on a failure.
@@ -43,11 +52,82 @@ $(BUILD)/%/placed.odb $(BUILD)/%/placed.def $(BUILD)/%/placed.v $(BUILD)/%/timin
 	$(call LAYOUT_STAGE,dplace)
 	@grep -h "worst" $(BUILD)/$*/timing.rpt $(BUILD)/$*/congestion.rpt
 
+# Clock tree, timing repair and legal placement
+$(BUILD)/%/cts.odb $(BUILD)/%/cts.rpt: $(BUILD)/%/placed.odb $$(FUNC_SDC) $$(SHIFT_SDC) $(CTS_SCRIPTS)
+	$(call LAYOUT_STAGE,cts)
+	@grep -h "^Worst" $(BUILD)/$*/cts.rpt
+
+# Global route, repair and congestion
+$(BUILD)/%/groute.odb $(BUILD)/%/groute.def $(BUILD)/%/groute.rpt $(BUILD)/%/groute_congestion.rpt \
+		$(BUILD)/%/groute_congestion.png: \
+		$(BUILD)/%/cts.odb $$(FUNC_SDC) $$(SHIFT_SDC) $(GROUTE_SCRIPTS)
+	$(call LAYOUT_STAGE,groute)
+	@grep -h "^timing:\|worst column" $(BUILD)/$*/groute.log
+
+# Detailed route and fill
+$(BUILD)/%/route.odb $(BUILD)/%/route.rpt: $(BUILD)/%/groute.odb $$(FUNC_SDC) $$(SHIFT_SDC) $(ROUTE_SCRIPTS)
+	$(call LAYOUT_STAGE,route)
+	@grep -h "^route check\|^timing:.*WNS" $(BUILD)/$*/route.log
+
+# Repair on the routed design, fill and the final views
+$(BUILD)/%/final.odb $(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.rpt: \
+		$(BUILD)/%/route.odb $$(FUNC_SDC) $$(SHIFT_SDC) $(ECO_SCRIPTS)
+	$(call LAYOUT_STAGE,eco)
+	@grep -h "^route check\|^timing:.*WNS\|^clocks: worst\|without a buffer" $(BUILD)/$*/eco.log
+
+# GDS of the final DEF
+# KLayout merges the kit's cell layouts into the routed DEF with the
+# platform's layer map. The register files have no layout and stay black
+# boxes.
+KLAYOUT ?= klayout
+CELL_GDS = $(foreach vt,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+empty :=
+STREAM_ALLOW_EMPTY = $(subst $(empty) $(empty),|,$(MACROS))
+
+$(BUILD)/%/final.gds: $(BUILD)/%/final.def flow/stream.py
+	@echo "layout: GDS of $*"
+	@$(KLAYOUT) -zz -r flow/stream.py -rd def_file=$< -rd gds_file=$@ \
+	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd "lef_files=$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd "cell_gds_files=$(CELL_GDS)" \
+	  -rd "allow_empty=$(STREAM_ALLOW_EMPTY)" -rd top_cell=$(TOP) > $(BUILD)/$*/stream.log 2>&1 \
+	  || { rm -f $@; tail -20 $(BUILD)/$*/stream.log; exit 1; }
+	@grep -h "^stream: wrote" $(BUILD)/$*/stream.log
+
+# Hand-off views
+# The constraints, abstract and netlist come from one session, and each
+# corner's parasitics and timing model from a session of its own.
+HANDOFF_CORNERS = SS TT FF
+
+$(BUILD)/%/handoff/dme.sdc $(BUILD)/%/handoff/model.sdc $(BUILD)/%/handoff/dme.lef: \
+		$(BUILD)/%/final.odb $$(FUNC_SDC) $$(SHIFT_SDC) $(HANDOFF_SCRIPTS)
+	$(call LAYOUT_STAGE,handoff)
+
+$(BUILD)/%/handoff/dme_SS.lib: $(BUILD)/%/handoff/model.sdc flow/settings.tcl flow/handoff_model.tcl
+	@for corner in $(HANDOFF_CORNERS); do \
+	  echo "layout: $$corner model of $*"; \
+	  HANDOFF_CORNER=$$corner $(call layout_env,$*) $(PNR_RUN) flow/handoff_model.tcl \
+	    > $(BUILD)/$*/handoff_$$corner.log 2>&1 || { tail -20 $(BUILD)/$*/handoff_$$corner.log; exit 1; }; \
+	done
+
+$(BUILD)/%/handoff/dme.gds: $(BUILD)/%/final.gds
+	cp $< $@
+
+# Pin-location diff of the final strip outline against the final base
+$(BUILD)/strip/handoff/pin_diff.txt: $(BUILD)/base/final.def $(BUILD)/strip/final.def flow/pin_diff.py
+	@mkdir -p $(@D)
+	python3 flow/pin_diff.py $(BUILD)/base/final.def $(BUILD)/strip/final.def --output $@
+
 # Picture of the placed design
 $(BUILD)/%/layout.png: $(BUILD)/%/placed.def flow/picture.tcl flow/settings.tcl
 	@echo "layout: picture of $*"
 	@$(call layout_env,$*) $(PICTURE_RUN) flow/picture.tcl > $(BUILD)/$*/picture.log 2>&1 \
 	  || { tail -20 $(BUILD)/$*/picture.log; exit 1; }
+
+# Picture of the routed design
+$(BUILD)/%/final.png: $(BUILD)/%/final.def flow/picture.tcl flow/settings.tcl
+	@echo "layout: picture of the routed $*"
+	@$(call layout_env,$*) PICTURE_STAGE=final $(PICTURE_RUN) flow/picture.tcl > $(BUILD)/$*/final_picture.log 2>&1 \
+	  || { tail -20 $(BUILD)/$*/final_picture.log; exit 1; }
 
 # Pin-location diff of the strip outline against the base
 $(BUILD)/strip/pin_diff.txt: $(BUILD)/base/placed.def $(BUILD)/strip/placed.def flow/pin_diff.py
@@ -61,11 +141,20 @@ check-floorplan: $$(BUILD)/$$(VARIANT)/$$(EARLY_STAGE).def $$(BUILD)/$$(VARIANT)
 	@$(call layout_env,$(VARIANT)) CHECK_DEF=$< $(OPENROAD) -threads $(THREADS) -no_splash -exit \
 	  scripts/check_floorplan.tcl 2>&1 | grep -v "^\[INFO"
 
+# The final layout of one outline, and its hand-off views
+final: $(BUILD)/$(VARIANT)/final.def $(BUILD)/$(VARIANT)/final.v $(BUILD)/$(VARIANT)/final.gds \
+	$(BUILD)/$(VARIANT)/final.png
+
+handoff: final $(addprefix $(BUILD)/$(VARIANT)/handoff/,dme.sdc dme.lef dme_SS.lib dme.gds) \
+	$(if $(filter strip,$(VARIANT)),$(BUILD)/strip/handoff/pin_diff.txt)
+
 # The placed layout of one outline, with its picture, and the diff of both
 layout: $(BUILD)/$(VARIANT)/placed.def $(BUILD)/$(VARIANT)/placed.v $(BUILD)/$(VARIANT)/layout.png
 
 layout-all: $(BUILD)/base/layout.png $(BUILD)/strip/layout.png $(BUILD)/strip/pin_diff.txt
 
-.PHONY: check-floorplan layout layout-all
+.PHONY: check-floorplan layout layout-all final handoff
 .NOTINTERMEDIATE: $(BUILD)/%/floorplan.odb $(BUILD)/%/gplace.odb $(BUILD)/%/scan_chains.txt \
-	$(BUILD)/%/placed.odb $(BUILD)/%/placed.def $(BUILD)/%/placed.v
+	$(BUILD)/%/placed.odb $(BUILD)/%/placed.def $(BUILD)/%/placed.v $(BUILD)/%/cts.odb \
+	$(BUILD)/%/groute.odb $(BUILD)/%/groute.def $(BUILD)/%/route.odb $(BUILD)/%/final.odb \
+	$(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.gds $(BUILD)/%/handoff/model.sdc

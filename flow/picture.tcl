@@ -3,15 +3,21 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
 
-# Read the placed design
+# Read the design of the stage
+# PICTURE_STAGE names it: placed by default, or final for the routed one.
+set stage placed
+if {[info exists ::env(PICTURE_STAGE)]} {
+    set stage $::env(PICTURE_STAGE)
+}
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef
 }
-read_def $layout_dir/placed.def
+read_def $layout_dir/$stage.def
 
 # Draw cells, macros and pins
 # The supply nets would hide the cells at this size, so they are left out.
+set picture [expr {$stage eq "placed" ? "$layout_dir/layout.png" : "$layout_dir/$stage.png"}]
 save_image -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-    -resolution 0.1 $layout_dir/layout.png
-puts "picture: wrote $layout_dir/layout.png"
+    -resolution 0.1 $picture
+puts "picture: wrote $picture"

@@ -20,8 +20,12 @@ set tech_lef [required_env TECH_LEF]
 set cell_lefs [required_env CELL_LEFS]
 set macro_lefs [required_env MACRO_LEFS]
 set slow_libs [concat [required_env SLOW_LIBS] [required_env MACRO_LIBS]]
+set fast_libs [concat [required_env FAST_LIBS] [required_env MACRO_LIBS]]
+set typical_libs [concat [required_env TYPICAL_LIBS] [required_env MACRO_LIBS]]
 set rc_script [file join [required_env PLATFORM_DIR] setRC.tcl]
+set rc_rules [file join [required_env PLATFORM_DIR] rcx_patterns.rules]
 set func_sdc [required_env FUNC_SDC]
+set shift_sdc [required_env SHIFT_SDC]
 set dont_use_cells [required_env DONT_USE_CELLS]
 set site asap7sc7p5t
 set row_height 0.270
@@ -114,3 +118,46 @@ set staging_m6_adjustment 0.45
 
 # Placement
 set place_density 0.60
+set port_buffer BUFx2_ASAP7_75t_L
+
+# Clock tree
+# Port registers must sit within 30 ps of the mean clock arrival at every
+# corner, and the skew limit leaves room for routing within that. Clock
+# pins may see at most 60 ps of slew at the typical corner. The tree aims
+# 50 ps at the register pins and holds every clock net to 60 ps, both at
+# the slow corner. Times in ps.
+set port_register_limit 30
+set clock_max_skew 25
+set clock_max_slew 50
+set clock_net_max_slew 60
+set clock_root_buffer BUFx4_ASAP7_75t_L
+
+# Repair after the tree
+# The hold margin covers the change from estimated to extracted wires.
+set cts_setup_margin 0
+set cts_hold_margin 10
+
+# Global route
+# Every round against overflow runs, rather than ending once two rounds
+# gain little.
+set congestion_iterations 50
+set groute_setup_margin 0
+set groute_hold_margin 8
+
+# Detailed route and fill
+# M5 keep-outs reach this far to either side of the register files' pin
+# edges while routing.
+set pin_keepout_reach 0.100
+
+# Fillers of both threshold flavours, so that each row keeps its implant
+# layers continuous. Decap cells carry M1 shapes that routed wires could
+# meet, so they are not used.
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# ECO on the routed design
+# Margins on extracted wires. The hold margin also covers the 4 to 6 ps by
+# which flat timing at the top level reads hold inside a block worse than
+# the block's own timing does.
+set eco_rounds 3
+set eco_setup_margin 10
+set eco_hold_margin 10

@@ -194,3 +194,17 @@ reason = "held address, write flag and data load a fclk cycle before the request
 scheme = "qualified"
 from = ["u_regs.read_data*"]
 reason = "held read data load in the access cycle, and the fabric side loads them only on the synchronized acknowledge"
+
+# Power and static IR drop
+# The block is fed where the chip's M9 grid crosses its M8 supply straps.
+# The M9 straps are vertical, in VDD and VSS pairs at a pitch of 21.6 um,
+# VDD 5.4 um right of the core's left edge, so each rail has five feed
+# points on every one of its twelve M8 straps. The workload run's steady
+# window gives the activity.
+[power]
+mode = "func"
+workload = "test=workload"
+from_ns = "steady_start_ns"
+to_ns = "steady_end_ns"
+sources.VDD = [["M8", 7.560, 6.160], ["M8", 29.160, 6.160], ["M8", 50.760, 6.160], ["M8", 72.360, 6.160], ["M8", 93.960, 6.160], ["M8", 7.560, 16.960], ["M8", 29.160, 16.960], ["M8", 50.760, 16.960], ["M8", 72.360, 16.960], ["M8", 93.960, 16.960], ["M8", 7.560, 27.760], ["M8", 29.160, 27.760], ["M8", 50.760, 27.760], ["M8", 72.360, 27.760], ["M8", 93.960, 27.760], ["M8", 7.560, 38.560], ["M8", 29.160, 38.560], ["M8", 50.760, 38.560], ["M8", 72.360, 38.560], ["M8", 93.960, 38.560], ["M8", 7.560, 49.360], ["M8", 29.160, 49.360], ["M8", 50.760, 49.360], ["M8", 72.360, 49.360], ["M8", 93.960, 49.360], ["M8", 7.560, 60.160], ["M8", 29.160, 60.160], ["M8", 50.760, 60.160], ["M8", 72.360, 60.160], ["M8", 93.960, 60.160], ["M8", 7.560, 70.960], ["M8", 29.160, 70.960], ["M8", 50.760, 70.960], ["M8", 72.360, 70.960], ["M8", 93.960, 70.960], ["M8", 7.560, 81.760], ["M8", 29.160, 81.760], ["M8", 50.760, 81.760], ["M8", 72.360, 81.760], ["M8", 93.960, 81.760], ["M8", 7.560, 92.560], ["M8", 29.160, 92.560], ["M8", 50.760, 92.560], ["M8", 72.360, 92.560], ["M8", 93.960, 92.560], ["M8", 7.560, 103.360], ["M8", 29.160, 103.360], ["M8", 50.760, 103.360], ["M8", 72.360, 103.360], ["M8", 93.960, 103.360], ["M8", 7.560, 114.160], ["M8", 29.160, 114.160], ["M8", 50.760, 114.160], ["M8", 72.360, 114.160], ["M8", 93.960, 114.160], ["M8", 7.560, 124.960], ["M8", 29.160, 124.960], ["M8", 50.760, 124.960], ["M8", 72.360, 124.960], ["M8", 93.960, 124.960]]
+sources.VSS = [["M8", 18.360, 11.560], ["M8", 39.960, 11.560], ["M8", 61.560, 11.560], ["M8", 83.160, 11.560], ["M8", 104.760, 11.560], ["M8", 18.360, 22.360], ["M8", 39.960, 22.360], ["M8", 61.560, 22.360], ["M8", 83.160, 22.360], ["M8", 104.760, 22.360], ["M8", 18.360, 33.160], ["M8", 39.960, 33.160], ["M8", 61.560, 33.160], ["M8", 83.160, 33.160], ["M8", 104.760, 33.160], ["M8", 18.360, 43.960], ["M8", 39.960, 43.960], ["M8", 61.560, 43.960], ["M8", 83.160, 43.960], ["M8", 104.760, 43.960], ["M8", 18.360, 54.760], ["M8", 39.960, 54.760], ["M8", 61.560, 54.760], ["M8", 83.160, 54.760], ["M8", 104.760, 54.760], ["M8", 18.360, 65.560], ["M8", 39.960, 65.560], ["M8", 61.560, 65.560], ["M8", 83.160, 65.560], ["M8", 104.760, 65.560], ["M8", 18.360, 76.360], ["M8", 39.960, 76.360], ["M8", 61.560, 76.360], ["M8", 83.160, 76.360], ["M8", 104.760, 76.360], ["M8", 18.360, 87.160], ["M8", 39.960, 87.160], ["M8", 61.560, 87.160], ["M8", 83.160, 87.160], ["M8", 104.760, 87.160], ["M8", 18.360, 97.960], ["M8", 39.960, 97.960], ["M8", 61.560, 97.960], ["M8", 83.160, 97.960], ["M8", 104.760, 97.960], ["M8", 18.360, 108.760], ["M8", 39.960, 108.760], ["M8", 61.560, 108.760], ["M8", 83.160, 108.760], ["M8", 104.760, 108.760], ["M8", 18.360, 119.560], ["M8", 39.960, 119.560], ["M8", 61.560, 119.560], ["M8", 83.160, 119.560], ["M8", 104.760, 119.560], ["M8", 18.360, 130.360], ["M8", 39.960, 130.360], ["M8", 61.560, 130.360], ["M8", 83.160, 130.360], ["M8", 104.760, 130.360]]

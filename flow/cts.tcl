@@ -1,0 +1,56 @@
+# Clock tree stage
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+puts "cts: $variant outline"
+
+# Read the placed design at both corners
+source $flow_dir/corners.tcl
+read_db $layout_dir/placed.odb
+read_sdc -mode func $func_sdc
+source $flow_dir/parasitics.tcl
+set_dont_use $dont_use_cells
+source $flow_dir/routing.tcl
+
+# Bound the slew on every clock net
+# The tree aims -max_slew at register pins only. The transition limit also
+# holds the nets up to the clock gates, whose pins reached 76 ps at the slow
+# corner without it.
+set_max_transition -clock_path $clock_net_max_slew [all_clocks]
+
+# Build the trees of clk and fclk
+# The register files' clock pins stay on clk while the tree is built. The
+# tree builder gives them leaf buffers of their own on the register
+# branches and balances them with the flops, whereas hanging the pins on
+# finished leaves afterwards overloads those leaves with 50 fF each.
+estimate_parasitics -placement
+clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew
+
+# Give a clock a buffer where the builder left it without a tree
+source $flow_dir/clock_nets.tcl
+
+# Time both modes on the tree
+source $flow_dir/modes.tcl
+estimate_parasitics -placement
+puts "cts: after the tree"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Repair setup, then hold with a margin
+repair_timing -setup -setup_margin $cts_setup_margin
+repair_timing -hold -hold_margin $cts_hold_margin
+
+# Legalize
+detailed_placement
+check_placement -verbose
+global_connect
+source $flow_dir/supply_check.tcl
+
+# Report the tree and the timing
+estimate_parasitics -placement
+set report_file $layout_dir/cts.rpt
+source $flow_dir/clock_report.tcl
+source $flow_dir/timing_report.tcl
+
+write_db $layout_dir/cts.odb
+puts "cts: wrote $layout_dir/cts.odb"

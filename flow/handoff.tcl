@@ -1,0 +1,45 @@
+# Hand-off views
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+set handoff_dir $layout_dir/handoff
+file mkdir $handoff_dir
+puts "handoff: $variant outline into $handoff_dir"
+
+# Read the final design in both modes
+source $flow_dir/corners.tcl
+read_db $layout_dir/final.odb
+source $flow_dir/modes.tcl
+
+# Write the constraints of each mode
+# The written files hold the reference pins that the port delays count
+# from in this layout.
+write_sdc -mode func $handoff_dir/dme.sdc
+write_sdc -mode shift $handoff_dir/dme_shift.sdc
+
+# Write the constraints for the timing models
+# They leave out every driving cell. A model counts a port's driving cell
+# into its arcs, which makes hold at the top read better than flat timing
+# for the clock ports and the data ports alike, and the written lines name
+# the slow library, which the other corners' sessions do not hold.
+set source [open $handoff_dir/dme.sdc]
+set target [open $handoff_dir/model.sdc w]
+set dropped {}
+while {[gets $source line] >= 0} {
+    if {[regexp {^set_driving_cell .*\[get_ports \{([^\}]+)\}\]$} $line -> port]} {
+        lappend dropped $port
+        continue
+    }
+    puts $target $line
+}
+close $source
+close $target
+if {"clk" ni $dropped || "fclk" ni $dropped} {
+    error "dme.sdc gives no driving cell for clk and fclk, so the model constraints may be stale"
+}
+puts "handoff: model.sdc leaves out the driving cells of [llength $dropped] ports"
+
+# Write the abstract and the netlist
+write_abstract_lef $handoff_dir/dme.lef
+write_verilog -remove_cells $fill_cells $handoff_dir/dme.v
+puts "handoff: wrote dme.sdc, dme_shift.sdc, model.sdc, dme.lef and dme.v"

@@ -148,12 +148,21 @@ final: $(BUILD)/$(VARIANT)/final.def $(BUILD)/$(VARIANT)/final.v $(BUILD)/$(VARI
 handoff: final $(addprefix $(BUILD)/$(VARIANT)/handoff/,dme.sdc dme.lef dme_SS.lib dme.gds) \
 	$(if $(filter strip,$(VARIANT)),$(BUILD)/strip/handoff/pin_diff.txt)
 
+# Small pictures of both routed outlines for the records in runs/
+pictures: $(BUILD)/base/final.def $(BUILD)/strip/final.def flow/picture.tcl
+	@for variant in base strip; do \
+	  echo "layout: small picture of the routed $$variant"; \
+	  $(call layout_env,$$variant) PICTURE_STAGE=final PICTURE_RESOLUTION=0.25 PICTURE_FILE=runs/dme-$$variant.png \
+	    $(PICTURE_RUN) flow/picture.tcl > $(BUILD)/$$variant/small_picture.log 2>&1 \
+	    || { tail -20 $(BUILD)/$$variant/small_picture.log; exit 1; }; \
+	done
+
 # The placed layout of one outline, with its picture, and the diff of both
 layout: $(BUILD)/$(VARIANT)/placed.def $(BUILD)/$(VARIANT)/placed.v $(BUILD)/$(VARIANT)/layout.png
 
 layout-all: $(BUILD)/base/layout.png $(BUILD)/strip/layout.png $(BUILD)/strip/pin_diff.txt
 
-.PHONY: check-floorplan layout layout-all final handoff
+.PHONY: check-floorplan layout layout-all final handoff pictures
 .NOTINTERMEDIATE: $(BUILD)/%/floorplan.odb $(BUILD)/%/gplace.odb $(BUILD)/%/scan_chains.txt \
 	$(BUILD)/%/placed.odb $(BUILD)/%/placed.def $(BUILD)/%/placed.v $(BUILD)/%/cts.odb \
 	$(BUILD)/%/groute.odb $(BUILD)/%/groute.def $(BUILD)/%/route.odb $(BUILD)/%/final.odb \

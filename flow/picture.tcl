@@ -17,7 +17,16 @@ read_def $layout_dir/$stage.def
 
 # Draw cells, macros and pins
 # The supply nets would hide the cells at this size, so they are left out.
+# PICTURE_FILE and PICTURE_RESOLUTION (um a pixel) give the small pictures
+# that the records keep.
 set picture [expr {$stage eq "placed" ? "$layout_dir/layout.png" : "$layout_dir/$stage.png"}]
+if {[info exists ::env(PICTURE_FILE)]} {
+    set picture $::env(PICTURE_FILE)
+}
+set resolution 0.1
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+    set resolution $::env(PICTURE_RESOLUTION)
+}
 save_image -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-    -resolution 0.1 $picture
+    -resolution $resolution $picture
 puts "picture: wrote $picture"

@@ -123,9 +123,10 @@ $(BUILD)/eq/synth/pass: $(BUILD)/eq/synth/inputs.sha256
 eq-synth: $(BUILD)/eq/synth/pass
 
 # Sign-off
-# bench and early judge what is built, so they run every time.
+# bench (with the mutants) and early judge what is built, so they run every
+# time.
 bench:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) -D variant=$(VARIANT) --only lock,design,bench
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) -D variant=$(VARIANT) --only lock,design,bench,mutants
 
 EARLY_STAGE ?= placed
 early: $(LAYOUT_DIR)/$(EARLY_STAGE).def

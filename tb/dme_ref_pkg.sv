@@ -209,6 +209,7 @@ package dme_ref_pkg;
     longint demote_flits;
     longint response_flits;
     longint snoop_credits;
+    bit     response_left;
     longint snoops;
     longint first_ready;
 
@@ -307,6 +308,7 @@ package dme_ref_pkg;
       demote_flits = 0;
       response_flits = 0;
       snoop_credits = 0;
+      response_left = 0;
       snoops = 0;
       first_ready = NEVER;
       for (int index = 0; index < COUNTERS; index++) counts[index] = 0;
@@ -634,7 +636,7 @@ package dme_ref_pkg;
           cancelled = entries[tag].phase == REQ_CANCELLED ||
                       (entries[tag].cancel_due && entries[tag].cancel_cycle == cycle);
           entries[tag].cancel_due = 0;
-          if (entries[tag].answer_opcode[1:0] == 2'b10) begin
+          if (entries[tag].answer_opcode[1]) begin
             settle_free(tag, cycle);
             continue;
           end else if (cancelled) begin
@@ -661,7 +663,6 @@ package dme_ref_pkg;
 
         if (entries[tag].acked && !entries[tag].maybe_free && entries[tag].ack_cycle + 2 == cycle &&
             entries[tag].responses_waiting == 0) begin
-          counts[CNT_DEMOTE]++;
           demotes_freed++;
           settle_free(tag, cycle);
           continue;
@@ -782,7 +783,6 @@ package dme_ref_pkg;
           if (entries[tag].responses_waiting == 0 && entries[tag].acked && cycle >= entries[tag].ack_cycle + 2) begin
             entries[tag].maybe_free = 1;
             entries[tag].free_latest = cycle + 2;
-            counts[CNT_DEMOTE]++;
             demotes_freed++;
           end
         end
@@ -879,7 +879,12 @@ package dme_ref_pkg;
       end
       if (cycle >= first_ready && cycle < first_ready + SNOOP_CREDITS) begin
         expect_true(pins.snoop_credit, $sformatf("snoop credit %0d after reset missing", cycle - first_ready));
+      end else begin
+        expect_true(pins.snoop_credit == response_left,
+                    $sformatf("snoop credit %0d, but %0s snoop response left in the cycle before", pins.snoop_credit,
+                              response_left ? "a" : "no"));
       end
+      response_left = flit_kind == FLIT_RESPONSE;
       if (snoop_credits > SNOOP_CREDITS + response_flits) begin
         error($sformatf("%0d snoop credits for %0d responses", snoop_credits, response_flits));
       end
@@ -990,7 +995,7 @@ package dme_ref_pkg;
               entries[tag].answer_line = decoded.line;
               entries[tag].answer_poison = decoded.poison;
             end
-            if (pins.ingress_header[1:0] == 2'b10) counts[CNT_ABSENT]++;
+            if (pins.ingress_header[1]) counts[CNT_ABSENT]++;
           end else begin
             prot_err[0] = 1;
           end
@@ -1040,6 +1045,7 @@ package dme_ref_pkg;
       end
       entries[tag].acked = 1;
       entries[tag].ack_cycle = cycle;
+      counts[CNT_DEMOTE]++;
     endfunction
 
     // Check that nothing waits without cause
@@ -1074,9 +1080,6 @@ package dme_ref_pkg;
       history[index].counts = counts;
       foreach (history[index].slack[counter]) history[index].slack[counter] = 0;
       history[index].slack[CNT_DUP] = held_hints();
-      foreach (entries[tag]) begin
-        if (entries[tag].acked && !entries[tag].maybe_free) history[index].slack[CNT_DEMOTE]++;
-      end
       history[index].live_min = live_entries_certain();
       history[index].live_max = live_entries();
       history[index].held = held_hints();
@@ -1119,7 +1122,8 @@ package dme_ref_pkg;
           REG_ECC_STATUS: begin
             if (value[0] == snapshot.ce && value[1] == snapshot.ue && value[31:16] == 0 && value[7:5] == 0) begin
               if (snapshot.error_granules == 0) matched |= value[15:2] == 0;
-              else matched |= snapshot.error_granules[value[4:2]] && value[15:8] == snapshot.syndromes[value[4:2]];
+              else matched |= value[4:2] == lowest_granule(snapshot.error_granules) &&
+                              value[15:8] == snapshot.syndromes[value[4:2]];
             end
           end
           REG_PROT_ERR: matched |= value == {30'd0, snapshot.prot_err};
@@ -1142,6 +1146,13 @@ package dme_ref_pkg;
         return $sformatf("read of %02h gave %h, outside %h to %h in cycles %0d to %0d", offset, value, low, high, first, last);
       end
       return $sformatf("read of %02h gave %h, not a value of cycles %0d to %0d", offset, value, first, last);
+    endfunction
+
+    function bit [2:0] lowest_granule(bit [7:0] granules);
+      for (int granule = 0; granule < 8; granule++) begin
+        if (granules[granule]) return 3'(granule);
+      end
+      return 3'd0;
     endfunction
 
     // Give STATUS when idle

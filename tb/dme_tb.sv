@@ -260,6 +260,7 @@ module dme_tb;
   int           l2_pending [bit [41:0]];
   bit           l2_hold_line [bit [41:0]];
   error_plan_t  answer_plan [bit [41:0]];
+  bit [3:0]     answer_code [bit [41:0]];
   l2_request_t  l2_requests [$];
   bit           l2_hold_new = 0;
   int           l2_latency_min = 4;
@@ -286,6 +287,7 @@ module dme_tb;
   typedef struct {
     longint    due;
     bit [15:0] ack;
+    int        epoch;
   } ack_item_t;
 
   longint    credit_due [$];
@@ -310,6 +312,8 @@ module dme_tb;
   int     requests_of [bit [41:0]];
   int     request_tag_log [bit [41:0]];
   longint request_cycles [$];
+  int     request_tag_at [longint];
+  bit [41:0] line_of_tag [ENTRIES];
   longint flit_log [ENTRIES];
   longint cancel_log [ENTRIES];
   int     demote_flits_of [bit [41:0]];
@@ -335,6 +339,7 @@ module dme_tb;
   bit          reset_junk = 0;
   bit          first_cycle_inputs = 0;
   bit [41:0]   first_cycle_line = '0;
+  bit [41:0]   first_fill_line = '0;
   bit          first_ready_now = 0;
   int          held_recent [3] = '{0, 0, 0};
   bit          check_x = 0;
@@ -345,13 +350,13 @@ module dme_tb;
   // Sample outputs
   function void sample_outputs();
     if (check_x) begin
-      if ($isunknown({lsu_hint_ready, l2_req_valid, l2_req_tag, l2_req_op, l2_upd_valid, l2_upd_op, l2_upd_tag,
-                      l2_st_hit, l2_fill_hit, l2_wb_credit, mesh_tx_valid, mesh_snp_credit})) begin
+      if ($isunknown({lsu_hint_ready, l2_req_valid, l2_upd_valid, l2_st_hit, l2_fill_hit, l2_wb_credit, mesh_tx_valid,
+                      mesh_snp_credit})) begin
         fail("control output unknown");
       end
       if (mesh_tx_valid === 1'b1 && $isunknown(mesh_tx_flit[63:0])) fail("flit header unknown");
-      if (l2_req_valid === 1'b1 && $isunknown(l2_req_addr)) fail("request address unknown");
-      if (l2_upd_valid === 1'b1 && $isunknown(l2_upd_addr)) fail("update address unknown");
+      if (l2_req_valid === 1'b1 && $isunknown({l2_req_addr, l2_req_tag, l2_req_op})) fail("request fields unknown");
+      if (l2_upd_valid === 1'b1 && $isunknown({l2_upd_addr, l2_upd_tag, l2_upd_op})) fail("update fields unknown");
     end
     pins.request_valid = l2_req_valid === 1'b1;
     pins.request_address = l2_req_addr;
@@ -422,8 +427,8 @@ module dme_tb;
       pins.store_address = store_at[cycle];
       store_at.delete(cycle);
     end else if (store_percent > 0 && traffic_lines.size() > 0 && chance(store_percent)) begin
-      pins.store_valid = 1;
       pins.store_address = traffic_lines[draw_below(traffic_lines.size())];
+      pins.store_valid = llc_settled() || line_state(pins.store_address) inside {LINE_MODIFIED, LINE_EXCLUSIVE};
     end
     lsu_st_valid = pins.store_valid;
     lsu_st_addr = pins.store_valid ? pins.store_address : 42'(draw());
@@ -432,7 +437,7 @@ module dme_tb;
       pins.fill_valid = 1;
       pins.fill_address = fill_at[cycle];
       fill_at.delete(cycle);
-    end else if (fill_percent > 0 && traffic_lines.size() > 0 && chance(fill_percent)) begin
+    end else if (fill_percent > 0 && traffic_lines.size() > 0 && chance(fill_percent) && llc_settled()) begin
       pins.fill_valid = 1;
       pins.fill_address = traffic_lines[draw_below(traffic_lines.size())];
     end
@@ -489,9 +494,13 @@ module dme_tb;
       request = l2_requests[pick];
       l2_requests.delete(pick);
       opcode = answer_opcode(request.address, request.shared);
+      if (answer_code.exists(request.address)) begin
+        opcode = answer_code[request.address];
+        answer_code.delete(request.address);
+      end
       pins.ingress_valid = 1;
       pins.ingress_header = make_header(opcode, request.address, request.tag, 1'b0, 4'h0, 8'h00);
-      if (opcode == IN_ANS_DIRTY) begin
+      if (opcode[1:0] == 2'b00) begin
         line = encode_line(line_data(request.address, version_of(request.address)));
         if (answer_plan.exists(request.address)) begin
           line = apply_plan(line, answer_plan[request.address]);
@@ -503,7 +512,7 @@ module dme_tb;
       end else begin
         pins.ingress_line = junk_line();
       end
-      if (opcode == IN_ANS_ABSENT) l2_pending.delete(request.address);
+      if (opcode[1]) l2_pending.delete(request.address);
     end else if (l2_wb_credits > 0 && ((wb_orders.size() > 0 && wb_orders[0].earliest <= cycle) ||
                                        (wb_percent > 0 && chance(wb_percent)))) begin
       plan = NO_ERRORS;
@@ -580,6 +589,14 @@ module dme_tb;
     snoop_credits_held--;
   endfunction
 
+  // Check that the LLC has acknowledged every flit sent before the last core
+  // reset. Until then the L2 sends it no miss, so no fill arrives and a store
+  // goes only to a line that the L2 holds modified or exclusive.
+  function bit llc_settled();
+    foreach (ack_queue[index]) if (ack_queue[index].epoch < reset_epoch) return 0;
+    return 1;
+  endfunction
+
   // Present an acknowledgment
   // The LLC is not reset with the core, so its acknowledgments go on
   // arriving through a core reset.
@@ -603,6 +620,7 @@ module dme_tb;
     end
     mesh_ack_valid = pins.ack_valid;
     mesh_ack = pins.ack_valid ? pins.ack : 16'(draw());
+    if (debug && pins.ack_valid) $display("debug cycle %0d: acknowledgment %h", cycle, pins.ack);
   endfunction
 
   // React to this cycle's outputs
@@ -612,6 +630,8 @@ module dme_tb;
 
     if (pins.request_valid) begin
       request_log[pins.request_address] = cycle;
+      request_tag_at[cycle] = pins.request_tag;
+      line_of_tag[pins.request_tag] = pins.request_address;
       request_tag_log[pins.request_address] = pins.request_tag;
       request_cycles.push_back(cycle);
       if (requests_of.exists(pins.request_address)) requests_of[pins.request_address]++;
@@ -625,6 +645,9 @@ module dme_tb;
     end
 
     if (pins.update_valid) begin
+      if (debug) begin
+        $display("debug cycle %0d: update %0d tag %0d line %h", cycle, pins.update_op, pins.update_tag, pins.update_address);
+      end
       if (!l2_pending.exists(pins.update_address) || l2_pending[pins.update_address] != int'(pins.update_tag)) begin
         fail($sformatf("update %0d for line %h, which the L2 does not hold pending for tag %0d",
                        pins.update_op, pins.update_address, pins.update_tag));
@@ -650,13 +673,14 @@ module dme_tb;
       credit_due.push_back(cycle + credit_latency);
       opcode = header_opcode(pins.flit_header);
       tag = header_tag(pins.flit_header);
+      if (debug) $display("debug cycle %0d: flit %h", cycle, pins.flit_header);
       if (opcode inside {OUT_WT_INV, OUT_WT_SHR, OUT_EVICT, OUT_DOWNGRADE} && model.flit_kind == FLIT_DEMOTE) begin
         flit_log[tag] = cycle;
         demote_log.push_back(cycle);
         if (demote_flits_of.exists(header_address(pins.flit_header))) demote_flits_of[header_address(pins.flit_header)]++;
         else demote_flits_of[header_address(pins.flit_header)] = 1;
         ack_queue.push_back('{due: cycle + draw_between(ack_latency_min, ack_latency_max),
-                              ack: {10'(draw()), header_generation(pins.flit_header), 5'(tag)}});
+                              ack: {10'(draw()), header_generation(pins.flit_header), 5'(tag)}, epoch: reset_epoch});
       end
       if (model.flit_kind == FLIT_RESPONSE) response_log.push_back(cycle);
     end
@@ -727,6 +751,7 @@ module dme_tb;
 
     if (core_state == CORE_RUN) begin
       if (reset_request > 0) begin
+        if (!llc_settled()) fail("the test reset the core again before the LLC acknowledged the flits of the last reset");
         drive_idle();
         model.step(pins);
         observe();
@@ -772,15 +797,19 @@ module dme_tb;
   endfunction
 
   // Drive every input in the first cycle after a core reset
+  // The store goes to a line that the L2 holds modified, and the fill to a
+  // line with no demote flit in flight, so that neither needs a miss that
+  // the L2 may not send yet.
   function void drive_first_cycle();
     pins.store_valid = 1;
     pins.store_address = first_cycle_line;
     lsu_st_valid = 1'b1;
     lsu_st_addr = first_cycle_line;
+    l2_state[first_cycle_line] = LINE_MODIFIED;
     pins.fill_valid = 1;
-    pins.fill_address = first_cycle_line;
+    pins.fill_address = first_fill_line;
     lsu_fill_valid = 1'b1;
-    lsu_fill_addr = first_cycle_line;
+    lsu_fill_addr = pins.fill_address;
     if (!pins.ack_valid && ack_queue.size() > 0) begin
       pins.ack_valid = 1;
       pins.ack = ack_queue[0].ack;
@@ -809,7 +838,7 @@ module dme_tb;
 
   // Check the write-back bound of 4 cycles
   function void check_writeback_bound();
-    if (pins.flit_valid && header_opcode(pins.flit_header) == OUT_WB && wb_arrivals.size() > 0) begin
+    if (pins.flit_valid && model.flit_kind == FLIT_WRITEBACK && wb_arrivals.size() > 0) begin
       assert (cycle - wb_arrivals[0] <= 4)
       else begin
         $error("write-back of cycle %0d left %0d cycles later", wb_arrivals[0], cycle - wb_arrivals[0]);
@@ -826,6 +855,29 @@ module dme_tb;
       end
     end
     if (pins.ingress_valid && !pins.ingress_header[3]) wb_arrivals.push_back(cycle);
+  endfunction
+
+  // Reset edges as the fabric side sees them
+  realtime core_fall = 0.0;
+  realtime core_rise = -1.0;
+  realtime fabric_fall = 0.0;
+  realtime fabric_rise = -1.0;
+
+  always @(posedge rst_n) core_rise = $realtime;
+  always @(negedge rst_n) core_fall = $realtime;
+  always @(posedge frst_n) fabric_rise = $realtime;
+  always @(negedge frst_n) fabric_fall = $realtime;
+
+  function bit core_low_at(realtime at);
+    return core_fall <= at && (core_rise <= core_fall || at < core_rise);
+  endfunction
+
+  function bit fabric_low_at(realtime at);
+    return fabric_fall <= at && (fabric_rise <= fabric_fall || at < fabric_rise);
+  endfunction
+
+  function realtime fclk_period();
+    return 2.0 * fclk_half;
   endfunction
 
   // Check the fabric side
@@ -858,6 +910,14 @@ module dme_tb;
     end else begin
       fabric_reset_edges = 0;
       fabric_run_edges++;
+
+      // The slave stays idle for two fclk cycles after the release.
+      if (fabric_rise > 0.0 && $realtime > fabric_rise && $realtime <= fabric_rise + 2.0 * fclk_period() + 0.01) begin
+        if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0 || irq !== 1'b0) begin
+          fail($sformatf("AHB outputs %0.1f fclk cycles after the fabric reset: hreadyout %b hresp %b irq %b",
+                         ($realtime - fabric_rise) / fclk_period(), ahb_hreadyout, ahb_hresp, irq));
+        end
+      end
       if (fabric_run_edges > 8 && check_x) begin
         if ($isunknown({ahb_hreadyout, ahb_hresp, irq})) fail("AHB control output unknown");
         if ($realtime - irq_changed > 4.0 * 2.0 * fclk_half + 10.0 * 2.0 * clk_half && irq !== irq_expected) begin
@@ -876,9 +936,17 @@ module dme_tb;
     AHB_HUNG
   } ahb_outcome_t;
 
+  // What the core side did with an access
+  typedef enum bit [1:0] {
+    ACCESS_DROPPED,
+    ACCESS_EARLY,
+    ACCESS_SERVED
+  } access_t;
+
   localparam bit [1:0] HTRANS_IDLE   = 2'b00;
   localparam bit [1:0] HTRANS_BUSY   = 2'b01;
   localparam bit [1:0] HTRANS_NONSEQ = 2'b10;
+  localparam bit [1:0] HTRANS_SEQ    = 2'b11;
 
   semaphore ahb_bus = new(1);
   bit       ahb_in_data_phase = 0;
@@ -894,10 +962,65 @@ module dme_tb;
 
   read_check_t pending_reads [$];
 
+  // Judge an access against the reset windows
+  // Start and finish are the fclk edges that take the address phase and end
+  // the data phase. The fabric side learns of a core reset through
+  // synchronizers, so an access near either edge of a core reset may end
+  // either way. The core reset bounds have half an fclk cycle added for the
+  // edge that the bench drives on.
+  function access_t judge_access(bit write, bit [7:0] offset, bit [2:0] size, realtime start, realtime finish,
+                                 int waits, ahb_outcome_t outcome);
+    string what;
+    what = $sformatf("%s of %02h (size %0d) from %0.2f to %0.2f ns", write ? "write" : "read", offset, size, start, finish);
+    if (outcome == AHB_ABORTED || outcome == AHB_HUNG) return ACCESS_DROPPED;
+
+    // fabric reset and its two fclk cycles after the release
+    if (fabric_low_at(start) ||
+        (fabric_rise >= 0.0 && start > fabric_rise && start < fabric_rise + 2.0 * fclk_period())) begin
+      if (outcome != AHB_OKAY || waits != 0) begin
+        fail($sformatf("%s, in the fabric reset window, ended with %s after %0d wait states, expected a zero-wait OKAY",
+                       what, outcome.name(), waits));
+      end
+      return ACCESS_DROPPED;
+    end
+
+    // core reset
+    if (core_low_at(start)) begin
+      if (outcome != AHB_ERROR) fail($sformatf("%s, started in core reset, ended with %s", what, outcome.name()));
+      return ACCESS_DROPPED;
+    end
+    if (start < core_fall && core_fall <= finish) begin
+      if (outcome == AHB_OKAY && finish > core_fall + 3.5 * fclk_period()) begin
+        fail($sformatf("%s ended OKAY %0.1f fclk cycles after rst_n fell", what, (finish - core_fall) / fclk_period()));
+      end
+      return ACCESS_DROPPED;
+    end
+    if (core_rise >= 0.0 && start > core_rise && start <= core_rise + 5.0 * fclk_period()) begin
+      if (outcome == AHB_OKAY && size != 3'd2) fail($sformatf("%s ended OKAY", what));
+      return (outcome == AHB_OKAY) ? ACCESS_EARLY : ACCESS_DROPPED;
+    end
+
+    // normal operation
+    if (size != 3'd2) begin
+      if (outcome != AHB_ERROR) fail($sformatf("%s ended with %s, expected ERROR", what, outcome.name()));
+      return ACCESS_DROPPED;
+    end
+    if (outcome != AHB_OKAY) begin
+      fail($sformatf("%s ended with %s", what, outcome.name()));
+      return ACCESS_DROPPED;
+    end
+
+    // Every register access crosses into the core domain, which takes wait
+    // states. A zero-wait answer cannot have crossed.
+    if (waits < 2) fail($sformatf("%s ended after %0d wait states, too few to cross the handshake", what, waits));
+    return ACCESS_SERVED;
+  endfunction
+
   task automatic ahb_access(input bit write, input bit [7:0] offset, input bit [2:0] size, input bit [1:0] trans,
                             input bit [31:0] write_data, output bit [31:0] read_data, output ahb_outcome_t outcome,
-                            output longint first, output longint last);
+                            output longint first, output longint last, output access_t served);
     int waits;
+    realtime start;
     ahb_bus.get(1);
     @(negedge fclk);
     while (ahb_hreadyout !== 1'b1) @(negedge fclk);
@@ -907,6 +1030,7 @@ module dme_tb;
     ahb_hwrite = write;
     ahb_hsize = size;
     first = cycle;
+    start = $realtime + fclk_half;
     @(negedge fclk);
     ahb_hsel = 1'b0;
     ahb_htrans = HTRANS_IDLE;
@@ -919,7 +1043,7 @@ module dme_tb;
     waits = 0;
     read_data = 0;
     forever begin
-      if (frst_n !== 1'b1) begin
+      if (frst_n !== 1'b1 && !fabric_low_at(start)) begin
         outcome = AHB_ABORTED;
         break;
       end
@@ -931,13 +1055,7 @@ module dme_tb;
         break;
       end
       if (ahb_hreadyout === 1'b1) begin
-        // Every register access crosses into the core domain, which takes
-        // wait states. A zero-wait answer cannot have crossed.
-        if (trans == HTRANS_NONSEQ && size == 3'd2 && waits < 2) begin
-          fail($sformatf("access to %02h ended after %0d wait states, too few to cross the handshake", offset, waits));
-        end
         read_data = ahb_hrdata;
-        if (!write && $isunknown(ahb_hrdata)) fail($sformatf("read of %02h returned unknown bits", offset));
         outcome = AHB_OKAY;
         break;
       end
@@ -952,9 +1070,24 @@ module dme_tb;
     end
     ahb_in_data_phase = 0;
     last = cycle;
-    if (debug) $display("debug AHB %s %02h size %0d: %s %h, cycles %0d to %0d", write ? "write" : "read", offset, size,
-                        outcome.name(), write ? write_data : read_data, first, last);
+    served = judge_access(write, offset, size, start, $realtime + fclk_half, waits, outcome);
+    if (served != ACCESS_DROPPED && !write && $isunknown(ahb_hrdata)) begin
+      fail($sformatf("read of %02h returned unknown bits", offset));
+    end
+    if (debug) $display("debug AHB %s %02h size %0d: %s %s %h, cycles %0d to %0d", write ? "write" : "read", offset, size,
+                        outcome.name(), served.name(), write ? write_data : read_data, first, last);
     ahb_bus.put(1);
+  endtask
+
+  // Wait until an access can be served normally
+  // The first wait lets the edge times follow a reset pin that the caller
+  // has just driven.
+  task automatic wait_ahb_settled();
+    @(negedge fclk);
+    while (rst_n !== 1'b1 || frst_n !== 1'b1 || $realtime < core_rise + 6.0 * fclk_period() ||
+           $realtime < fabric_rise + 3.0 * fclk_period()) begin
+      @(negedge fclk);
+    end
   endtask
 
   // Read a register under traffic
@@ -963,19 +1096,17 @@ module dme_tb;
   // judged.
   task automatic ahb_read_checked(input bit [7:0] offset, output bit [31:0] value);
     ahb_outcome_t outcome;
+    access_t served;
     longint first;
     longint last;
     int epoch;
     bit running;
     epoch = reset_epoch;
     running = core_state == CORE_RUN && cycle > first_ready + 4;
-    ahb_access(0, offset, 3'd2, HTRANS_NONSEQ, 0, value, outcome, first, last);
-    if (!running || epoch != reset_epoch || core_state != CORE_RUN || outcome == AHB_ABORTED) return;
-    if (outcome == AHB_OKAY) begin
-      pending_reads.push_back('{offset: offset, value: value, first: first, last: last, epoch: epoch});
-    end else begin
-      fail($sformatf("read of %02h ended with %s", offset, outcome.name()));
-    end
+    ahb_access(0, offset, 3'd2, (draw_fabric() % 4 == 0) ? HTRANS_SEQ : HTRANS_NONSEQ, 0, value, outcome, first, last,
+               served);
+    if (!running || served != ACCESS_SERVED || epoch != reset_epoch || core_state != CORE_RUN) return;
+    pending_reads.push_back('{offset: offset, value: value, first: first, last: last, epoch: epoch});
   endtask
 
   function void check_reads();
@@ -996,10 +1127,12 @@ module dme_tb;
   // the pins.
   task automatic ahb_write(input bit [7:0] offset, input bit [31:0] value);
     ahb_outcome_t outcome;
+    access_t served;
     bit [31:0] ignored;
     longint first;
     longint last;
     bit pause;
+    wait_ahb_settled();
     pause = offset == REG_CTRL && value[0] != model.ctrl[0];
     if (pause) begin
       lsu_pause = 1;
@@ -1007,9 +1140,8 @@ module dme_tb;
     end
     if (offset == REG_THROTTLE) model.throttle_window(value[7:0]);
     if (offset == REG_CTRL || offset == REG_ECC_STATUS) irq_settling = 1;
-    ahb_access(1, offset, 3'd2, HTRANS_NONSEQ, value, ignored, outcome, first, last);
-    if (outcome != AHB_OKAY) fail($sformatf("write of %02h ended with %s", offset, outcome.name()));
-    apply_write(offset, value, last);
+    ahb_access(1, offset, 3'd2, HTRANS_NONSEQ, value, ignored, outcome, first, last, served);
+    if (served != ACCESS_DROPPED) apply_write(offset, value, last);
     irq_settling = 0;
     if (pause) begin
       wait_cycles(4);
@@ -1032,24 +1164,25 @@ module dme_tb;
   // Read a register when idle
   task automatic ahb_expect(input bit [7:0] offset, input bit [31:0] expected, input string what);
     ahb_outcome_t outcome;
+    access_t served;
     bit [31:0] value;
     longint first;
     longint last;
-    ahb_access(0, offset, 3'd2, HTRANS_NONSEQ, 0, value, outcome, first, last);
-    if (outcome != AHB_OKAY) begin
-      fail($sformatf("read of %s ended with %s (cycles %0d to %0d, core reset ended in %0d)",
-                     what, outcome.name(), first, last, first_ready));
-    end else if (value !== expected) begin
+    wait_ahb_settled();
+    ahb_access(0, offset, 3'd2, HTRANS_NONSEQ, 0, value, outcome, first, last, served);
+    if (served == ACCESS_SERVED && value !== expected) begin
       fail($sformatf("%s reads %h, expected %h (cycles %0d to %0d)", what, value, expected, first, last));
     end
   endtask
 
+  // Make an access that must end with ERROR
   task automatic ahb_expect_error(input bit write, input bit [7:0] offset, input bit [2:0] size, input string what);
     ahb_outcome_t outcome;
+    access_t served;
     bit [31:0] value;
     longint first;
     longint last;
-    ahb_access(write, offset, size, HTRANS_NONSEQ, 32'hffff_ffff, value, outcome, first, last);
+    ahb_access(write, offset, size, HTRANS_NONSEQ, 32'hffff_ffff, value, outcome, first, last, served);
     if (outcome != AHB_ERROR) fail($sformatf("%s ended with %s, expected ERROR", what, outcome.name()));
   endtask
 
@@ -1062,7 +1195,7 @@ module dme_tb;
     bit [7:0] offset;
     while (reader_on) begin
       offset = 8'(4 * (draw_fabric() % 17));
-      if (core_state == CORE_RUN && cycle > first_ready + 4) ahb_read_checked(offset, value);
+      ahb_read_checked(offset, value);
       repeat (int'(draw_fabric() % 8)) @(negedge fclk);
     end
   endtask
@@ -1236,15 +1369,14 @@ module dme_tb;
 
   task automatic check_ecc_status();
     ahb_outcome_t outcome;
+    access_t served;
     bit [31:0] value;
     longint first;
     longint last;
     string problem;
-    ahb_access(0, REG_ECC_STATUS, 3'd2, HTRANS_NONSEQ, 0, value, outcome, first, last);
-    if (outcome != AHB_OKAY) begin
-      fail("read of ECC_STATUS failed");
-      return;
-    end
+    wait_ahb_settled();
+    ahb_access(0, REG_ECC_STATUS, 3'd2, HTRANS_NONSEQ, 0, value, outcome, first, last, served);
+    if (served != ACCESS_SERVED) return;
     problem = model.check_read(REG_ECC_STATUS, value, last, last);
     if (problem != "") fail(problem);
   endtask

@@ -154,6 +154,7 @@
   // Core reset in mid-traffic
   task automatic test_reset_core();
     ahb_outcome_t outcome;
+    access_t served;
     bit [31:0] value;
     longint first;
     longint last;
@@ -163,17 +164,17 @@
     wait_cycles(600);
     note($sformatf("%0d live entries, %0d acknowledgments outstanding", model.live_entries(), ack_queue.size()));
 
+    // The write may end OKAY only if the core side carried it out just
+    // before the reset, which then clears it.
     note("DR-6, DR-8: core reset in mid-traffic, during an AHB write");
     fork
-      begin
-        ahb_access(1, REG_THROTTLE, 3'd2, HTRANS_NONSEQ, 32'd3, value, outcome, first, last);
-        if (outcome != AHB_ERROR) fail($sformatf("write met by a core reset ended with %s", outcome.name()));
-      end
+      ahb_access(1, REG_THROTTLE, 3'd2, HTRANS_NONSEQ, 32'd3, value, outcome, first, last, served);
     join_none
     while (!ahb_in_data_phase) @(cycle_done);
     reset_junk = 1;
     first_cycle_inputs = 1;
-    first_cycle_line = traffic_lines[0];
+    first_cycle_line = new_line();
+    first_fill_line = new_line();
     hint_percent = 100;
     reset_request = 64;
     while (core_state == CORE_RUN) @(cycle_done);
@@ -183,8 +184,16 @@
     ahb_expect_error(0, REG_CTRL, 3'd2, "read in core reset");
     ahb_expect_error(1, REG_THROTTLE, 3'd2, "write in core reset");
 
+    // An access in the first fclk cycle after the release may still see the
+    // reset, so it ends with ERROR or with the reset value.
+    note("DR-8: AHB read in the first fclk cycle after the core reset");
+    while (rst_n !== 1'b1) @(negedge fclk);
+    ahb_access(0, REG_THROTTLE, 3'd2, HTRANS_NONSEQ, 0, value, outcome, first, last, served);
+    note($sformatf("read ended with %s", outcome.name()));
+    if (served != ACCESS_DROPPED && value !== 32'd0) fail($sformatf("THROTTLE reads %h right after the core reset", value));
+
     while (core_state != CORE_RUN) @(cycle_done);
-    ahb_expect(REG_THROTTLE, 32'd0, "THROTTLE in the first access after the core reset");
+    ahb_expect(REG_THROTTLE, 32'd0, "THROTTLE in the first access after the core reset window");
     reset_junk = 0;
     note($sformatf("out of reset, %0d stale acknowledgments waiting", ack_queue.size()));
 
@@ -194,6 +203,8 @@
     if (model.stale_on_live == 0) fail("no stale acknowledgment met a tag that a new line held");
     note($sformatf("%0d stale acknowledgments, %0d of them on live tags", model.counts[CNT_STALE_ACK], model.stale_on_live));
 
+    // The LLC has acknowledged every flit of the first generation by now, as
+    // the neighbors must ensure before a second reset.
     note("DR-6: second core reset, with acknowledgments of the old generation in flight");
     wait_cycles(100);
     core_reset(50);
@@ -202,9 +213,68 @@
     feeding = 0;
   endtask
 
+  // Fabric reset at each point of an access
+  // A write that the reset meets before its request crosses may be lost,
+  // but one that the core side must already have carried out, two fclk
+  // cycles or less before the undisturbed end of the access, takes effect.
+  // The access right after the release window must wait for the old
+  // handshake and then give current data, never the read data of the access
+  // that the reset cut off.
+  task automatic fabric_reset_sweep();
+    ahb_outcome_t outcome;
+    access_t served;
+    bit [31:0] value;
+    bit [31:0] previous;
+    bit [31:0] written;
+    bit [31:0] result;
+    longint first;
+    longint last;
+    int length;
+
+    note("fabric reset at each point of an access");
+    ahb_write(counter_offset(CNT_CE), 32'h100);
+    length = ahb_data_phase_edges;
+    ahb_expect(counter_offset(CNT_CE), 32'h100, "CE_COUNT before the sweep");
+    note($sformatf("an undisturbed write takes %0d fclk cycles of wait states", length));
+    for (int hit = 0; hit < length; hit++) begin
+      for (int low = 1; low <= 3; low += 2) begin
+        for (int write = 0; write < 2; write++) begin
+          previous = model.counts[CNT_CE];
+          written = 32'h1000 + 32'(16 * hit + 4 * low + write);
+          fork
+            ahb_access(write, write ? counter_offset(CNT_CE) : REG_CTRL, 3'd2, HTRANS_NONSEQ, written, value, outcome,
+                       first, last, served);
+          join_none
+          wait (ahb_in_data_phase);
+          repeat (hit) @(negedge fclk);
+          frst_n = 1'b0;
+          repeat (low) @(negedge fclk);
+          frst_n = 1'b1;
+          while (ahb_in_data_phase) @(negedge fclk);
+          @(negedge fclk);
+          ahb_access(0, counter_offset(CNT_CE), 3'd2, HTRANS_NONSEQ, 0, result, outcome, first, last, served);
+          if (served != ACCESS_SERVED) begin
+            fail($sformatf("first access after a fabric reset at wait state %0d was not served", hit));
+          end else if (write && hit >= length - 2) begin
+            if (result !== written) fail($sformatf("write cut by a fabric reset at wait state %0d lost: CE_COUNT %h", hit, result));
+          end else if (write) begin
+            if (result !== written && result !== previous) begin
+              fail($sformatf("CE_COUNT %h after a write of %h cut at wait state %0d, was %h", result, written, hit, previous));
+            end
+          end else if (result !== previous) begin
+            fail($sformatf("first read after a fabric reset at wait state %0d gave %h, CE_COUNT is %h", hit, result, previous));
+          end
+          if (write) model.write_counter(CNT_CE, result);
+          ahb_expect(counter_offset(CNT_CE), result, "CE_COUNT in the second access after the fabric reset");
+        end
+      end
+    end
+  endtask
+
   // Fabric reset in mid-traffic
   task automatic test_reset_fabric();
     ahb_outcome_t outcome;
+    access_t served;
     bit [31:0] value;
     longint first;
     longint last;
@@ -221,7 +291,7 @@
     note("DR-8: fabric reset during an AHB write");
     fork
       begin
-        ahb_access(1, REG_THROTTLE, 3'd2, HTRANS_NONSEQ, 32'd5, value, outcome, first, last);
+        ahb_access(1, REG_THROTTLE, 3'd2, HTRANS_NONSEQ, 32'd5, value, outcome, first, last, served);
         if (outcome != AHB_ABORTED) fail($sformatf("write met by a fabric reset ended with %s", outcome.name()));
       end
     join_none
@@ -231,33 +301,34 @@
     repeat (3) @(negedge fclk);
 
     note("address phase during the fabric reset is not taken");
-    ahb_bus.get(1);
-    ahb_hsel = 1'b1;
-    ahb_htrans = HTRANS_NONSEQ;
-    ahb_haddr = REG_CTRL;
-    ahb_hwrite = 1'b1;
-    @(negedge fclk);
-    ahb_hsel = 1'b0;
-    ahb_htrans = HTRANS_IDLE;
-    ahb_hwdata = 32'h0;
-    ahb_hwrite = 1'b0;
-    repeat (3) begin
-      @(negedge fclk);
-      if (ahb_hreadyout !== 1'b1) fail("hreadyout low during the fabric reset");
-    end
-    ahb_bus.put(1);
-    repeat (6) @(negedge fclk);
-    frst_n = 1'b1;
+    ahb_access(1, REG_CTRL, 3'd2, HTRANS_NONSEQ, 32'h0, value, outcome, first, last, served);
+    ahb_access(0, REG_CTRL, 3'd2, HTRANS_SEQ, 32'h0, value, outcome, first, last, served);
+    repeat (4) @(negedge fclk);
+
+    // The release and the write's address phase share one fclk edge, so the
+    // write is taken in the first cycle after the reset, and must have no
+    // effect.
+    note("DR-8: write in the first fclk cycle after the fabric reset");
+    fork
+      begin
+        @(negedge fclk);
+        frst_n = 1'b1;
+      end
+      ahb_access(1, REG_THROTTLE, 3'd2, HTRANS_NONSEQ, 32'd7, value, outcome, first, last, served);
+    join
+    ahb_access(0, REG_THROTTLE, 3'd2, HTRANS_NONSEQ, 32'h0, value, outcome, first, last, served);
     model.write_throttle(8'd5, cycle);
 
-    note("DR-8: first access after the fabric reset");
+    note("DR-8: first access after the fabric reset window");
     ahb_expect(REG_THROTTLE, 32'd5, "THROTTLE written across the fabric reset");
-    ahb_expect(REG_CTRL, 32'h5, "CTRL after an access during the fabric reset");
+    ahb_expect(REG_CTRL, 32'h5, "CTRL after accesses during the fabric reset");
     wait_cycles(40);
     if (irq !== 1'b1) fail("irq did not return after the fabric reset");
     ahb_write(REG_ECC_STATUS, 32'h3);
     wait_cycles(40);
     if (irq !== 1'b0) fail("irq high after ECC_STATUS was cleared");
+
+    fabric_reset_sweep();
 
     note("fabric reset with no access in flight");
     ahb_write(REG_THROTTLE, 32'd9);
@@ -377,6 +448,53 @@
     check_ecc_status();
   endtask
 
+  // Hold every flit credit back
+  task automatic use_up_credits();
+    int waited;
+    credit_hold = 1;
+    wb_percent = 100;
+    waited = 0;
+    while (model.mesh_credits_free() > 0 || l2_wb_credits > 0 || model.writebacks.size() > 0) begin
+      @(cycle_done);
+      waited++;
+      if (waited > 400) begin
+        fail("credits were not used up");
+        break;
+      end
+    end
+    wb_percent = 0;
+    wait_cycles(8);
+  endtask
+
+  // Return credits one at a time until a response leaves
+  // Write-back grants take returned credits ahead of snoop responses.
+  task automatic release_until_response(int count);
+    int waited;
+    waited = 0;
+    while (response_log.size() < count) begin
+      credit_release[cycle + 1] = 1;
+      wait_cycles(4);
+      waited++;
+      if (waited > 20) begin
+        fail($sformatf("snoop response %0d never left", count));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_response(int count);
+    int waited;
+    waited = 0;
+    while (response_log.size() < count) begin
+      @(cycle_done);
+      waited++;
+      if (waited > 100) begin
+        fail($sformatf("snoop response %0d never left", count));
+        return;
+      end
+    end
+  endtask
+
   // Races at the launch and against the answer
   function void schedule_probe(int kind, longint at, bit [41:0] line);
     case (kind)
@@ -424,7 +542,8 @@
     longint requested;
     longint answered;
     longint flit;
-    int waited;
+    int responses;
+    int unsigned demotes;
 
     quiet_environment();
     ahb_write(REG_CTRL, 32'h1);
@@ -489,19 +608,7 @@
     wait_request(line, tag, requested);
     ack_held[tag] = 1;
     wait_flit(tag, requested, flit);
-    credit_hold = 1;
-    wb_percent = 100;
-    waited = 0;
-    while (model.mesh_credits_free() > 0 || l2_wb_credits > 0 || model.writebacks.size() > 0) begin
-      @(cycle_done);
-      waited++;
-      if (waited > 400) begin
-        fail("credits were not used up");
-        break;
-      end
-    end
-    wb_percent = 0;
-    wait_cycles(8);
+    use_up_credits();
     snoop_at[cycle + 1] = line;
     wait_cycles(4);
     ack_held[tag] = 0;
@@ -518,6 +625,44 @@
     wait_flit(other_tag, requested, flit);
     expect_event(response_log.size() > 0 && response_log[response_log.size() - 1] < flit,
                  "the launch went ahead of the waiting snoop response");
+    wait_idle(600);
+
+    // One credit lets the first response out, the acknowledgment follows,
+    // and a dirty line asks for an entry while the second response waits.
+    // Had the entry freed, the new line would take its tag and overwrite
+    // its staging slot before the second response reads it.
+    note("F1: two snoop hits on one SENT entry, acknowledged between their responses");
+    line = new_line();
+    l2_state[line] = LINE_MODIFIED;
+    l2_version[line] = draw();
+    request_log.delete(line);
+    hint_fifo.push_back('{address: line, shared: 0});
+    wait_request(line, tag, requested);
+    ack_held[tag] = 1;
+    wait_flit(tag, requested, flit);
+    use_up_credits();
+    responses = response_log.size();
+    snoop_at[cycle + 1] = line;
+    snoop_at[cycle + 2] = line;
+    wait_cycles(8);
+    release_until_response(responses + 1);
+    demotes = model.counts[CNT_DEMOTE];
+    ack_held[tag] = 0;
+    while (model.counts[CNT_DEMOTE] == demotes) @(cycle_done);
+    wait_cycles(4);
+    other = new_line();
+    l2_state[other] = LINE_MODIFIED;
+    l2_version[other] = draw();
+    request_log.delete(other);
+    hint_fifo.push_back('{address: other, shared: 0});
+    wait_request(other, other_tag, requested);
+    expect_event(other_tag != tag, "tag reused between two snoop responses of its entry");
+    wait_cycles(12);
+    ahb_expect(counter_offset(CNT_DEMOTE), model.counts[CNT_DEMOTE], "DEMOTE_COUNT with a snoop response waiting");
+    ahb_expect(REG_STATUS, 32'd2, "STATUS with a snoop response waiting");
+    expect_event(response_log.size() == responses + 1, "second snoop response left with no credit returned");
+    release_until_response(responses + 2);
+    credit_hold = 0;
     wait_idle(600);
 
     note("DR-4: store right after the request, with a slow answer");
@@ -606,6 +751,7 @@
 
   task automatic test_hints();
     bit [7:0] gap_values [4] = '{8'd1, 8'd2, 8'd3, 8'd6};
+    bit [3:0] codes [5] = '{4'hC, 4'hD, 4'hB, 4'hE, 4'hF};
     bit [41:0] lines [4];
     int duplicates;
     int absent;
@@ -672,6 +818,29 @@
       if (flits_for(lines[index]) != 1) fail($sformatf("line %h sent %0d notices, expected 1", lines[index], flits_for(lines[index])));
     end
     if (model.counts[CNT_ABSENT] - absent < 2) fail("repeated hints were not answered absent");
+
+    // The L2 sends only the four listed opcodes, but the block decodes bit 3
+    // and bits 1:0 alone, so the spare codes are tried too.
+    note("spare answer and write-back opcodes");
+    absent = model.counts[CNT_ABSENT];
+    foreach (codes[index]) begin
+      lines[0] = new_line();
+      l2_state[lines[0]] = (codes[index][1:0] == 2'b00) ? LINE_MODIFIED :
+                           (codes[index][1:0] == 2'b01) ? LINE_EXCLUSIVE : LINE_INVALID;
+      l2_version[lines[0]] = draw();
+      answer_code[lines[0]] = codes[index];
+      hint_fifo.push_back('{address: lines[0], shared: index[0]});
+      wait_idle(400);
+      if (flits_for(lines[0]) != (codes[index][1] ? 0 : 1)) begin
+        fail($sformatf("answer %h for line %h gave %0d demote flits", codes[index], lines[0], flits_for(lines[0])));
+      end
+    end
+    if (model.counts[CNT_ABSENT] - absent != 3) fail($sformatf("%0d absent answers counted, expected 3", model.counts[CNT_ABSENT] - absent));
+    for (int code = 1; code < 8; code += 3) begin
+      wb_header_extra = 64'(code);
+      send_write_back(new_line(), NO_ERRORS, at);
+    end
+    wb_header_extra = '0;
 
     note("repeated hint while the first entry is live");
     lines[2] = new_line();
@@ -746,6 +915,7 @@
     longint returns [4];
     bit [31:0] value;
     ahb_outcome_t outcome;
+    access_t served;
     longint first;
     longint last;
     int sent;
@@ -803,7 +973,7 @@
         break;
       end
     end
-    ahb_access(0, REG_STATUS, 3'd2, HTRANS_NONSEQ, 0, value, outcome, first, last);
+    ahb_access(0, REG_STATUS, 3'd2, HTRANS_NONSEQ, 0, value, outcome, first, last, served);
     if (value[5:0] != ENTRIES) fail($sformatf("STATUS shows %0d live entries, expected 32", value[5:0]));
     if (value[25:16] < QUEUE_PLACES - 2 || value[25:16] > QUEUE_PLACES) begin
       fail($sformatf("STATUS shows %0d hints with lsu_hint_ready low", value[25:16]));
@@ -814,10 +984,12 @@
     wait_idle(6000);
 
     note("every entry SENT with acknowledgments held");
+    l2_dirty_percent = 50;
+    l2_clean_percent = 50;
     foreach (ack_held[tag]) ack_held[tag] = 1;
-    send_hints(ENTRIES + 8, 50);
+    send_hints(ENTRIES + 48, 50);
     waited = 0;
-    while (model.live_entries() < ENTRIES || model.held_hints() < 8 || l2_requests.size() > 0 ||
+    while (model.live_entries() < ENTRIES || model.held_hints() < 48 || l2_requests.size() > 0 ||
            cycle < last_hint_taken + 20) begin
       @(cycle_done);
       waited++;
@@ -827,10 +999,112 @@
       end
     end
     wait_cycles(20);
-    ahb_expect(REG_STATUS, {6'd0, 10'd8, 10'd0, 6'(ENTRIES)}, "STATUS with every entry SENT");
+    ahb_expect(REG_STATUS, {6'd0, 10'd48, 10'd0, 6'(ENTRIES)}, "STATUS with every entry SENT");
+
+    note("F1 on tags 16 to 31, and reuse of tags 0 to 15 beside their responses");
+    hold_credits();
+    for (int tag = ENTRIES / 2; tag < ENTRIES; tag++) snoops_across_ack(tag, tag - ENTRIES / 2);
+    settle_sent();
+
+    note("F1 on tags 0 to 15");
+    hold_credits();
+    for (int tag = 0; tag < ENTRIES / 2; tag++) snoops_across_ack(tag, -1);
+    credit_hold = 0;
     release_acks();
     wait_idle(2000);
   endtask
+
+  // Hold every credit back, but for the two write-back grants
+  task automatic hold_credits();
+    int waited;
+    use_up_credits();
+    credit_release[cycle + 1] = 1;
+    credit_release[cycle + 5] = 1;
+    waited = 0;
+    while (l2_wb_credits < WB_CREDITS_MAX) begin
+      @(cycle_done);
+      waited++;
+      if (waited > 100) begin
+        fail("write-back grants not made from returned credits");
+        return;
+      end
+    end
+  endtask
+
+  // Launch every STAGED entry, keeping acknowledgments held
+  task automatic settle_sent();
+    int waited;
+    credit_hold = 0;
+    waited = 0;
+    while (model.live_entries() < ENTRIES || l2_requests.size() > 0 || unsent_entries() > 0) begin
+      @(cycle_done);
+      waited++;
+      if (waited > 2000) begin
+        fail("entries did not reach SENT");
+        return;
+      end
+    end
+  endtask
+
+  function int unsent_entries();
+    int count;
+    count = 0;
+    for (int tag = 0; tag < ENTRIES; tag++) if (model.phase_of(tag) != SENT) count++;
+    return count;
+  endfunction
+
+  // Two snoop hits on one SENT entry, acknowledged between their responses
+  // With every entry busy and hints waiting, a tag freed before its second
+  // response has read staging is taken by a hint at once. The acknowledgment
+  // of a second tag, when given, lands in a cycle near that response, and
+  // its tag must be taken exactly three cycles later.
+  task automatic snoops_across_ack(input int tag, input int other);
+    int responses;
+    longint credit_at;
+    longint ack_at;
+    longint acked_at;
+    responses = response_log.size();
+    snoop_at[cycle + 1] = line_of_tag[tag];
+    snoop_at[cycle + 2] = line_of_tag[tag];
+    wait_cycles(8);
+    release_until_response(responses + 1);
+
+    ack_held[tag] = 0;
+    while (!model.entries[tag].acked) @(cycle_done);
+    ack_held[tag] = 1;
+    acked_at = cycle;
+    wait_cycles(4);
+    expect_event(!tag_requested_since(tag, acked_at), $sformatf("tag %0d reused between its two snoop responses", tag));
+
+    credit_at = cycle + 5;
+    credit_release[credit_at] = 1;
+    if (other >= 0) begin
+      ack_at = credit_at - 3 + tag % 4;
+      present_ack_at(other, ack_at);
+      wait_until(ack_at + 4);
+      expect_event(request_tag_at.exists(ack_at + 3) && request_tag_at[ack_at + 3] == other,
+                   $sformatf("tag %0d, acknowledged in %0d with a hint waiting, not requested in %0d", other, ack_at,
+                             ack_at + 3));
+    end
+    wait_response(responses + 2);
+  endtask
+
+  function bit tag_requested_since(int tag, longint since);
+    foreach (request_tag_at[at]) if (at >= since && request_tag_at[at] == tag) return 1;
+    return 0;
+  endfunction
+
+  // Move the held acknowledgment of a tag to a given cycle
+  function void present_ack_at(int tag, longint at);
+    foreach (ack_queue[index]) begin
+      if (ack_queue[index].ack[4:0] == 5'(tag)) begin
+        ack_extra[at] = ack_queue[index].ack;
+        ack_queue.delete(index);
+        return;
+      end
+    end
+    fail($sformatf("no acknowledgment of tag %0d waits", tag));
+  endfunction
 
   // Registers
   task automatic idle_transfer(input bit [1:0] trans, input bit select);
@@ -855,6 +1129,7 @@
     bit [2:0] sizes [3] = '{3'd0, 3'd1, 3'd3};
     bit [31:0] value;
     ahb_outcome_t outcome;
+    access_t served;
     longint first;
     longint last;
     longint at;
@@ -885,15 +1160,22 @@
       ahb_write(REG_THROTTLE, gaps[index]);
       ahb_expect(REG_THROTTLE, gaps[index], "THROTTLE");
     end
-    ahb_access(1, REG_CTRL, 3'd2, HTRANS_NONSEQ, 32'hffff_fff8, value, outcome, first, last);
-    ahb_access(0, REG_CTRL, 3'd2, HTRANS_NONSEQ, 0, value, outcome, first, last);
-    if (value[2:0] != 0) fail("CTRL changed by a write of its unused bits");
-    note($sformatf("CTRL reads %h after a write of its unused bits", value));
+    ahb_write(REG_CTRL, 32'hffff_fff8);
+    ahb_expect(REG_CTRL, 32'h0, "CTRL after a write of its unlisted bits");
+    ahb_write(REG_CTRL, 32'hffff_ffff);
+    ahb_expect(REG_CTRL, 32'h7, "CTRL after a write of ones");
     ahb_write(REG_CTRL, 0);
-    ahb_access(1, REG_STATUS, 3'd2, HTRANS_NONSEQ, 32'hffff_ffff, value, outcome, first, last);
+    ahb_write(REG_THROTTLE, 32'hffff_ffff);
+    ahb_expect(REG_THROTTLE, 32'hff, "THROTTLE after a write of ones");
+    ahb_write(REG_THROTTLE, 0);
+    ahb_access(1, REG_STATUS, 3'd2, HTRANS_NONSEQ, 32'hffff_ffff, value, outcome, first, last, served);
     ahb_expect(REG_STATUS, 0, "STATUS after a write");
-    ahb_access(1, 8'h40, 3'd2, HTRANS_NONSEQ, 32'hffff_ffff, value, outcome, first, last);
+    ahb_access(1, 8'h40, 3'd2, HTRANS_NONSEQ, 32'hffff_ffff, value, outcome, first, last, served);
     ahb_expect(8'h40, 0, "offset 40 after a write");
+    ahb_write(REG_ECC_STATUS, 32'hffff_ffff);
+    ahb_expect(REG_ECC_STATUS, 0, "ECC_STATUS after a write of ones");
+    ahb_write(REG_PROT_ERR, 32'hffff_ffff);
+    ahb_expect(REG_PROT_ERR, 0, "PROT_ERR after a write of ones");
     for (int index = 0; index < COUNTERS; index++) begin
       value = 32'h1000_0000 * (index + 1) + 32'h0101 * index;
       ahb_write(counter_offset(index), value);
@@ -969,6 +1251,40 @@
     ahb_expect(REG_PROT_ERR, 32'h2, "PROT_ERR after clearing ANSWER");
     ahb_write(REG_PROT_ERR, 32'h2);
     ahb_expect(REG_PROT_ERR, 32'h0, "PROT_ERR after clearing ACK");
+
+    core_reset_sweep();
+  endtask
+
+  // Core reset at each point of an access
+  // The access ends with ERROR, or with OKAY if the core side carried it out
+  // just before the reset, and the reset clears a write either way.
+  task automatic core_reset_sweep();
+    ahb_outcome_t outcome;
+    access_t served;
+    bit [31:0] value;
+    longint first;
+    longint last;
+    int length;
+
+    note("core reset at each point of an access");
+    ahb_write(REG_THROTTLE, 32'h11);
+    length = ahb_data_phase_edges;
+    for (int hit = 0; hit < length; hit++) begin
+      for (int write = 0; write < 2; write++) begin
+        fork
+          ahb_access(write, REG_THROTTLE, 3'd2, HTRANS_NONSEQ, 32'h22, value, outcome, first, last, served);
+        join_none
+        wait (ahb_in_data_phase);
+        repeat (hit) @(negedge fclk);
+        reset_request = 50;
+        while (core_state == CORE_RUN) @(cycle_done);
+        while (ahb_in_data_phase) @(negedge fclk);
+        if (debug) $display("debug access cut at wait state %0d by a core reset: %s", hit, outcome.name());
+        while (core_state != CORE_RUN) @(cycle_done);
+        ahb_expect(REG_THROTTLE, 32'h0, $sformatf("THROTTLE after a core reset at wait state %0d", hit));
+        ahb_write(REG_THROTTLE, 32'h11);
+      end
+    end
   endtask
 
   // Random mix

@@ -68,32 +68,31 @@ module dme_xcheck_tb;
 
   dme dut (.*);
 
-  // Control outputs: every output but the data fields
-  localparam int CONTROLS = 15;
+  // Control outputs
+  // The valid, ready, hit, credit, response and interrupt outputs are
+  // checked. Request and update fields, the flit, read data and scan outputs
+  // are left out, because they come from data registers that have no reset
+  // and mean something only while their valid is high.
+  localparam int CONTROLS = 11;
 
   localparam string NAMES [CONTROLS] = '{
-    "lsu_hint_ready", "l2_req_valid", "l2_req_tag", "l2_req_op", "l2_upd_valid", "l2_upd_op", "l2_upd_tag",
-    "l2_st_hit", "l2_fill_hit", "l2_wb_credit", "mesh_tx_valid", "mesh_snp_credit",
-    "ahb_hreadyout", "ahb_hresp", "irq"
+    "lsu_hint_ready", "l2_req_valid", "l2_upd_valid", "l2_st_hit", "l2_fill_hit", "l2_wb_credit", "mesh_tx_valid",
+    "mesh_snp_credit", "ahb_hreadyout", "ahb_hresp", "irq"
   };
 
-  logic [4:0] controls [CONTROLS];
+  logic controls [CONTROLS];
 
-  assign controls[0] = {4'd0, lsu_hint_ready};
-  assign controls[1] = {4'd0, l2_req_valid};
-  assign controls[2] = l2_req_tag;
-  assign controls[3] = {4'd0, l2_req_op};
-  assign controls[4] = {4'd0, l2_upd_valid};
-  assign controls[5] = {3'd0, l2_upd_op};
-  assign controls[6] = l2_upd_tag;
-  assign controls[7] = {4'd0, l2_st_hit};
-  assign controls[8] = {4'd0, l2_fill_hit};
-  assign controls[9] = {4'd0, l2_wb_credit};
-  assign controls[10] = {4'd0, mesh_tx_valid};
-  assign controls[11] = {4'd0, mesh_snp_credit};
-  assign controls[12] = {4'd0, ahb_hreadyout};
-  assign controls[13] = {4'd0, ahb_hresp};
-  assign controls[14] = {4'd0, irq};
+  assign controls[0] = lsu_hint_ready;
+  assign controls[1] = l2_req_valid;
+  assign controls[2] = l2_upd_valid;
+  assign controls[3] = l2_st_hit;
+  assign controls[4] = l2_fill_hit;
+  assign controls[5] = l2_wb_credit;
+  assign controls[6] = mesh_tx_valid;
+  assign controls[7] = mesh_snp_credit;
+  assign controls[8] = ahb_hreadyout;
+  assign controls[9] = ahb_hresp;
+  assign controls[10] = irq;
 
   int failures [CONTROLS];
   int samples = 0;
@@ -113,13 +112,13 @@ module dme_xcheck_tb;
 
   always @(negedge clk) begin
     if (checking) begin
-      check(0, 11);
+      check(0, 7);
       samples++;
     end
   end
 
   always @(negedge fclk) begin
-    if (checking) check(12, 14);
+    if (checking) check(8, 10);
   end
 
   initial begin

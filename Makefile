@@ -141,7 +141,7 @@ signoff:
 	@status=0; \
 	for variant in $(VARIANTS); do \
 	  echo "== sign-off of $$variant"; \
-	  $(MAKE) --no-print-directory VARIANT=$$variant final || status=1; \
+	  $(MAKE) --no-print-directory VARIANT=$$variant final handoff || status=1; \
 	  $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) -D variant=$$variant || status=1; \
 	  $(MAKE) --no-print-directory VARIANT=$$variant EARLY_STAGE=final check-floorplan || status=1; \
 	done; \

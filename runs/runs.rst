@@ -1,0 +1,27 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. WNS and hold are
+the worst setup and hold slack of the ``func`` mode at SS and FF, TNS the
+total negative setup slack, overflow the global-route tracks over the
+router's adjusted capacity (none of them short of tracks), and DRC the
+router's markers. Cell area counts standard cells without taps or fill.
+
+========== ======= ================== ========= ===== ======== ========= ===== ========== ======================================
+Date       Outline Stage              WNS (ps)  TNS   Hold     Overflow  DRC   Cell area  Record
+                                                      (ps)                     (um2)
+========== ======= ================== ========= ===== ======== ========= ===== ========== ======================================
+2026-12-19 both    synthesis          (+3 est.) 0     n/a      n/a       n/a   n/a        ``2026-12-19-first-synthesis.rst``
+2026-12-19 base    detailed placement +28.0     0     n/a      29        n/a   n/a        ``2026-12-19-first-placement.rst``
+2026-12-19 strip   detailed placement +36.2     0     n/a      37        n/a   n/a        ``2026-12-19-first-placement.rst``
+2026-12-20 base    routed, first      n/a       n/a   n/a      n/a       382   n/a        ``2026-12-20-first-route.rst``
+2026-12-20 base    routed, ECO        +184.9    0     +10.6    34        0     4,705.9    ``2026-12-20-first-route.rst``
+2026-12-20 strip   routed, ECO        +155.9    0     +10.2    53        0     4,711.1    ``2026-12-20-first-route.rst``
+2026-12-20 base    detailed placement +72.5     0     n/a      n/a       n/a   n/a        ``2026-12-20-first-signoff.rst``
+2026-12-20 strip   detailed placement +10.1     0     n/a      n/a       n/a   n/a        ``2026-12-20-first-signoff.rst``
+2026-12-20 base    whole sign-off     +60.6     0     +10.3    34        0     4,713.8    ``2026-12-20-first-signoff.rst``
+========== ======= ================== ========= ===== ======== ========= ===== ========== ======================================
+
+Placement slack is at SS with ideal clocks, scan flops, clock gates,
+derates and uncertainty. Routed slack is from the sign-off command's own
+extraction.

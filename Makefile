@@ -46,6 +46,7 @@ export SLOW_LIBS TYPICAL_LIBS FAST_LIBS MACRO_LIBS DONT_USE_CELLS FUNC_SDC SHIFT
 
 include tools/tools.mk
 -include flow/layout.mk
+include scripts/checks.mk
 
 .PHONY: synth place ci-place eq eq-synth bench early early-synth model test signoff xcheck clean FORCE
 
@@ -144,6 +145,7 @@ signoff:
 	  $(MAKE) --no-print-directory VARIANT=$$variant final handoff || status=1; \
 	  $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) -D variant=$$variant || status=1; \
 	  $(MAKE) --no-print-directory VARIANT=$$variant EARLY_STAGE=final check-floorplan || status=1; \
+	  $(MAKE) --no-print-directory VARIANT=$$variant checks || status=1; \
 	done; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	exit $$status

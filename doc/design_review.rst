@@ -69,7 +69,7 @@ testbench (``+test=NAME``) unless another check is named.
      - A generation bit in each demote header and acknowledgment flips at
        every core reset. Acknowledgments of the other generation are
        dropped.
-     - ``core_reset`` (reset in mid-traffic with old acknowledgments after
+     - ``reset_core`` (reset in mid-traffic with old acknowledgments after
        it).
    * - DR-7
      - With ``scan_en`` held in both modes, sign-off's constrained check
@@ -85,7 +85,7 @@ testbench (``+test=NAME``) unless another check is named.
      - medium
      - The synchronized reset forces every clock gate's enable. Only
        control and valid bits are reset.
-     - ``core_reset`` and ``fabric_reset`` (each reset alone in
+     - ``reset_core`` and ``reset_fabric`` (each reset alone in
        mid-traffic, access in the first cycle after). Four-state reset
        check.
    * - DR-9

@@ -30,11 +30,11 @@ set core [at_mean_arrival clk]
 set fabric [at_mean_arrival fclk]
 
 # West edge, L2 controller
-set l2_inputs [get_ports {l2_in_valid l2_in_hdr[*] l2_in_line[*]}]
+set l2_inputs [get_ports {l2_in_valid l2_in_hdr[*] l2_in_line[*] l2_ready}]
 set_input_delay {*}$core -max 400 $l2_inputs
 set_input_delay {*}$core -min 0 $l2_inputs
 
-set l2_outputs [get_ports {l2_req_* l2_upd_* l2_st_hit l2_fill_hit l2_wb_credit}]
+set l2_outputs [get_ports {l2_req_* l2_upd_* l2_st_hit l2_fill_hit l2_snp_* l2_wb_credit}]
 set_output_delay {*}$core -max 400 $l2_outputs
 set_output_delay {*}$core -min 0 $l2_outputs
 
@@ -48,11 +48,11 @@ set_output_delay {*}$core -max 550 $lsu_outputs
 set_output_delay {*}$core -min 0 $lsu_outputs
 
 # East edge, mesh stop channel, snoops and acknowledgments
-set mesh_inputs [get_ports {mesh_tx_credit mesh_snp_valid mesh_snp_addr[*] mesh_snp_id[*] mesh_ack_valid mesh_ack[*]}]
+set mesh_inputs [get_ports {mesh_tx_credit mesh_stop_ready mesh_snp_valid mesh_snp_addr[*] mesh_snp_id[*] mesh_ack_valid mesh_ack[*]}]
 set_input_delay {*}$core -max 450 $mesh_inputs
 set_input_delay {*}$core -min 0 $mesh_inputs
 
-set mesh_outputs [get_ports {mesh_tx_valid mesh_tx_flit[*] mesh_snp_credit}]
+set mesh_outputs [get_ports {mesh_tx_valid mesh_tx_flit[*] mesh_snp_credit mesh_credit_ready}]
 set_output_delay {*}$core -max 450 $mesh_outputs
 set_output_delay {*}$core -min 0 $mesh_outputs
 

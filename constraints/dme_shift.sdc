@@ -64,11 +64,11 @@ set_input_delay {*}$fabric -min 0 [get_ports frst_n]
 # West and east edges
 # The tester drives and samples the functional ports on the shift clock
 # with the scan budget, so that no path in this mode is left untimed.
-set core_inputs [get_ports {l2_in_valid l2_in_hdr[*] l2_in_line[*] lsu_hint_valid lsu_hint[*] lsu_st_* lsu_fill_* mesh_tx_credit mesh_snp_valid mesh_snp_addr[*] mesh_snp_id[*] mesh_ack_valid mesh_ack[*]}]
+set core_inputs [get_ports {l2_in_valid l2_in_hdr[*] l2_in_line[*] l2_ready lsu_hint_valid lsu_hint[*] lsu_st_* lsu_fill_* mesh_tx_credit mesh_stop_ready mesh_snp_valid mesh_snp_addr[*] mesh_snp_id[*] mesh_ack_valid mesh_ack[*]}]
 set_input_delay {*}$core -max 4000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
 
-set core_outputs [get_ports {l2_req_* l2_upd_* l2_st_hit l2_fill_hit l2_wb_credit lsu_hint_ready mesh_tx_valid mesh_tx_flit[*] mesh_snp_credit}]
+set core_outputs [get_ports {l2_req_* l2_upd_* l2_st_hit l2_fill_hit l2_snp_* l2_wb_credit lsu_hint_ready mesh_tx_valid mesh_tx_flit[*] mesh_snp_credit mesh_credit_ready}]
 set_output_delay {*}$core -max 4000 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 

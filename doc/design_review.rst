@@ -1,9 +1,11 @@
 Design review
 =============
 
-The plan was reviewed once before design work, from the requirements and the
+The plan was reviewed before design work, from the requirements and the
 plan alone. Each finding below was shown with a concrete failing case, and
-the plan was changed before the RTL was written. The last column names the
+the plan was changed before the RTL was written. A second reading of the
+plan, made later in the same way, gave DR-12 to DR-17; where the
+specification or the RTL already covered a case, the fix column says so. The last column names the
 test or run that covers the finding. Test names are runs of the top-level
 testbench (``+test=NAME``) unless another check is named.
 
@@ -111,3 +113,64 @@ testbench (``+test=NAME``) unless another check is named.
        bottom of the core. The top band is fed through M5 and M6.
      - Pin-location diff between the outlines, supply pins included.
        Floorplan check in CI.
+   * - DR-12
+     - The egress picks a STAGED entry one cycle ahead. A store that cancels
+       it in the pick cycle leaves the stale choice in the launch register,
+       which then sends the old line and COMMIT while the L2 keeps the line
+       modified.
+     - high
+     - Already handled. A store or snoop cancels at the end of its S0 cycle,
+       and the launch also requires its entry to be STAGED in the launch
+       cycle. An entry in the launch register is never picked again.
+     - Pipeline model (launch needs STAGED). ``races`` (store and snoop at
+       every offset around the pick).
+   * - DR-13
+     - The L2 answers some snoops itself, but got no snoop result from the
+       block, so its lookup and the block's match of one snoop were not
+       ordered against COMMIT. Both could answer with data, or both miss
+       while the only current data are in flight.
+     - high
+     - Fixed. ``l2_snp_valid``, ``l2_snp_hit`` and ``l2_snp_id`` give the
+       L2 each snoop's result two cycles after the snoop, timed like
+       ``l2_st_hit``, and the L2 looks up the snoop in the cycle in which it
+       takes the result.
+     - ``races`` (snoops at every offset around a launch, with an L2 model
+       that looks up snoops only on the result).
+   * - DR-14
+     - An absent answer retires the entry with no COMMIT or CANCEL, so an
+       L2 built to the written rule keeps the line demote-pending for ever,
+       and the set's other ways fill up with such lines.
+     - high
+     - Fixed in the specification. An absent answer ends the L2's mark at
+       once, and no COMMIT or CANCEL follows it.
+     - ``hints`` and ``races`` (absent answers, with and without a store
+       cancel in REQ, against an L2 model that holds the mark until it
+       ends by the written rule).
+   * - DR-15
+     - A snoop to a SENT entry in S0 or S1 while the acknowledgment
+       retires the entry, or two queued snoops to one entry, let a response
+       read a staging slot that a new line has taken.
+     - high
+     - Already handled. A snoop that matches in S0 holds the entry in that
+       cycle, and the snoop queue marks every entry that a queued response
+       still has to read, so the entry waits for the last of them.
+     - Pipeline model. ``credits`` (acknowledgment around a snoop in S0,
+       two responses held back, tag reused).
+   * - DR-16
+     - A fabric reset just after an AHB write forces every clock gate on,
+       and the held crossing registers load new values while the core side
+       is still to sample them.
+     - medium
+     - Already handled. The held request data have no reset and no clock
+       gate, and load only in the slave's wait state, which the reset
+       leaves.
+     - ``reset_fabric`` (fabric reset at several offsets after a write).
+   * - DR-17
+     - The block, the L2 and the mesh stop leave a core reset in different
+       cycles, so credits that one side returns while the other is still in
+       reset are lost for good.
+     - high
+     - Fixed. Each credit link has a ready level from the side that counts
+       the credits (``mesh_credit_ready``, ``mesh_stop_ready``,
+       ``l2_ready``), and credits are sent only after it is seen high.
+     - ``reset_core`` (the three sides released in each order).

@@ -61,13 +61,20 @@ The block relies on these orders outside it.
 
 * The L2 takes a store or snoop result before a request of the same cycle,
   and applies every update before a result that it takes later.
+* The L2 looks up each snoop in the cycle in which it takes the snoop's
+  result on ``l2_snp_*``, and by no other path.
+* An absent answer ends the L2's demote-pending mark for its request. No
+  COMMIT or CANCEL follows it.
 * The mesh delivers this block's flits for one line in the order in which
   they leave.
 * The LLC keeps its fills and acknowledgments to one core in order, echoes
   the generation bit of each demote header, and acknowledges every demote
   flit exactly once.
 * The mesh stop sends a snoop only with a snoop credit, and returns its
-  flit credits after each core reset.
+  flit credits after each core reset once it has seen
+  ``mesh_credit_ready`` high. The mesh stop raises ``mesh_stop_ready``, and
+  the L2 raises ``l2_ready``, when each counts the credits that this block
+  sends it.
 
 Power
 -----

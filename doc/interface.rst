@@ -66,7 +66,13 @@ Port                  Dir   Function
 ``l2_upd_tag[4:0]``   out   Tag of the update.
 ``l2_st_hit``         out   Store match result (see `Store match`_).
 ``l2_fill_hit``       out   Fill match result (see `Fill match`_).
+``l2_snp_valid``      out   Snoop result for the L2 (see `Snoop match`_).
+``l2_snp_hit``        out   The snoop hit a SENT entry, and this block
+                            answers it from staging.
+``l2_snp_id[3:0]``    out   ``mesh_snp_id`` of the snoop.
 ``l2_wb_credit``      out   One pulse grants one write-back credit.
+``l2_ready``          in    The L2 counts write-back credits (see
+                            `Credits`_).
 ===================== ===== ==================================================
 
 The L2 accepts a request and an update in every cycle, so neither port has a
@@ -99,11 +105,14 @@ Port                     Dir   Function
 ``mesh_tx_valid``        out   A flit leaves this cycle.
 ``mesh_tx_flit[639:0]``  out   Bits 63:0 header, bits 639:64 line.
 ``mesh_tx_credit``       in    One pulse returns one flit credit.
+``mesh_credit_ready``    out   This block counts flit credits (see
+                               `Credits`_).
 ``mesh_snp_valid``       in    A snoop arrives. The mesh stop sends one only
                                with a snoop credit.
 ``mesh_snp_addr[41:0]``  in    Line address of the snoop.
 ``mesh_snp_id[3:0]``     in    Identifier that the response echoes.
 ``mesh_snp_credit``      out   One pulse returns one snoop credit.
+``mesh_stop_ready``      in    The mesh stop counts snoop credits.
 ``mesh_ack_valid``       in    An LLC acknowledgment arrives.
 ``mesh_ack[15:0]``       in    Bits 4:0 tag, bit 5 generation, bits 15:6
                                reserved and ignored.
@@ -295,9 +304,15 @@ Life of an entry
 
    The answer is matched with the phase of its tag's entry in cycle R+1.
    An entry in REQ_CANCELLED discards a dirty or clean answer and is in
-   CANCEL_PENDING from R+3. An absent answer frees it with no CANCEL, since
-   the L2 holds nothing demote-pending for that line. An answer whose tag is
-   in any other phase is ignored and sets ``PROT_ERR.ANSWER``.
+   CANCEL_PENDING from R+3. An absent answer frees it with no CANCEL. An
+   answer whose tag is in any other phase is ignored and sets
+   ``PROT_ERR.ANSWER``.
+
+   The L2 marks the line demote-pending when it takes the request. A dirty
+   or clean answer leaves the mark in place until COMMIT or CANCEL for that
+   tag arrives on ``l2_upd``. An absent answer ends the mark in the L2 at
+   once, and no COMMIT or CANCEL ever follows it, whether or not the entry
+   was cancelled in REQ.
 3. Launch. The egress picks one STAGED entry a cycle, a cycle ahead of its
    launch. An entry that becomes STAGED in cycle R+3 is picked in R+3 at the
    earliest and launched in R+4. A launch in cycle t needs a flit credit and
@@ -355,8 +370,9 @@ Snoop match
 ~~~~~~~~~~~
 
 The block grants four snoop credits on ``mesh_snp_credit`` after each core
-reset, one a cycle from the first cycle in which ``lsu_hint_ready`` is high,
-and returns one for each response in the cycle after it leaves. A snoop
+reset, one a cycle from cycle c+2, where c is the first cycle in which
+``lsu_hint_ready`` and ``mesh_stop_ready`` are both high. It returns one for
+each response in the cycle after the response leaves. A snoop
 presented in cycle c is compared in cycle c+1 with every entry, in its phase
 of cycle c+1, and gets exactly one response.
 
@@ -369,6 +385,15 @@ REQ             REQ_CANCELLED                SNP_MISS
 STAGED          CANCEL_PENDING               SNP_MISS
 other           none                         SNP_MISS
 =============== ============================ =================================
+
+The result of each snoop also goes west. ``l2_snp_valid`` is high in cycle
+c+2 with ``l2_snp_id``, and ``l2_snp_hit`` is high if the snoop found its
+entry SENT in c+1. The L2 must look up the snoop in the cycle in which it
+takes this result, after every update that it took in an earlier cycle.
+With ``l2_snp_hit`` low, this block's response is SNP_MISS, and the L2
+answers the snoop from its own state. With it high, the L2 has already
+applied the entry's COMMIT, holds the line clean and shared at most, and
+sends no data, since this block sends the line.
 
 A snoop that cancels an entry gets a miss from this block, because the L2
 still owns the line and answers the snoop itself. A snoop hit on a SENT
@@ -405,9 +430,11 @@ cycle t or later                        finds the entry SENT. A store gets no
 ======================================= ======================================
 
 The L2 applies an update before a store or snoop result that it takes in a
-later cycle. A store presented in cycle t has its result in t+2, after the
-COMMIT of t+1, so the L2 already holds the committed state when it takes the
-result.
+later cycle. A store or snoop presented in cycle t has its result in t+2,
+after the COMMIT of t+1, so the L2 already holds the committed state when it
+takes the result, and it looks up the snoop in that state. A snoop
+presented in t-1 or earlier has blocked or cancelled the launch, so no
+COMMIT comes for that entry and the L2 answers the snoop as the owner.
 
 State updates
 ~~~~~~~~~~~~~
@@ -437,6 +464,9 @@ the mesh and the LLC keep these orders.
 
 * The L2 takes a store or snoop result before a request of the same cycle,
   and applies an update before any result that it takes in a later cycle.
+* The L2 looks up each snoop in the cycle in which it takes the snoop's
+  result on ``l2_snp_*``, never earlier by another path.
+* An absent answer ends the L2's demote-pending mark for its request.
 * The mesh delivers this block's flits for one line to the LLC in the
   order in which they leave, so a snoop response never overtakes the
   write-through or notice of the same line.
@@ -458,6 +488,29 @@ and the mesh stop returns them after each core reset on ``mesh_tx_credit``.
 A credit returned in cycle c can be used for a flit in c+2. Write-back
 grants take credits first, snoop responses next, launches last.
 
+Every credit link has a ready level from the side that counts its credits,
+so that the block, the L2 and the mesh stop can leave a core reset in any
+order and in different cycles without losing a credit.
+
+===================== ======================== ================================
+Credits               Sent by                  Sent only after seeing high
+===================== ======================== ================================
+``mesh_tx_credit``    mesh stop                ``mesh_credit_ready``
+``mesh_snp_credit``   this block               ``mesh_stop_ready``
+``l2_wb_credit``      this block               ``l2_ready``
+===================== ======================== ================================
+
+``mesh_credit_ready`` is low during a core reset and rises in the first
+cycle in which ``lsu_hint_ready`` is high. The mesh stop returns no flit
+credit in a cycle unless it saw ``mesh_credit_ready`` high in an earlier
+cycle since its own reset. The block samples ``mesh_stop_ready`` and
+``l2_ready`` like any input. If one of them is high in cycle c, the block
+may send that link's credit from c+2, and it sends none in a cycle two
+cycles after the level was low. The four snoop credits then leave one a
+cycle, and write-back credits as mesh credits allow. A ready level that
+falls while the block runs only holds that link's credits back, since the
+neighbors are reset together with the block.
+
 Resets
 ------
 
@@ -473,12 +526,14 @@ are reset.
 
 While ``rst_n`` is low, and for two to four ``clk`` cycles after it rises,
 ``lsu_hint_ready``, ``l2_req_valid``, ``l2_upd_valid``, ``l2_st_hit``,
-``l2_fill_hit``, ``l2_wb_credit``, ``mesh_tx_valid`` and
-``mesh_snp_credit`` are low, and the block takes no input of the core
-domain. The first cycle in which ``lsu_hint_ready`` is high is the first in
-which every core input is taken, so a transfer in that cycle counts. The
-mesh stop returns its flit credits after the reset, and the block grants its
-snoop and write-back credits from that cycle on.
+``l2_fill_hit``, ``l2_snp_valid``, ``l2_snp_hit``, ``l2_wb_credit``,
+``mesh_tx_valid``, ``mesh_credit_ready`` and ``mesh_snp_credit`` are low,
+and the block takes no input of the core domain. The first cycle in which
+``lsu_hint_ready`` is high is the first in which every core input is taken,
+so a transfer in that cycle counts. The mesh stop returns its flit credits
+after it sees ``mesh_credit_ready``, and the block grants its snoop and
+write-back credits after it sees the neighbors' ready levels (see
+`Credits`_).
 
 An AHB access that meets a core reset ends with an ERROR response. An access
 that starts while the core is in reset gets ERROR, and one already in flight

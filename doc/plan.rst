@@ -197,7 +197,10 @@ resets the registers and counters. It is applied with the reset of the L2
 controller and of the mesh stop's port, which drop their pending snoops with
 it. During the reset and until ``lsu_hint_ready`` rises, no core-domain port
 takes a transfer and every valid output is low. AHB accesses during a core
-reset end with ERROR. The generation bit flips as the reset ends.
+reset end with ERROR. The generation bit flips as the reset ends. The three
+sides can leave the reset in different cycles, since each credit link waits
+for a ready level from the side that counts its credits
+(``mesh_credit_ready``, ``mesh_stop_ready`` and ``l2_ready``).
 
 A fabric reset (``frst_n``) resets the AHB slave alone. An access in flight
 across the handshake is completed on the core side and discarded on the
@@ -383,12 +386,14 @@ under the straps of the power grid.
 Edge    Pins  Ports                                   Span (um)          Pitch (um)
 ======= ===== ======================================= ================== ============
 West    640   ``l2_in_hdr``, ``l2_in_line``           y 2.700 to 76.900  0.116
-West    239   ``l2_in_valid``, ``l2_wb_credit``,      y 76.900 to        0.115
+West    246   ``l2_in_valid``, ``l2_wb_credit``,      y 76.900 to        0.112
               ``l2_req_*``, ``l2_upd_*``, hits,       104.400
+              ``l2_snp_*``, ``l2_ready``,
               ``lsu_*`` (hints last)
 East    640   ``mesh_tx_flit``                        y 2.700 to 76.900  0.116
-East    67    ``mesh_tx_valid``, ``mesh_tx_credit``,  y 76.900 to        0.410
-              ``mesh_snp_*``, ``mesh_ack*``           104.400
+East    69    ``mesh_tx_valid``, ``mesh_tx_credit``,  y 76.900 to        0.399
+              ``mesh_credit_ready``, ``mesh_snp_*``,  104.400
+              ``mesh_stop_ready``, ``mesh_ack*``
 North   83    ``ahb_*``, ``irq``                      x 27.900 to 82.380 0.664
 South   40    clocks, resets, scan                    x 6.012 to 104.316
 ======= ===== ======================================= ================== ============
@@ -589,6 +594,11 @@ What the models found is now part of the *Dewberry-DME interface* document.
   two core resets further apart than the LLC's longest acknowledgment
   latency, and the L2 to send no miss to the LLC until that time has
   passed after a reset.
+* The message model passes each snoop to the L2 through this block, in
+  order with the updates. The first RTL had no such path, so the L2 could
+  look up a snoop out of order with the block's match and COMMIT (DR-13).
+  ``l2_snp_valid``, ``l2_snp_hit`` and ``l2_snp_id`` now carry each
+  snoop's result west, and the L2 looks up the snoop when it takes them.
 * The models needed the L2 to take a store result before a request of the
   same cycle, the mesh to keep this block's flits for one line in order,
   and the LLC to keep its fills and acknowledgments to one core in order.

@@ -140,9 +140,10 @@ puts "pins: line band of 640 bits on the west and east edges"
 # The hint pins come last, at the top, next to the intake macros.
 set west_control [concat l2_in_valid l2_wb_credit l2_req_valid l2_req_op [bus_bits l2_req_tag 5] \
     [bus_bits l2_req_addr 42] l2_upd_valid [bus_bits l2_upd_op 2] [bus_bits l2_upd_tag 5] \
-    [bus_bits l2_upd_addr 42] l2_st_hit l2_fill_hit lsu_st_valid [bus_bits lsu_st_addr 42] \
+    [bus_bits l2_upd_addr 42] l2_st_hit l2_fill_hit l2_snp_valid l2_snp_hit [bus_bits l2_snp_id 4] \
+    l2_ready lsu_st_valid [bus_bits lsu_st_addr 42] \
     lsu_fill_valid [bus_bits lsu_fill_addr 42] lsu_hint_ready lsu_hint_valid [bus_bits lsu_hint 48]]
-set east_control [concat mesh_tx_valid mesh_tx_credit mesh_snp_credit mesh_snp_valid \
+set east_control [concat mesh_tx_valid mesh_tx_credit mesh_credit_ready mesh_snp_credit mesh_stop_ready mesh_snp_valid \
     [bus_bits mesh_snp_id 4] [bus_bits mesh_snp_addr 42] mesh_ack_valid [bus_bits mesh_ack 16]]
 foreach {edge names} [list west $west_control east $east_control] {
     set step [expr {($control_band_top - $control_band_bottom) / [llength $names]}]

@@ -30,6 +30,10 @@ module dme #(
   output logic          l2_st_hit,
   output logic          l2_fill_hit,
   output logic          l2_wb_credit,
+  input  logic          l2_ready,
+  output logic          l2_snp_valid,
+  output logic          l2_snp_hit,
+  output logic [3:0]    l2_snp_id,
 
   // load-store unit (west)
   input  logic          lsu_hint_valid,
@@ -44,12 +48,14 @@ module dme #(
   output logic          mesh_tx_valid,
   output logic [639:0]  mesh_tx_flit,
   input  logic          mesh_tx_credit,
+  output logic          mesh_credit_ready,
 
   // snoops and acknowledgments (east)
   input  logic          mesh_snp_valid,
   input  logic [41:0]   mesh_snp_addr,
   input  logic [3:0]    mesh_snp_id,
   output logic          mesh_snp_credit,
+  input  logic          mesh_stop_ready,
   input  logic          mesh_ack_valid,
   input  logic [15:0]   mesh_ack,
 
@@ -105,6 +111,8 @@ module dme #(
   logic               fill_hit;
   logic               snoop_valid;
   logic [41:0]        snoop_addr;
+  logic [3:0]         snoop_id;
+  logic               wb_credit_allowed;
   logic               snoop_hit;
   logic               snoop_hit_dirty;
   logic [4:0]         snoop_hit_tag;
@@ -301,8 +309,10 @@ module dme #(
     .mesh_snp_addr    (mesh_snp_addr),
     .mesh_snp_id      (mesh_snp_id),
     .mesh_snp_credit  (mesh_snp_credit),
+    .mesh_stop_ready  (mesh_stop_ready),
     .snoop_valid      (snoop_valid),
     .snoop_addr       (snoop_addr),
+    .snoop_id         (snoop_id),
     .snoop_hit        (snoop_hit),
     .snoop_hit_dirty  (snoop_hit_dirty),
     .snoop_hit_tag    (snoop_hit_tag),
@@ -366,6 +376,8 @@ module dme #(
     .mesh_ack_valid   (mesh_ack_valid),
     .mesh_ack         (mesh_ack),
     .l2_wb_credit     (l2_wb_credit),
+    .wb_credit_allowed (wb_credit_allowed),
+    .mesh_credit_ready (mesh_credit_ready),
     .ack_valid        (ack_valid),
     .ack_tag          (ack_tag),
     .stale_ack        (stale_ack),
@@ -378,6 +390,7 @@ module dme #(
   ) u_l2_if (
     .clk            (clk),
     .rst_n_sync     (rst_n_sync),
+    .core_run       (core_run),
     .alloc          (head_alloc),
     .alloc_tag      (alloc_tag),
     .alloc_addr     (head_addr),
@@ -390,7 +403,12 @@ module dme #(
     .entry_addr     (entry_addr),
     .store_hit      (store_hit),
     .fill_hit       (fill_hit),
+    .snoop_valid    (snoop_valid),
+    .snoop_hit      (snoop_hit),
+    .snoop_id       (snoop_id),
     .cancel_sent    (cancel_sent),
+    .wb_credit_allowed (wb_credit_allowed),
+    .l2_ready       (l2_ready),
     .l2_req_valid   (l2_req_valid),
     .l2_req_addr    (l2_req_addr),
     .l2_req_tag     (l2_req_tag),
@@ -400,7 +418,10 @@ module dme #(
     .l2_upd_addr    (l2_upd_addr),
     .l2_upd_tag     (l2_upd_tag),
     .l2_st_hit      (l2_st_hit),
-    .l2_fill_hit    (l2_fill_hit)
+    .l2_fill_hit    (l2_fill_hit),
+    .l2_snp_valid   (l2_snp_valid),
+    .l2_snp_hit     (l2_snp_hit),
+    .l2_snp_id      (l2_snp_id)
   );
 
   // registers and AHB-Lite slave

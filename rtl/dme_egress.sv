@@ -47,6 +47,8 @@ module dme_egress #(
   input  logic                  mesh_ack_valid,
   input  logic [15:0]           mesh_ack,
   output logic                  l2_wb_credit,
+  input  logic                  wb_credit_allowed,
+  output logic                  mesh_credit_ready,
   output logic                  ack_valid,
   output logic [4:0]            ack_tag,
   output logic                  stale_ack,
@@ -190,8 +192,18 @@ module dme_egress #(
 
   assign some_credit = (credits != 4'd0) | credit_return;
   assign two_credits = (credits > 4'd1) | ((credits == 4'd1) & credit_return);
-  assign grant = some_credit & !granted[1];
+  assign grant = some_credit & !granted[1] & wb_credit_allowed;
   assign credit_ok = grant ? two_credits : some_credit;
+
+  // The mesh stop returns flit credits only after it sees this high. It
+  // rises with lsu_hint_ready, in the first cycle that takes inputs.
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      mesh_credit_ready <= 1'b0;
+    end else begin
+      mesh_credit_ready <= 1'b1;
+    end
+  end
 
   // block launches on S0 matches
   assign store_block = store_valid & (store_addr == launch_addr);

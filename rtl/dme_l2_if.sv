@@ -5,6 +5,7 @@ module dme_l2_if #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n_sync,
+  input  logic                  core_run,
   input  logic                  alloc,
   input  logic [4:0]            alloc_tag,
   input  logic [41:0]           alloc_addr,
@@ -17,7 +18,12 @@ module dme_l2_if #(
   input  logic [ENTRIES*42-1:0] entry_addr,
   input  logic                  store_hit,
   input  logic                  fill_hit,
+  input  logic                  snoop_valid,
+  input  logic                  snoop_hit,
+  input  logic [3:0]            snoop_id,
   output logic                  cancel_sent,
+  output logic                  wb_credit_allowed,
+  input  logic                  l2_ready,
   output logic                  l2_req_valid,
   output logic [41:0]           l2_req_addr,
   output logic [4:0]            l2_req_tag,
@@ -27,7 +33,10 @@ module dme_l2_if #(
   output logic [41:0]           l2_upd_addr,
   output logic [4:0]            l2_upd_tag,
   output logic                  l2_st_hit,
-  output logic                  l2_fill_hit
+  output logic                  l2_fill_hit,
+  output logic                  l2_snp_valid,
+  output logic                  l2_snp_hit,
+  output logic [3:0]            l2_snp_id
 );
 
   // update opcodes
@@ -110,6 +119,31 @@ module dme_l2_if #(
     end else begin
       l2_st_hit <= store_hit;
       l2_fill_hit <= fill_hit;
+    end
+  end
+
+  // The L2 looks up each snoop in the cycle in which it takes this result,
+  // so its lookup and this block's match see the same order of updates.
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      l2_snp_valid <= 1'b0;
+      l2_snp_hit <= 1'b0;
+    end else begin
+      l2_snp_valid <= snoop_valid;
+      l2_snp_hit <= snoop_valid & snoop_hit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    l2_snp_id <= snoop_id;
+  end
+
+  // Write-back credits go only to an L2 that counts them.
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      wb_credit_allowed <= 1'b0;
+    end else begin
+      wb_credit_allowed <= l2_ready & core_run;
     end
   end
 

@@ -11,8 +11,10 @@ module dme_snoop #(
   input  logic [41:0]        mesh_snp_addr,
   input  logic [3:0]         mesh_snp_id,
   output logic               mesh_snp_credit,
+  input  logic               mesh_stop_ready,
   output logic               snoop_valid,
   output logic [41:0]        snoop_addr,
+  output logic [3:0]         snoop_id,
   input  logic               snoop_hit,
   input  logic               snoop_hit_dirty,
   input  logic [4:0]         snoop_hit_tag,
@@ -32,7 +34,6 @@ module dme_snoop #(
   localparam int DEPTH = 4;
   localparam logic [2:0] CREDITS = 3'd4;
 
-  logic [3:0]  snoop_id;
   logic [1:0]  write_index;
   logic [1:0]  read_index;
   logic [DEPTH-1:0] queued;
@@ -42,6 +43,8 @@ module dme_snoop #(
   logic        queued_dirty [DEPTH];
   logic [4:0]  queued_tag [DEPTH];
   logic [2:0]  owed;
+  logic        stop_ready;
+  logic        give;
 
   // capture snoops at the pins
   always_ff @(posedge clk) begin
@@ -133,14 +136,25 @@ module dme_snoop #(
     end
   end
 
+  // Snoop credits go only to a mesh stop that counts them.
+  always_ff @(posedge clk) begin
+    if (!rst_n_sync) begin
+      stop_ready <= 1'b0;
+    end else begin
+      stop_ready <= mesh_stop_ready & core_run;
+    end
+  end
+
   // grant snoop credits
+  assign give = (owed != 3'd0) & stop_ready;
+
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
       owed <= CREDITS;
       mesh_snp_credit <= 1'b0;
     end else begin
-      owed <= owed + {2'd0, response_sent} - {2'd0, owed != 3'd0};
-      mesh_snp_credit <= owed != 3'd0;
+      owed <= owed + {2'd0, response_sent} - {2'd0, give};
+      mesh_snp_credit <= give;
     end
   end
 

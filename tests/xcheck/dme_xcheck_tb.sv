@@ -35,7 +35,11 @@ module dme_xcheck_tb;
   wire  [4:0]    l2_upd_tag;
   wire           l2_st_hit;
   wire           l2_fill_hit;
+  wire           l2_snp_valid;
+  wire           l2_snp_hit;
+  wire  [3:0]    l2_snp_id;
   wire           l2_wb_credit;
+  logic          l2_ready = 1'b1;
   logic          lsu_hint_valid = 1'b0;
   logic [47:0]   lsu_hint = '0;
   wire           lsu_hint_ready;
@@ -46,10 +50,12 @@ module dme_xcheck_tb;
   wire           mesh_tx_valid;
   wire  [639:0]  mesh_tx_flit;
   logic          mesh_tx_credit = 1'b0;
+  wire           mesh_credit_ready;
   logic          mesh_snp_valid = 1'b0;
   logic [41:0]   mesh_snp_addr = '0;
   logic [3:0]    mesh_snp_id = '0;
   wire           mesh_snp_credit;
+  logic          mesh_stop_ready = 1'b1;
   logic          mesh_ack_valid = 1'b0;
   logic [15:0]   mesh_ack = '0;
   logic          ahb_hsel = 1'b0;
@@ -73,11 +79,11 @@ module dme_xcheck_tb;
   // checked. Request and update fields, the flit, read data and scan outputs
   // are left out, because they come from data registers that have no reset
   // and mean something only while their valid is high.
-  localparam int CONTROLS = 11;
+  localparam int CONTROLS = 14;
 
   localparam string NAMES [CONTROLS] = '{
     "lsu_hint_ready", "l2_req_valid", "l2_upd_valid", "l2_st_hit", "l2_fill_hit", "l2_wb_credit", "mesh_tx_valid",
-    "mesh_snp_credit", "ahb_hreadyout", "ahb_hresp", "irq"
+    "mesh_snp_credit", "l2_snp_valid", "l2_snp_hit", "mesh_credit_ready", "ahb_hreadyout", "ahb_hresp", "irq"
   };
 
   logic controls [CONTROLS];
@@ -90,9 +96,12 @@ module dme_xcheck_tb;
   assign controls[5] = l2_wb_credit;
   assign controls[6] = mesh_tx_valid;
   assign controls[7] = mesh_snp_credit;
-  assign controls[8] = ahb_hreadyout;
-  assign controls[9] = ahb_hresp;
-  assign controls[10] = irq;
+  assign controls[8] = l2_snp_valid;
+  assign controls[9] = l2_snp_hit;
+  assign controls[10] = mesh_credit_ready;
+  assign controls[11] = ahb_hreadyout;
+  assign controls[12] = ahb_hresp;
+  assign controls[13] = irq;
 
   int failures [CONTROLS];
   int samples = 0;
@@ -112,13 +121,13 @@ module dme_xcheck_tb;
 
   always @(negedge clk) begin
     if (checking) begin
-      check(0, 7);
+      check(0, 10);
       samples++;
     end
   end
 
   always @(negedge fclk) begin
-    if (checking) check(8, 10);
+    if (checking) check(11, 13);
   end
 
   initial begin

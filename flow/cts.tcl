@@ -38,7 +38,9 @@ report_worst_slack -min -digits 1
 
 # Repair setup, then hold with a margin
 repair_timing -setup -setup_margin $cts_setup_margin
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $cts_hold_margin
+set_dont_use $hold_cells
 
 # Legalize
 detailed_placement

@@ -28,6 +28,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # Each round legalizes, reroutes what it touched and extracts again, and
 # a round that loses is taken back.
 set keepouts [add_pin_keepouts]
+unset_dont_use $hold_cells
 lassign [split $signal_layers -] bottom_layer top_layer
 repair_routed_timing -rounds $eco_rounds -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
     -extract_args $extract_options \

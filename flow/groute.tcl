@@ -22,7 +22,9 @@ report_worst_slack -min -digits 1
 # Repair on the global routes
 repair_design
 repair_timing -setup -setup_margin $groute_setup_margin
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $groute_hold_margin
+set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
 global_connect

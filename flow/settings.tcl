@@ -137,6 +137,12 @@ set clock_root_buffer BUFx4_ASAP7_75t_L
 set cts_setup_margin 0
 set cts_hold_margin 10
 
+# Hold repair may use the kit's delay cells, which the synthesis list bars
+# with the other weak cells. About 1,600 inputs with no minimum delay and
+# the register files' 50 ps of hold need up to three buffer delays each, and
+# a delay cell gives more delay for its area than a buffer does.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
 # Global route
 # Every round against overflow runs, rather than ending once two rounds
 # gain little.

@@ -80,7 +80,7 @@ Power
 -----
 
 The block's supplies are VDD and VSS. Its supply pins are horizontal M8
-straps, 1.6 um wide, twelve pairs at a pitch of 10.8 um, all below 0.90 of
+straps, 1.6 um wide, 24 pairs at a pitch of 5.4 um, all below 0.90 of
 the base height. The chip's M9 grid must cross them. The static IR-drop
 check feeds the block where an M9 strap of each rail crosses an M8 strap of
 the same rail. It assumes vertical M9 straps with a pair pitch of 21.6 um,

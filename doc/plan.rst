@@ -445,9 +445,7 @@ Intake           MY, R0, MY,  x 2.160, 16.240, 24.600,     138.912
 Every macro lies below 0.90 of the base height (138.996 um), so the strip
 outline keeps the same macro placement. Macro y coordinates are multiples of
 0.048 um, which puts the macro pins on the M4 tracks. Rows are cut 1.08 um
-beside and 0.54 um above and below each macro. Macro edges are kept off the
-M5 straps, so every M5 strap over a macro lands fully on its M4 supply
-stripes.
+beside and 0.54 um above and below each macro.
 
 Channels
 ~~~~~~~~
@@ -492,16 +490,23 @@ Layer         Width (um) Pair pitch Offset (um)  Extent
                          (um)
 ============= ========== ========== ============ ========================
 M1 and M2     0.018      rails      rows         Every row
-M5            0.120      5.400      1.350        Whole core, over macros
+M5            0.312      2.700      0.594        Whole core, over macros
 M6            0.288      10.800     2.700        Whole core, over macros
-M7            0.288      10.800     2.700        Whole core
-M8 (pins)     1.600      10.800     4.000        12 pairs, below 131.16
+M7            0.288      2.700      2.700        Whole core
+M8 (pins)     1.600      5.400      4.000        24 pairs, below 133.86
 ============= ========== ========== ============ ========================
 
 Pitches are for a VDD and VSS pair, with VSS half a pitch above or right of
 VDD, and offsets count from the lower left corner of the core to the centre
 of the first VDD strap. The macros' supply pins are M4 stripes, which the M5
-straps reach through M4 to M5 vias. M6 to M7 vias take a cut pitch of 0.340
+straps reach through M4 to M5 vias. The register files draw most of the
+current and only M5 reaches them, so M5 and M7 run at a quarter of the M6
+pitch and every staging macro gets two or three straps of each rail. M6
+keeps its pitch because the side pins are placed clear of its straps. The
+M5 offset keeps every strap that crosses a staging macro on its M4 stripes,
+since a strap that overhangs the stripes' ends at a macro edge gets no
+vias. The rail vias up to M5 take at most two cuts across a strap, which
+keeps their M3 pads narrow under the wide M5 straps. M6 to M7 vias take a cut pitch of 0.340
 by 0.080 um and M7 to M8 vias 0.080 um, which keeps the 45 nm cut spacing of
 the rule deck. M8 and M9 get the resistance of the kit's extraction rules,
 since the platform gives them none. Signals stop at M7.

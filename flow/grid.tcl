@@ -27,9 +27,11 @@ add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch -offset $m
 
 # Join the layers
 # V6 and V7 cuts take a wider pitch than the grid's default to keep the
-# 45 nm cut spacing of the rule deck.
+# 45 nm cut spacing of the rule deck. The rail vias to M5 take at most two
+# cuts across a strap, so that their M3 and M4 pads stay narrow under the
+# wide M5 straps and leave the M3 tracks free.
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M2 M5} -max_columns 2
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch $m7_m8_cut_pitch

@@ -137,9 +137,10 @@ $(BUILD)/strip/pin_diff.txt: $(BUILD)/base/placed.def $(BUILD)/strip/placed.def 
 # Runs on the DEF of the stage that EARLY_STAGE names, with the settings of
 # the outline that VARIANT names.
 check-floorplan: $$(BUILD)/$$(VARIANT)/$$(EARLY_STAGE).def $$(BUILD)/$$(VARIANT)/scan_chains.txt \
-		scripts/check_floorplan.tcl flow/settings.tcl
+		scripts/check_floorplan.tcl scripts/power_sources.py flow/settings.tcl
 	@$(call layout_env,$(VARIANT)) CHECK_DEF=$< $(OPENROAD) -threads $(THREADS) -no_splash -exit \
 	  scripts/check_floorplan.tcl 2>&1 | grep -v "^\[INFO"
+	@$(PYTHON) scripts/power_sources.py --check
 
 # The final layout of one outline, and its hand-off views
 final: $(BUILD)/$(VARIANT)/final.def $(BUILD)/$(VARIANT)/final.v $(BUILD)/$(VARIANT)/final.gds \

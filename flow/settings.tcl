@@ -101,11 +101,16 @@ set tap_distance 25
 # M5 and M6 straps cover the whole core and the macros, M7 joins M6 to the
 # M8 straps, and the M8 straps are the supply pins. Pitches are for a
 # VDD and VSS pair, and offsets count from the core's lower left corner.
+# The register files draw most of the current, and only M5 reaches their
+# M4 supply stripes, so M5 and M7 run at a quarter of the M6 pitch. M6
+# keeps its pitch because the side pins are placed clear of its straps.
+# At other M5 offsets the grid leaves out the M4 vias of straps that
+# overhang the stripes at a staging macro's edge.
 set rail_width 0.018
-set m5_strap {width 0.120 pitch 5.400 offset 1.350}
+set m5_strap {width 0.312 pitch 2.700 offset 0.594}
 set m6_strap {width 0.288 pitch 10.800 offset 2.700}
-set m7_strap {width 0.288 pitch 10.800 offset 2.700}
-set m8_strap {width 1.600 pitch 10.800 offset 4.000}
+set m7_strap {width 0.288 pitch 2.700 offset 2.700}
+set m8_strap {width 1.600 pitch 5.400 offset 4.000}
 set m6_m7_cut_pitch {0.340 0.080}
 set m7_m8_cut_pitch 0.080
 

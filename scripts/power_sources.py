@@ -1,0 +1,65 @@
+#!/usr/bin/env python3
+"""Power feed points of the static IR-drop check"""
+import math
+import re
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+
+# Chip M9 grid: vertical VDD and VSS straps in pairs
+M9_PAIR_PITCH = 21.6
+M9_VDD_OFFSET = 5.4
+
+
+def setting(text, name):
+    match = re.search(rf"^set {name} (.+)$", text, re.M)
+    if not match:
+        sys.exit(f"power sources: {name} not found in flow/settings.tcl")
+    return match.group(1).strip()
+
+
+# Print the crossings of the chip's M9 grid with the block's M8 straps as
+# the [power] sources lines of signoff/dme.toml, or with --check compare
+# them with that file.
+def main():
+    text = (ROOT / "flow" / "settings.tcl").read_text()
+    margin = float(setting(text, "core_margin"))
+    width = float(setting(text, "die_width"))
+    base_height = float(setting(text, "base_height"))
+    strap = dict(re.findall(r"(\w+) ([\d.]+)", setting(text, "m8_strap")))
+    pitch = float(strap["pitch"])
+    offset = float(strap["offset"])
+    strap_width = float(strap["width"])
+
+    # Same count as the grid script: pairs below 0.90 of the base height
+    macro_limit = 0.90 * base_height
+    room = macro_limit - margin - offset - pitch / 2.0 - strap_width
+    pairs = math.floor(room / pitch) + 1
+    core_right = width - margin
+
+    lines = []
+    for net, shift in (("VDD", 0.0), ("VSS", 0.5)):
+        points = []
+        for pair in range(pairs):
+            y = margin + offset + (pair + shift) * pitch
+            x = margin + M9_VDD_OFFSET + shift * M9_PAIR_PITCH
+            while x < core_right:
+                points.append(f'["M8", {x:.3f}, {y:.3f}]')
+                x += M9_PAIR_PITCH
+        lines.append(f"sources.{net} = [{', '.join(points)}]")
+
+    if "--check" in sys.argv:
+        config = (ROOT / "signoff" / "dme.toml").read_text()
+        missing = [line.split(" =")[0] for line in lines if line not in config.splitlines()]
+        if missing:
+            print(f"power sources: {', '.join(missing)} differ from signoff/dme.toml")
+            return 1
+        print(f"power sources: signoff/dme.toml matches, {pairs} strap pairs")
+        return 0
+    print("\n".join(lines))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

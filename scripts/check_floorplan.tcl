@@ -271,16 +271,21 @@ foreach range [list $signal_layers $clock_layers] {
         lappend misses "settings route up to $highest"
     }
 }
+set decoder [odb::dbWireDecoder]
+set wire_steps [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT \
+    $::odb::dbWireDecoder_VWIRE $::odb::dbWireDecoder_POINT]
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
         continue
     }
-    foreach shape [[$net getWire] getShapes] {
-        if {[$shape isVia]} {
+    $decoder begin [$net getWire]
+    while {[set step [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        if {$step ni $wire_steps} {
             continue
         }
-        if {[[$shape getTechLayer] getRoutingLevel] > $top_level} {
-            lappend misses "[$net getName] has wire on [[$shape getTechLayer] getName]"
+        set layer [$decoder getLayer]
+        if {[$layer getRoutingLevel] > $top_level} {
+            lappend misses "[$net getName] has wire on [$layer getName]"
             break
         }
     }
@@ -395,26 +400,36 @@ proc first_stage {inst} {
 }
 
 proc reaches_port {net port} {
-    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
-        foreach bterm [$net getBTerms] {
-            if {[$bterm getName] eq $port} {
-                return 1
+    # Follow every buffer and inverter branch, since a chain's last QN also
+    # feeds the logic
+    set frontier [list $net]
+    for {set depth 0} {$depth < 8 && [llength $frontier] > 0} {incr depth} {
+        set next {}
+        foreach net $frontier {
+            if {$net eq "NULL"} {
+                continue
+            }
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getName] eq $port} {
+                    return 1
+                }
+            }
+            foreach iterm [$net getITerms] {
+                set cell [$iterm getInst]
+                if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} [[$cell getMaster] getName]]} {
+                    lappend next [[$cell findITerm Y] getNet]
+                }
             }
         }
-        set next "NULL"
-        foreach iterm [$net getITerms] {
-            set cell [$iterm getInst]
-            if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$cell getMaster] getName]]} {
-                set next [[$cell findITerm Y] getNet]
-            }
-        }
-        set net $next
+        set frontier $next
     }
     return 0
 }
 
 proc source_of {iterm} {
-    # Walk back through buffers that the repairs put on chain links
+    # Walk back through buffers and inverters that the repairs put on chain
+    # links. An inverter only flips the polarity of the link, which the scan
+    # shift simulation allows for.
     set net [$iterm getNet]
     for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
         foreach bterm [$net getBTerms] {
@@ -427,7 +442,7 @@ proc source_of {iterm} {
             return ""
         }
         set cell [$driver getInst]
-        if {![regexp {^(BUF|HB)} [[$cell getMaster] getName]]} {
+        if {![regexp {^(BUF|HB|INV)} [[$cell getMaster] getName]]} {
             return "[$cell getName]/[[$driver getMTerm] getName]"
         }
         set net [[$cell findITerm A] getNet]

@@ -127,7 +127,7 @@ eq-synth: $(BUILD)/eq/synth/pass
 # bench (with the mutants) and early judge what is built, so they run every
 # time.
 bench:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) -D variant=$(VARIANT) --only lock,design,bench,mutants
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) -D variant=$(VARIANT) --only lock,design,bench,mutants,coverage
 
 EARLY_STAGE ?= placed
 early: $(LAYOUT_DIR)/$(EARLY_STAGE).def
@@ -137,13 +137,16 @@ early-synth: $(SYNTH_NETLIST)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) -D variant=$(VARIANT) --early $<
 
 # Run the full sign-off on each outline, after building it to GDS, and the
-# project's own checks beside it
+# project's own checks beside it. SIGNOFF_ARGS=--record renews the figures
+# in runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
 signoff:
 	@status=0; \
 	for variant in $(VARIANTS); do \
 	  echo "== sign-off of $$variant"; \
 	  $(MAKE) --no-print-directory VARIANT=$$variant final handoff || status=1; \
-	  $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) -D variant=$$variant || status=1; \
+	  $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) -D variant=$$variant $(SIGNOFF_ARGS) || status=1; \
 	  $(MAKE) --no-print-directory VARIANT=$$variant EARLY_STAGE=final check-floorplan || status=1; \
 	  $(MAKE) --no-print-directory VARIANT=$$variant checks || status=1; \
 	done; \

@@ -143,9 +143,9 @@ testbench (``+test=NAME``) unless another check is named.
      - high
      - Fixed in the specification. An absent answer ends the L2's mark at
        once, and no COMMIT or CANCEL follows it.
-     - ``hints`` and ``races`` (absent answers, with and without a store
-       cancel in REQ, against an L2 model that holds the mark until it
-       ends by the written rule).
+     - ``hints`` (absent answers, with and without a store cancel in REQ,
+       and a set hinted twice, against an L2 model that holds the mark
+       until it ends by the written rule).
    * - DR-15
      - A snoop to a SENT entry in S0 or S1 while the acknowledgment
        retires the entry, or two queued snoops to one entry, let a response
@@ -173,4 +173,4 @@ testbench (``+test=NAME``) unless another check is named.
      - Fixed. Each credit link has a ready level from the side that counts
        the credits (``mesh_credit_ready``, ``mesh_stop_ready``,
        ``l2_ready``), and credits are sent only after it is seen high.
-     - ``reset_core`` (the three sides released in each order).
+     - ``credits`` (the three sides released in each order).

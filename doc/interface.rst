@@ -13,7 +13,9 @@ alone.
 All core-domain ports are sampled and driven on the rising edge of ``clk``.
 Every input is captured in a register at the pins, and every output comes
 straight from a register. A *cycle* below is one ``clk`` period, numbered
-by the cycle in which a signal is seen at the pins. The AHB-Lite port and
+by the cycle in which a signal is seen at the pins. The address, tag,
+opcode, identifier and flit outputs mean something only in a cycle in which
+their valid is high, and can change in any other cycle. The AHB-Lite port and
 ``irq`` are on ``fclk``.
 
 Parameters

@@ -108,6 +108,13 @@ output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
+# The AHB slave's six states take six of the eight codes, and no input
+# leads to the other two, which the default arm would return to IDLE.
+[[coverage.exclude]]
+module = "dme_regs"
+text = ["default: begin"]
+reason = "no input leads to the two unused codes of the AHB slave's state"
+
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["sim/fakeregfile_32x46.v"]

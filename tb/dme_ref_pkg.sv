@@ -85,6 +85,12 @@ package dme_ref_pkg;
     line_t     flit_line;
     bit        snoop_credit;
     bit        hint_ready;
+    bit        snoop_result_valid;
+    bit        snoop_result_hit;
+    bit [3:0]  snoop_result_id;
+    bit        credit_ready;
+    bit        stop_ready;
+    bit        l2_ready;
   } pins_t;
 
   typedef struct {
@@ -141,6 +147,8 @@ package dme_ref_pkg;
     bit             dirty;
     line_t          line;
     bit [7:0]       poison;
+    bit             result_seen;
+    bit             result_hit;
   } response_t;
 
   typedef struct {
@@ -194,6 +202,11 @@ package dme_ref_pkg;
     bit generation;
 
     // Hits due next cycle
+    bit snoop_result_due;
+    bit snoop_result_expected;
+    bit snoop_result_either;
+    bit [3:0] snoop_result_id;
+    longint snoop_result_of;
     bit store_hit_expected;
     bit store_hit_valid;
     int fill_hit_expected;
@@ -210,6 +223,9 @@ package dme_ref_pkg;
     longint response_flits;
     longint snoop_credits;
     bit     response_left;
+    int     snoop_credits_owed;
+    bit     stop_ready_history [2];
+    bit     l2_ready_history [2];
     longint snoops;
     longint first_ready;
 
@@ -297,6 +313,11 @@ package dme_ref_pkg;
       last_allocation = -1000;
       store_hit_valid = 0;
       fill_hit_valid = 0;
+      snoop_result_due = 0;
+      snoop_result_expected = 0;
+      snoop_result_either = 0;
+      snoop_result_id = 0;
+      snoop_result_of = -1;
       store_hit_expected = 0;
       fill_hit_expected = 0;
       last_staged_hit = -1000;
@@ -309,6 +330,9 @@ package dme_ref_pkg;
       response_flits = 0;
       snoop_credits = 0;
       response_left = 0;
+      snoop_credits_owed = SNOOP_CREDITS;
+      stop_ready_history = '{0, 0};
+      l2_ready_history = '{0, 0};
       snoops = 0;
       first_ready = NEVER;
       for (int index = 0; index < COUNTERS; index++) counts[index] = 0;
@@ -767,6 +791,13 @@ package dme_ref_pkg;
         error($sformatf("snoop response %0d cycles after its snoop", cycle - response.snoop_cycle));
       end
       hit = opcode != OUT_SNP_MISS;
+      if (!response.result_seen) begin
+        error($sformatf("snoop response for snoop %h with no result on l2_snp", response.id));
+      end else begin
+        expect_true(hit == response.result_hit,
+                    $sformatf("snoop of line %h answered %h, but l2_snp_hit was %0d", response.address, opcode,
+                              response.result_hit));
+      end
       case (response.kind)
         RESPONSE_MISS: expect_true(!hit, $sformatf("snoop of line %h answered %h, expected a miss", response.address, opcode));
         RESPONSE_HIT: expect_true(hit, $sformatf("snoop of line %h answered as a miss, expected a hit", response.address));
@@ -857,8 +888,27 @@ package dme_ref_pkg;
       end else begin
         expect_true(!pins.fill_hit, "l2_fill_hit with no fill two cycles before");
       end
+      if (snoop_result_due) begin
+        expect_true(pins.snoop_result_valid && pins.snoop_result_id == snoop_result_id,
+                    $sformatf("l2_snp_valid %0d id %h, expected the result of snoop %h", pins.snoop_result_valid,
+                              pins.snoop_result_id, snoop_result_id));
+        if (!snoop_result_either) begin
+          expect_true(pins.snoop_result_hit == snoop_result_expected,
+                      $sformatf("l2_snp_hit %0d for snoop %h, expected %0d", pins.snoop_result_hit, snoop_result_id,
+                                snoop_result_expected));
+        end
+        foreach (responses[index]) begin
+          if (responses[index].snoop_cycle == snoop_result_of) begin
+            responses[index].result_seen = 1;
+            responses[index].result_hit = pins.snoop_result_hit;
+          end
+        end
+      end else begin
+        expect_true(!pins.snoop_result_valid && !pins.snoop_result_hit, "l2_snp_valid or l2_snp_hit with no snoop two cycles before");
+      end
       store_hit_valid = 0;
       fill_hit_valid = 0;
+      snoop_result_due = 0;
     endfunction
 
     // Check credits
@@ -874,17 +924,25 @@ package dme_ref_pkg;
       if (grants - writebacks_history[1] > WB_CREDITS_MAX) begin
         error($sformatf("%0d write-back credits granted and unused", grants - writebacks_history[1]));
       end
+      expect_true(pins.credit_ready, "mesh_credit_ready low while the block runs");
+      if (pins.wb_credit && !l2_ready_history[1]) begin
+        error("write-back credit granted although l2_ready was low two cycles before");
+      end
+
+      // Snoop credits owed leave one a cycle, two cycles after mesh_stop_ready
+      if (response_left) snoop_credits_owed++;
       if (pins.snoop_credit) begin
         snoop_credits++;
       end
-      if (cycle >= first_ready && cycle < first_ready + SNOOP_CREDITS) begin
-        expect_true(pins.snoop_credit, $sformatf("snoop credit %0d after reset missing", cycle - first_ready));
-      end else begin
-        expect_true(pins.snoop_credit == response_left,
-                    $sformatf("snoop credit %0d, but %0s snoop response left in the cycle before", pins.snoop_credit,
-                              response_left ? "a" : "no"));
-      end
+      expect_true(pins.snoop_credit == (snoop_credits_owed > 0 && stop_ready_history[1]),
+                  $sformatf("snoop credit %0d with %0d owed and mesh_stop_ready %0d two cycles before",
+                            pins.snoop_credit, snoop_credits_owed, stop_ready_history[1]));
+      if (pins.snoop_credit && snoop_credits_owed > 0) snoop_credits_owed--;
       response_left = flit_kind == FLIT_RESPONSE;
+      stop_ready_history[1] = stop_ready_history[0];
+      stop_ready_history[0] = pins.stop_ready;
+      l2_ready_history[1] = l2_ready_history[0];
+      l2_ready_history[0] = pins.l2_ready;
       if (snoop_credits > SNOOP_CREDITS + response_flits) begin
         error($sformatf("%0d snoop credits for %0d responses", snoop_credits, response_flits));
       end
@@ -939,6 +997,11 @@ package dme_ref_pkg;
         response.address = pins.snoop_address;
         response.id = pins.snoop_id;
         response.kind = RESPONSE_MISS;
+        snoop_result_due = 1;
+        snoop_result_id = pins.snoop_id;
+        snoop_result_of = pins.cycle;
+        snoop_result_expected = phase == SENT;
+        snoop_result_either = phase == SENT && entries[tag].maybe_free;
         if (phase == SENT) begin
           response.kind = entries[tag].maybe_free ? RESPONSE_EITHER : RESPONSE_HIT;
           response.tag = 5'(tag);

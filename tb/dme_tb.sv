@@ -48,6 +48,10 @@ module dme_tb;
   wire           l2_st_hit;
   wire           l2_fill_hit;
   wire           l2_wb_credit;
+  logic          l2_ready = 1'b0;
+  wire           l2_snp_valid;
+  wire           l2_snp_hit;
+  wire  [3:0]    l2_snp_id;
   logic          lsu_hint_valid = 1'b0;
   logic [47:0]   lsu_hint = '0;
   wire           lsu_hint_ready;
@@ -58,10 +62,12 @@ module dme_tb;
   wire           mesh_tx_valid;
   wire  [639:0]  mesh_tx_flit;
   logic          mesh_tx_credit = 1'b0;
+  wire           mesh_credit_ready;
   logic          mesh_snp_valid = 1'b0;
   logic [41:0]   mesh_snp_addr = '0;
   logic [3:0]    mesh_snp_id = '0;
   wire           mesh_snp_credit;
+  logic          mesh_stop_ready = 1'b0;
   logic          mesh_ack_valid = 1'b0;
   logic [15:0]   mesh_ack = '0;
   logic          ahb_hsel = 1'b0;
@@ -281,6 +287,45 @@ module dme_tb;
   header_t      wb_header_extra = '0;
   longint       wb_fresh = 42'h200_0000;
   header_t      rogue_answer [longint];
+  bit [41:0]    absent_line_of_tag [int];
+  longint       absent_answers = 0;
+  longint       late_updates = 0;
+
+  // Snoops as the L2 sees them
+  typedef struct {
+    bit [41:0] address;
+    longint    sent;
+    bit        result_seen;
+    bit        block_hit;
+    bit        l2_data;
+    bit        answered;
+  } snoop_record_t;
+
+  typedef struct {
+    bit [41:0] address;
+    longint    sent;
+    bit        block_hit;
+    bit        l2_data;
+    bit        block_data;
+  } snoop_answer_t;
+
+  snoop_record_t snoop_records [16];
+  snoop_answer_t snoop_answers [$];
+  longint        double_owners = 0;
+
+  // Neighbor resets
+  // The L2 and the mesh stop are reset with the block and can leave the
+  // reset earlier or later by the given offsets from the rise of rst_n.
+  int     stop_release_offset = 0;
+  int     l2_release_offset = 0;
+  longint stop_release_at = 50;
+  longint l2_release_at = 50;
+  bit     stop_running = 0;
+  bit     l2_running = 0;
+  bit     stop_saw_ready = 0;
+  longint stop_saw_ready_at = -1;
+  longint l2_ready_at = -1;
+  int     initial_returns_left = 0;
 
   // Mesh stop and LLC
 
@@ -319,6 +364,13 @@ module dme_tb;
   int     demote_flits_of [bit [41:0]];
   longint store_hit_log [$];
   longint response_log [$];
+  int     commits_of [bit [41:0]];
+  typedef struct {
+    longint  at;
+    header_t header;
+    line_t   line;
+  } flit_record_t;
+  flit_record_t response_records [$];
   longint demote_log [$];
 
   // Core reset sequence
@@ -350,13 +402,14 @@ module dme_tb;
   // Sample outputs
   function void sample_outputs();
     if (check_x) begin
-      if ($isunknown({lsu_hint_ready, l2_req_valid, l2_upd_valid, l2_st_hit, l2_fill_hit, l2_wb_credit, mesh_tx_valid,
-                      mesh_snp_credit})) begin
+      if ($isunknown({lsu_hint_ready, l2_req_valid, l2_upd_valid, l2_st_hit, l2_fill_hit, l2_snp_valid, l2_snp_hit,
+                      l2_wb_credit, mesh_tx_valid, mesh_credit_ready, mesh_snp_credit})) begin
         fail("control output unknown");
       end
       if (mesh_tx_valid === 1'b1 && $isunknown(mesh_tx_flit[63:0])) fail("flit header unknown");
       if (l2_req_valid === 1'b1 && $isunknown({l2_req_addr, l2_req_tag, l2_req_op})) fail("request fields unknown");
       if (l2_upd_valid === 1'b1 && $isunknown({l2_upd_addr, l2_upd_tag, l2_upd_op})) fail("update fields unknown");
+      if (l2_snp_valid === 1'b1 && $isunknown(l2_snp_id)) fail("snoop result id unknown");
     end
     pins.request_valid = l2_req_valid === 1'b1;
     pins.request_address = l2_req_addr;
@@ -374,15 +427,22 @@ module dme_tb;
     pins.flit_line = mesh_tx_flit[639:64];
     pins.snoop_credit = mesh_snp_credit === 1'b1;
     pins.hint_ready = lsu_hint_ready === 1'b1;
+    pins.snoop_result_valid = l2_snp_valid === 1'b1;
+    pins.snoop_result_hit = l2_snp_hit === 1'b1;
+    pins.snoop_result_id = l2_snp_id;
+    pins.credit_ready = mesh_credit_ready === 1'b1;
   endfunction
 
   // Check outputs in core reset
   function void check_reset_outputs();
     if (pins.hint_ready || pins.request_valid || pins.update_valid || pins.store_hit || pins.fill_hit ||
-        pins.wb_credit || pins.flit_valid || pins.snoop_credit) begin
-      fail($sformatf("output high in core reset: ready %0d req %0d upd %0d st %0d fill %0d wb %0d flit %0d snp %0d",
+        pins.snoop_result_valid || pins.snoop_result_hit || pins.wb_credit || pins.flit_valid || pins.credit_ready ||
+        pins.snoop_credit) begin
+      fail($sformatf({"output high in core reset: ready %0d req %0d upd %0d st %0d fill %0d snp result %0d hit %0d ",
+                      "wb %0d flit %0d credit ready %0d snp credit %0d"},
                      pins.hint_ready, pins.request_valid, pins.update_valid, pins.store_hit, pins.fill_hit,
-                     pins.wb_credit, pins.flit_valid, pins.snoop_credit));
+                     pins.snoop_result_valid, pins.snoop_result_hit, pins.wb_credit, pins.flit_valid,
+                     pins.credit_ready, pins.snoop_credit));
     end
   endfunction
 
@@ -480,6 +540,10 @@ module dme_tb;
     line_t line;
 
     pick = -1;
+    l2_in_valid = 1'b0;
+    l2_in_hdr = draw();
+    l2_in_line = junk_line();
+    if (!l2_running) return;
     foreach (l2_requests[index]) begin
       if (!l2_requests[index].held && l2_requests[index].due <= cycle &&
           (pick < 0 || l2_requests[index].due < l2_requests[pick].due)) pick = index;
@@ -512,7 +576,12 @@ module dme_tb;
       end else begin
         pins.ingress_line = junk_line();
       end
-      if (opcode[1]) l2_pending.delete(request.address);
+      // An absent answer ends the demote-pending mark at once.
+      if (opcode[1]) begin
+        l2_pending.delete(request.address);
+        absent_line_of_tag[request.tag] = request.address;
+        absent_answers++;
+      end
     end else if (l2_wb_credits > 0 && ((wb_orders.size() > 0 && wb_orders[0].earliest <= cycle) ||
                                        (wb_percent > 0 && chance(wb_percent)))) begin
       plan = NO_ERRORS;
@@ -559,6 +628,7 @@ module dme_tb;
     if (credit_due.size() > 0 && ((!credit_hold && credit_due[0] <= cycle) ||
                                   (credit_hold && credit_release.exists(cycle)))) begin
       pins.flit_credit = 1;
+      if (initial_returns_left > 0) initial_returns_left--;
       if (debug) $display("debug cycle %0d: credit returned", cycle);
       void'(credit_due.pop_front());
     end
@@ -585,6 +655,7 @@ module dme_tb;
     pins.snoop_valid = 1;
     pins.snoop_address = address;
     pins.snoop_id = next_snoop_id;
+    snoop_records[next_snoop_id] = '{address: address, sent: cycle, default: 0};
     next_snoop_id++;
     snoop_credits_held--;
   endfunction
@@ -638,21 +709,33 @@ module dme_tb;
       else requests_of[pins.request_address] = 1;
       if (l2_pending.exists(pins.request_address)) fail($sformatf("second request for pending line %h", pins.request_address));
       l2_pending[pins.request_address] = pins.request_tag;
+      absent_line_of_tag.delete(pins.request_tag);
       void'(line_state(pins.request_address));
       l2_requests.push_back('{tag: pins.request_tag, address: pins.request_address, shared: pins.request_shared,
                               requested: cycle, due: cycle + draw_between(l2_latency_min, l2_latency_max),
                               held: l2_hold_new || l2_hold_line.exists(pins.request_address)});
     end
 
+    // The L2 takes a snoop result before an update of the same cycle.
+    if (pins.snoop_result_valid) l2_snoop_lookup();
+
     if (pins.update_valid) begin
       if (debug) begin
         $display("debug cycle %0d: update %0d tag %0d line %h", cycle, pins.update_op, pins.update_tag, pins.update_address);
       end
-      if (!l2_pending.exists(pins.update_address) || l2_pending[pins.update_address] != int'(pins.update_tag)) begin
+      if (absent_line_of_tag.exists(pins.update_tag) && absent_line_of_tag[pins.update_tag] == pins.update_address) begin
+        late_updates++;
+        fail($sformatf("%s for tag %0d line %h, which the L2 answered absent", pins.update_op == UPD_CANCEL ? "CANCEL" :
+                       "COMMIT", pins.update_tag, pins.update_address));
+      end else if (!l2_pending.exists(pins.update_address) || l2_pending[pins.update_address] != int'(pins.update_tag)) begin
         fail($sformatf("update %0d for line %h, which the L2 does not hold pending for tag %0d",
                        pins.update_op, pins.update_address, pins.update_tag));
       end
       l2_pending.delete(pins.update_address);
+      if (pins.update_op != UPD_CANCEL) begin
+        if (commits_of.exists(pins.update_address)) commits_of[pins.update_address]++;
+        else commits_of[pins.update_address] = 1;
+      end
       case (pins.update_op)
         UPD_COMMIT_SHARED: l2_state[pins.update_address] = LINE_SHARED;
         UPD_COMMIT_INVALID: l2_state[pins.update_address] = LINE_INVALID;
@@ -665,7 +748,9 @@ module dme_tb;
       l2_version[pins.store_address] = draw();
     end
 
+    if (pins.wb_credit && !l2_running) fail("write-back credit while the L2 is in reset");
     if (pins.wb_credit) l2_wb_credits++;
+    if (pins.snoop_credit && !stop_running) fail("snoop credit while the mesh stop is in reset");
     if (pins.snoop_credit) snoop_credits_held++;
     if (pins.store_hit) store_hit_log.push_back(cycle);
 
@@ -682,7 +767,78 @@ module dme_tb;
         ack_queue.push_back('{due: cycle + draw_between(ack_latency_min, ack_latency_max),
                               ack: {10'(draw()), header_generation(pins.flit_header), 5'(tag)}, epoch: reset_epoch});
       end
-      if (model.flit_kind == FLIT_RESPONSE) response_log.push_back(cycle);
+      if (model.flit_kind == FLIT_RESPONSE) begin
+        response_log.push_back(cycle);
+        response_records.push_back('{at: cycle, header: pins.flit_header, line: pins.flit_line});
+        take_response(pins.flit_header);
+      end
+    end
+  endfunction
+
+  // Look up a snoop in the L2
+  // The lookup happens in the cycle that takes l2_snp_*, after every update
+  // of earlier cycles. On a miss in the block the L2 answers as the owner,
+  // with data while it holds the line modified, and keeps a clean copy.
+  function void l2_snoop_lookup();
+    bit [41:0] address;
+    int id;
+    id = pins.snoop_result_id;
+    address = snoop_records[id].address;
+    if (snoop_records[id].result_seen || snoop_records[id].sent < 0) begin
+      fail($sformatf("l2_snp result for snoop id %0d, which has no snoop outstanding", id));
+      return;
+    end
+    snoop_records[id].result_seen = 1;
+    snoop_records[id].block_hit = pins.snoop_result_hit;
+    if (pins.snoop_result_hit) begin
+      if (l2_pending.exists(address)) begin
+        fail($sformatf("l2_snp_hit for line %h, which the L2 still holds demote-pending for tag %0d", address,
+                       l2_pending[address]));
+      end
+    end else if (line_state(address) == LINE_MODIFIED) begin
+      snoop_records[id].l2_data = 1;
+      l2_state[address] = LINE_SHARED;
+    end
+  endfunction
+
+  // Match a snoop response with the L2's own answer
+  function void take_response(header_t header);
+    int id;
+    bit block_data;
+    id = header_snoop_id(header);
+    block_data = header_opcode(header) == OUT_SNP_DATA;
+    if (!snoop_records[id].result_seen || snoop_records[id].answered) return;
+    snoop_records[id].answered = 1;
+    snoop_answers.push_back('{address: snoop_records[id].address, sent: snoop_records[id].sent,
+                              block_hit: snoop_records[id].block_hit, l2_data: snoop_records[id].l2_data,
+                              block_data: block_data});
+    if (snoop_records[id].l2_data && block_data) begin
+      double_owners++;
+      fail($sformatf("snoop of line %h sent in %0d got data from the L2 and SNP_DATA from the block",
+                     snoop_records[id].address, snoop_records[id].sent));
+    end
+    snoop_records[id].sent = -1;
+  endfunction
+
+  // Step the L2 and the mesh stop through their own resets
+  // The mesh stop returns its flit credits only once it has seen
+  // mesh_credit_ready high since its own reset.
+  function void step_neighbors();
+    if (!stop_running && cycle >= stop_release_at) stop_running = 1;
+    if (!l2_running && cycle >= l2_release_at) begin
+      l2_running = 1;
+      l2_ready_at = cycle;
+    end
+    mesh_stop_ready = stop_running;
+    l2_ready = l2_running;
+    pins.stop_ready = stop_running;
+    pins.l2_ready = l2_running;
+    if (stop_running && !stop_saw_ready && pins.credit_ready) begin
+      stop_saw_ready = 1;
+      stop_saw_ready_at = cycle;
+      for (int index = 0; index < MESH_CREDITS; index++) credit_due.push_back(cycle + 1 + index);
+      initial_returns_left = MESH_CREDITS;
+      if (initial_credit_hold) credit_hold = 1;
     end
   endfunction
 
@@ -697,11 +853,18 @@ module dme_tb;
     snoop_fifo.delete();
     snoop_at.delete();
     wb_orders.delete();
-  endfunction
-
-  function void environment_resume();
-    for (int index = 0; index < MESH_CREDITS; index++) credit_due.push_back(cycle + index);
-    if (initial_credit_hold) credit_hold = 1;
+    absent_line_of_tag.delete();
+    foreach (snoop_records[id]) snoop_records[id].sent = -1;
+    stop_running = 0;
+    l2_running = 0;
+    stop_saw_ready = 0;
+    initial_returns_left = 0;
+    mesh_stop_ready = 1'b0;
+    l2_ready = 1'b0;
+    stop_release_at = reset_release_at + stop_release_offset;
+    l2_release_at = reset_release_at + l2_release_offset;
+    if (stop_release_at <= reset_start) stop_release_at = reset_start + 1;
+    if (l2_release_at <= reset_start) l2_release_at = reset_start + 1;
   endfunction
 
   // Step one clk cycle
@@ -712,6 +875,7 @@ module dme_tb;
     pins = '{default: 0};
     pins.cycle = cycle;
     sample_outputs();
+    step_neighbors();
     first_ready_now = 0;
 
     case (core_state)
@@ -736,7 +900,6 @@ module dme_tb;
           check_x = 1;
           model.core_reset_end();
           model.resume(cycle);
-          environment_resume();
           core_state = CORE_RUN;
         end else begin
           check_reset_outputs();
@@ -1016,28 +1179,22 @@ module dme_tb;
     return ACCESS_SERVED;
   endfunction
 
-  task automatic ahb_access(input bit write, input bit [7:0] offset, input bit [2:0] size, input bit [1:0] trans,
-                            input bit [31:0] write_data, output bit [31:0] read_data, output ahb_outcome_t outcome,
-                            output longint first, output longint last, output access_t served);
+  // Drive an address phase, or none
+  function void drive_address(bit select, bit write, bit [7:0] offset, bit [2:0] size, bit [1:0] trans);
+    ahb_hsel = select;
+    ahb_htrans = select ? trans : HTRANS_IDLE;
+    ahb_haddr = select ? offset : 8'(draw_fabric());
+    ahb_hwrite = select & write;
+    ahb_hsize = select ? size : 3'd2;
+  endfunction
+
+  // Run a data phase
+  // The negedge at which the phase is seen to end is the last cycle of the
+  // phase, so the address phase of a following transfer is driven there.
+  task automatic ahb_data_phase(input bit write, input bit [7:0] offset, input bit [2:0] size, input realtime start,
+                                input bit follow, input bit follow_write, input bit [7:0] follow_offset,
+                                output bit [31:0] read_data, output ahb_outcome_t outcome, output access_t served);
     int waits;
-    realtime start;
-    ahb_bus.get(1);
-    @(negedge fclk);
-    while (ahb_hreadyout !== 1'b1) @(negedge fclk);
-    ahb_hsel = 1'b1;
-    ahb_htrans = trans;
-    ahb_haddr = offset;
-    ahb_hwrite = write;
-    ahb_hsize = size;
-    first = cycle;
-    start = $realtime + fclk_half;
-    @(negedge fclk);
-    ahb_hsel = 1'b0;
-    ahb_htrans = HTRANS_IDLE;
-    ahb_haddr = 8'(draw_fabric());
-    ahb_hwrite = 1'b0;
-    ahb_hsize = 3'd2;
-    ahb_hwdata = write ? write_data : 32'(draw_fabric());
     ahb_in_data_phase = 1;
     ahb_data_phase_edges = 0;
     waits = 0;
@@ -1068,14 +1225,62 @@ module dme_tb;
       @(negedge fclk);
       ahb_data_phase_edges++;
     end
+    if (follow && outcome != AHB_ABORTED) drive_address(1'b1, follow_write, follow_offset, 3'd2, HTRANS_NONSEQ);
     ahb_in_data_phase = 0;
-    last = cycle;
     served = judge_access(write, offset, size, start, $realtime + fclk_half, waits, outcome);
     if (served != ACCESS_DROPPED && !write && $isunknown(ahb_hrdata)) begin
       fail($sformatf("read of %02h returned unknown bits", offset));
     end
+  endtask
+
+  task automatic ahb_access(input bit write, input bit [7:0] offset, input bit [2:0] size, input bit [1:0] trans,
+                            input bit [31:0] write_data, output bit [31:0] read_data, output ahb_outcome_t outcome,
+                            output longint first, output longint last, output access_t served);
+    realtime start;
+    ahb_bus.get(1);
+    @(negedge fclk);
+    while (ahb_hreadyout !== 1'b1) @(negedge fclk);
+    drive_address(1'b1, write, offset, size, trans);
+    first = cycle;
+    start = $realtime + fclk_half;
+    @(negedge fclk);
+    drive_address(1'b0, 1'b0, 8'h0, 3'd2, HTRANS_IDLE);
+    ahb_hwdata = write ? write_data : 32'(draw_fabric());
+    ahb_data_phase(write, offset, size, start, 1'b0, 1'b0, 8'h0, read_data, outcome, served);
+    last = cycle;
     if (debug) $display("debug AHB %s %02h size %0d: %s %s %h, cycles %0d to %0d", write ? "write" : "read", offset, size,
                         outcome.name(), served.name(), write ? write_data : read_data, first, last);
+    ahb_bus.put(1);
+  endtask
+
+  // Make two transfers back to back
+  // The second address phase shares the last cycle of the first data phase.
+  task automatic ahb_pair(input bit first_write, input bit [7:0] first_offset, input bit [31:0] first_data,
+                          input bit second_write, input bit [7:0] second_offset, input bit [31:0] second_data,
+                          output bit [31:0] read_data [2], output ahb_outcome_t outcome [2], output access_t served [2]);
+    realtime start;
+    ahb_bus.get(1);
+    @(negedge fclk);
+    while (ahb_hreadyout !== 1'b1) @(negedge fclk);
+    drive_address(1'b1, first_write, first_offset, 3'd2, HTRANS_NONSEQ);
+    start = $realtime + fclk_half;
+    @(negedge fclk);
+    drive_address(1'b0, 1'b0, 8'h0, 3'd2, HTRANS_IDLE);
+    ahb_hwdata = first_write ? first_data : 32'(draw_fabric());
+    ahb_data_phase(first_write, first_offset, 3'd2, start, 1'b1, second_write, second_offset, read_data[0], outcome[0],
+                   served[0]);
+    if (outcome[0] != AHB_ABORTED) begin
+      start = $realtime + fclk_half;
+      @(negedge fclk);
+      drive_address(1'b0, 1'b0, 8'h0, 3'd2, HTRANS_IDLE);
+      ahb_hwdata = second_write ? second_data : 32'(draw_fabric());
+      ahb_data_phase(second_write, second_offset, 3'd2, start, 1'b0, 1'b0, 8'h0, read_data[1], outcome[1], served[1]);
+    end else begin
+      outcome[1] = AHB_ABORTED;
+      served[1] = ACCESS_DROPPED;
+    end
+    if (debug) $display("debug AHB pair %02h then %02h: %s %s, %s %s", first_offset, second_offset, outcome[0].name(),
+                        served[0].name(), outcome[1].name(), served[1].name());
     ahb_bus.put(1);
   endtask
 
@@ -1192,10 +1397,33 @@ module dme_tb;
 
   task automatic background_reader();
     bit [31:0] value;
+    bit [31:0] values [2];
     bit [7:0] offset;
+    bit [7:0] other;
+    ahb_outcome_t outcomes [2];
+    access_t served [2];
+    longint first;
+    int epoch;
+    bit running;
     while (reader_on) begin
       offset = 8'(4 * (draw_fabric() % 17));
-      ahb_read_checked(offset, value);
+      if (draw_fabric() % 4 != 0) begin
+        ahb_read_checked(offset, value);
+      end else begin
+        other = 8'(4 * (draw_fabric() % 17));
+        epoch = reset_epoch;
+        running = core_state == CORE_RUN && cycle > first_ready + 4;
+        first = cycle;
+        ahb_pair(0, offset, 0, 0, other, 0, values, outcomes, served);
+        if (running && epoch == reset_epoch && core_state == CORE_RUN) begin
+          if (served[0] == ACCESS_SERVED) begin
+            pending_reads.push_back('{offset: offset, value: values[0], first: first, last: cycle, epoch: epoch});
+          end
+          if (served[1] == ACCESS_SERVED) begin
+            pending_reads.push_back('{offset: other, value: values[1], first: first, last: cycle, epoch: epoch});
+          end
+        end
+      end
       repeat (int'(draw_fabric() % 8)) @(negedge fclk);
     end
   endtask
@@ -1347,6 +1575,9 @@ module dme_tb;
     wait_cycles(16);
     model.resolve_tail();
     while (model.errors.size() > 0) fail(model.errors.pop_front());
+    if (l2_requests.size() == 0) begin
+      foreach (l2_pending[address]) fail($sformatf("line %h still demote-pending for tag %0d at the end", address, l2_pending[address]));
+    end
     note("drained");
   endtask
 
@@ -1405,6 +1636,85 @@ module dme_tb;
 
   `include "dme_tb_tests.svh"
 
+  // Tests
+  // Each test runs in a process of its own. The simulator inlines every
+  // task into the process that calls it, and one process holding all the
+  // tests gave a function too large to compile in reasonable time.
+  bit test_started = 0;
+  bit test_ended = 0;
+
+  initial begin
+    wait (test_started);
+    if (test_name == "workload") begin
+      test_workload();
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "reset_core") begin
+      test_reset_core();
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "reset_fabric") begin
+      test_reset_fabric();
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "ecc") begin
+      test_ecc();
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "races") begin
+      test_races();
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "hints") begin
+      test_hints();
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "credits") begin
+      test_credits();
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "registers") begin
+      test_registers();
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "random") begin
+      test_random();
+      test_ended = 1;
+    end
+  end
+
   // Watchdog
 
   initial begin
@@ -1420,6 +1730,7 @@ module dme_tb;
       flit_log[tag] = -1;
       cancel_log[tag] = -1;
     end
+    foreach (snoop_records[id]) snoop_records[id].sent = -1;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     debug = $test$plusargs("debug");
     model.debug = debug;
@@ -1438,18 +1749,13 @@ module dme_tb;
     while (core_state != CORE_RUN) @(cycle_done);
     note("out of reset");
 
-    case (test_name)
-      "workload": test_workload();
-      "reset_core": test_reset_core();
-      "reset_fabric": test_reset_fabric();
-      "ecc": test_ecc();
-      "races": test_races();
-      "hints": test_hints();
-      "credits": test_credits();
-      "registers": test_registers();
-      "random": test_random();
-      default: fail($sformatf("no test named %s", test_name));
-    endcase
+    if (test_name inside {"workload", "reset_core", "reset_fabric", "ecc", "races", "hints", "credits",
+                          "registers", "random"}) begin
+      test_started = 1;
+      wait (test_ended);
+    end else begin
+      fail($sformatf("no test named %s", test_name));
+    end
 
     drain();
     compare_registers();

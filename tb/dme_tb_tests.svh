@@ -271,6 +271,50 @@
     end
   endtask
 
+  // Fabric reset just after a write's data phase begins
+  // The reset falls a set time after the edge that takes the address phase,
+  // also between fclk edges, and the write data change to junk once the
+  // access is cut. The register must then hold the written or the old value.
+  task automatic fabric_reset_after_load();
+    real delays [8] = '{0.05, 1.0, 2.55, 3.5, 5.05, 6.0, 7.55, 8.5};
+    ahb_outcome_t outcome;
+    access_t served;
+    bit [31:0] value;
+    bit [31:0] previous;
+    bit [31:0] written;
+    bit [31:0] result;
+    longint first;
+    longint last;
+
+    note("fabric reset 0 to 3 fclk cycles into a write's data phase");
+    foreach (delays[index]) begin
+      previous = model.counts[CNT_CE];
+      written = 32'ha5c3_0000 | 32'(index);
+      fork
+        ahb_access(1, counter_offset(CNT_CE), 3'd2, HTRANS_NONSEQ, written, value, outcome, first, last, served);
+        begin
+          wait (ahb_hsel === 1'b1 && ahb_hwrite === 1'b1);
+          @(posedge fclk);
+          #(delays[index]);
+          frst_n = 1'b0;
+        end
+      join
+      ahb_hwdata = 32'(draw_fabric());
+      repeat (3) @(negedge fclk);
+      frst_n = 1'b1;
+      wait_ahb_settled();
+      ahb_access(0, counter_offset(CNT_CE), 3'd2, HTRANS_NONSEQ, 0, result, outcome, first, last, served);
+      if (served != ACCESS_SERVED) begin
+        fail($sformatf("read after a fabric reset %0.2f ns into a write was not served", delays[index]));
+      end else if (result !== written && result !== previous) begin
+        fail($sformatf("CE_COUNT %h after a fabric reset %0.2f ns into a write of %h, was %h", result, delays[index],
+                       written, previous));
+      end
+      model.write_counter(CNT_CE, result);
+      ahb_expect(counter_offset(CNT_CE), result, "CE_COUNT read again after the fabric reset");
+    end
+  endtask
+
   // Fabric reset in mid-traffic
   task automatic test_reset_fabric();
     ahb_outcome_t outcome;
@@ -329,6 +373,7 @@
     if (irq !== 1'b0) fail("irq high after ECC_STATUS was cleared");
 
     fabric_reset_sweep();
+    fabric_reset_after_load();
 
     note("fabric reset with no access in flight");
     ahb_write(REG_THROTTLE, 32'd9);
@@ -373,6 +418,7 @@
 
   task automatic test_ecc();
     error_plan_t plan;
+    int waited;
     bit [41:0] line;
     int tag;
     longint requested;
@@ -407,6 +453,25 @@
     ecc_case("incoming poison and a double error", plan, 0);
     ahb_write(REG_ECC_STATUS, 32'h3);
     check_ecc_status();
+
+    // Queue the write-backs together, since each needs only a credit and the
+    // model checks every corrected line on the east pins.
+    note("single errors at every position of every granule");
+    for (int granule = 0; granule < 8; granule++) begin
+      for (int position = 0; position < 72; position++) begin
+        wb_orders.push_back('{address: new_line(), plan: plan_of(granule, position, 0, 0, 1), earliest: cycle});
+      end
+    end
+    waited = 0;
+    while (wb_orders.size() > 0 && waited < 4000) begin
+      @(cycle_done);
+      waited++;
+    end
+    if (wb_orders.size() > 0) fail($sformatf("%0d write-backs of the error sweep not sent", wb_orders.size()));
+    wait_cycles(8);
+    check_ecc_status();
+    ahb_expect(counter_offset(CNT_CE), model.counts[CNT_CE], "CE_COUNT after the error sweep");
+    ahb_write(REG_ECC_STATUS, 32'h3);
 
     note("demote data");
     demote_case("a clean dirty answer", NO_ERRORS, 0);
@@ -530,6 +595,73 @@
     wait_idle(400);
   endtask
 
+  // Store or snoop around the first cycle that can pick a staged entry
+  // The entry is STAGED from R+3, so R+3 is its earliest pick and R+4 its
+  // launch. A probe up to R+3 must cancel it, and one from R+4 on must find
+  // it SENT.
+  task automatic pick_race(input int kind, input int offset, input bit shared);
+    bit [41:0] line;
+    int tag;
+    int answers;
+    int waited;
+    longint requested;
+    longint answered;
+    longint probe;
+    bit cancels;
+    bit committed;
+    bit cancelled;
+    bit launched;
+    bit hit;
+    string what;
+    snoop_answer_t answer;
+
+    line = new_line();
+    demote_held(line, LINE_MODIFIED, shared, tag, requested);
+    answered = requested + 3;
+    answer_at(line, answered);
+    probe = answered + 3 + offset;
+    cancels = probe <= answered + 3;
+    answers = snoop_answers.size();
+    schedule_probe(kind, probe, line);
+    wait_until(probe + 12);
+
+    what = $sformatf("%s %0d cycles from the first pick of tag %0d", kind ? "snoop" : "store", offset, tag);
+    committed = commits_of.exists(line);
+    cancelled = cancel_log[tag] > requested;
+    launched = flit_log[tag] > requested;
+    expect_event(!(cancelled && (launched || committed)), $sformatf("%s: cancelled entry launched or got COMMIT", what));
+    expect_event(!committed || commits_of[line] == 1, $sformatf("%s: %0d COMMITs", what, committed ? commits_of[line] : 0));
+    expect_event(!launched || demote_flits_of[line] == 1, $sformatf("%s: %0d demote flits", what, demote_flits_of[line]));
+    expect_event(launched == committed, $sformatf("%s: flit %0d without COMMIT %0d", what, launched, committed));
+    if (cancels) begin
+      expect_event(cancelled && !launched, $sformatf("%s: entry not cancelled, or launched", what));
+    end else begin
+      expect_event(flit_log[tag] == answered + 5 && !cancelled, $sformatf("%s: entry did not launch at R+4", what));
+    end
+
+    if (kind == 0) begin
+      hit = logged(store_hit_log, probe + 2);
+      expect_event(!(hit && committed), $sformatf("%s: l2_st_hit and a COMMIT of the line", what));
+      expect_event(hit == cancels, $sformatf("%s: l2_st_hit %0d", what, hit));
+    end else begin
+      waited = 0;
+      while (snoop_answers.size() == answers && waited < 40) begin
+        @(cycle_done);
+        waited++;
+      end
+      if (snoop_answers.size() == answers) begin
+        fail($sformatf("%s: no response", what));
+      end else begin
+        answer = snoop_answers[answers];
+        expect_event(answer.address == line, $sformatf("%s: response for line %h", what, answer.address));
+        expect_event(answer.block_hit == !cancels, $sformatf("%s: l2_snp_hit %0d", what, answer.block_hit));
+        expect_event(int'(answer.l2_data) + int'(answer.block_data) == 1,
+                     $sformatf("%s: data from the L2 %0d and from the block %0d", what, answer.l2_data, answer.block_data));
+      end
+    end
+    wait_idle(400);
+  endtask
+
   task automatic test_races();
     bit [41:0] lines [3];
     int tags [3];
@@ -544,6 +676,8 @@
     longint flit;
     int responses;
     int unsigned demotes;
+    int first_request;
+    int waited;
 
     quiet_environment();
     ahb_write(REG_CTRL, 32'h1);
@@ -558,6 +692,13 @@
     note("DR-1: store and snoop in S1, in S0 and after the launch cycle");
     for (int kind = 0; kind < 2; kind++) begin
       for (int offset = 2; offset <= 4; offset++) launch_race(kind, offset);
+    end
+
+    // Stores at offsets -3 to 2, then snoops at -3 to 4 to each target.
+    note("stores and snoops around the first pick of a staged entry");
+    for (int index = 0; index < 22; index++) begin
+      if (index == 6) note("snoops around the first pick, with the L2 looking up each on l2_snp");
+      pick_race(index >= 6, index < 6 ? index - 3 : (index - 6) % 8 - 3, index >= 14);
     end
 
     note("DR-10: store hit, snoop hit and launch in one cycle");
@@ -707,6 +848,32 @@
     expect_event(cancel_log[tag] >= answered + 3, "CANCEL after a snoop in REQ missing, or early");
     wait_idle(400);
 
+    // Every tag is cancelled once in REQ and once in STAGED, and the CANCELs
+    // leave lowest tag first.
+    note("stores cancel every tag, in REQ and in STAGED");
+    for (int staged = 0; staged < 2; staged++) begin
+      if (staged) hold_credits();
+      else l2_hold_new = 1;
+      first_request = request_cycles.size();
+      send_hints(ENTRIES, 50);
+      waited = 0;
+      while (request_cycles.size() < first_request + ENTRIES && waited < 400) begin
+        @(cycle_done);
+        waited++;
+      end
+      if (request_cycles.size() < first_request + ENTRIES) fail("the tracker did not fill for the cancel sweep");
+      wait_cycles(12);
+      for (int index = 0; index < ENTRIES; index++) store_at[cycle + 1 + index] = line_of_tag[index];
+      wait_cycles(ENTRIES + 4);
+      l2_hold_new = 0;
+      answer_all_soon();
+      credit_hold = 0;
+      wait_idle(600);
+      for (int index = 1; index < ENTRIES; index++) begin
+        expect_event(cancel_log[index] > cancel_log[index - 1], $sformatf("CANCEL of tag %0d before tag %0d", index, index - 1));
+      end
+    end
+
     for (int kind = 0; kind < 3; kind++) begin
       for (int phase = 0; phase < PHASES; phase++) begin
         if (model.compares[kind][phase] == 0) begin
@@ -747,6 +914,74 @@
         return;
       end
     end
+  endtask
+
+  // Absent answers end the L2's mark
+  // The L2 model fails any COMMIT or CANCEL for a request it answered
+  // absent, and a second request for a line it still marks.
+  task automatic absent_marks();
+    bit [41:0] line;
+    bit [41:0] set_lines [$];
+    int tag;
+    int absent;
+    longint requested;
+    longint answered;
+
+    note("absent answer for a line held shared, with target shared");
+    line = new_line();
+    absent = absent_answers;
+    demote_held(line, LINE_SHARED, 1'b1, tag, requested);
+    answered = requested + 4;
+    answer_at(line, answered);
+    wait_until(answered + 30);
+    expect_event(absent_answers == absent + 1, "the L2 did not answer the shared line absent");
+    expect_event(!l2_pending.exists(line), "demote-pending mark left after the absent answer");
+    expect_event(cancel_log[tag] < requested && flit_log[tag] < requested && !commits_of.exists(line),
+                 "update or flit after an absent answer");
+    expect_event(model.phase_of(tag) == FREE, $sformatf("tag %0d not free after its absent answer", tag));
+
+    note("store cancels an entry in REQ, then an absent answer");
+    line = new_line();
+    absent = absent_answers;
+    demote_held(line, LINE_SHARED, 1'b1, tag, requested);
+    answer_code[line] = IN_ANS_ABSENT;
+    store_at[requested + 1] = line;
+    answered = requested + 20;
+    answer_at(line, answered);
+    wait_until(answered + 30);
+    expect_event(logged(store_hit_log, requested + 3), "store to the entry in REQ did not hit");
+    expect_event(absent_answers == absent + 1, "the L2 did not answer absent");
+    expect_event(cancel_log[tag] < requested, $sformatf("CANCEL of tag %0d after an absent answer", tag));
+    expect_event(!l2_pending.exists(line), "demote-pending mark left after the absent answer");
+    expect_event(model.phase_of(tag) == FREE, $sformatf("tag %0d not free after its absent answer", tag));
+    wait_idle(400);
+
+    // Every line of one set is hinted twice, the second time after the first
+    // answer, so a mark left behind shows up as a second request for it.
+    note("hints fill one L2 set, twice");
+    absent = absent_answers;
+    for (int index = 0; index < 2 * ENTRIES; index++) begin
+      line = 42'h500_0000 + 42'(index) * 42'h1_0000;
+      set_lines.push_back(line);
+      l2_state[line] = (index % 4 == 0) ? LINE_MODIFIED : LINE_SHARED;
+      l2_version[line] = draw();
+    end
+    for (int round = 0; round < 2; round++) begin
+      foreach (set_lines[index]) begin
+        if (round == 1 && index % 4 == 0) l2_state[set_lines[index]] = LINE_SHARED;
+        hint_fifo.push_back('{address: set_lines[index], shared: 1});
+      end
+      wait_idle(3000);
+    end
+    foreach (set_lines[index]) begin
+      expect_event(requests_of.exists(set_lines[index]) && requests_of[set_lines[index]] == 2,
+                   $sformatf("line %h of the set requested %0d times, expected 2", set_lines[index],
+                             requests_of.exists(set_lines[index]) ? requests_of[set_lines[index]] : 0));
+      expect_event(!l2_pending.exists(set_lines[index]), $sformatf("line %h of the set still marked", set_lines[index]));
+    end
+    expect_event(absent_answers - absent == 3 * ENTRIES / 2 + 2 * ENTRIES,
+                 $sformatf("%0d absent answers for the set, expected %0d", absent_answers - absent,
+                           3 * ENTRIES / 2 + 2 * ENTRIES));
   endtask
 
   task automatic test_hints();
@@ -908,10 +1143,192 @@
     check_spacing(1, 8);
     ahb_write(REG_THROTTLE, 32'd0);
     wait_idle(4000);
+
+    absent_marks();
+  endtask
+
+  // Check the snoop responses for a line since a given record
+  // Every one that carries data must carry the line's own data.
+  function void check_response_lines(int first, bit [41:0] line, line_t expected, string what);
+    for (int index = first; index < response_records.size(); index++) begin
+      if (header_address(response_records[index].header) != line) continue;
+      if (header_opcode(response_records[index].header) == OUT_SNP_DATA) begin
+        expect_event(response_records[index].line == expected,
+                     $sformatf("%s: SNP_DATA in %0d does not carry the line of %h", what, response_records[index].at, line));
+      end
+    end
+  endfunction
+
+  // Demote a dirty line and hold its acknowledgment once it is SENT
+  task automatic sent_dirty(input bit [41:0] line, output int tag, output line_t expected);
+    longint requested;
+    longint flit;
+    l2_state[line] = LINE_MODIFIED;
+    l2_version[line] = draw();
+    expected = encode_line(line_data(line, l2_version[line]));
+    request_log.delete(line);
+    hint_fifo.push_back('{address: line, shared: 0});
+    wait_request(line, tag, requested);
+    ack_held[tag] = 1;
+    wait_flit(tag, requested, flit);
+  endtask
+
+  // Acknowledgment against a snoop in S0
+  // A snoop presented in cycle c is in S0 in c+1. An acknowledgment in K
+  // frees the entry in K+2, so the snoop hits while K is S0-1 or later.
+  task automatic ack_against_snoop(int offset);
+    bit [41:0] line;
+    int tag;
+    int records;
+    longint snooped;
+    line_t expected;
+    string what;
+    line = new_line();
+    sent_dirty(line, tag, expected);
+    wait_cycles(4);
+    records = response_records.size();
+    snooped = cycle + 3;
+    snoop_at[snooped] = line;
+    present_ack_at(tag, snooped + 1 + offset);
+    ack_held[tag] = 0;
+    wait_until(snooped + 20);
+    what = $sformatf("acknowledgment %0d cycles from S0 of a snoop", offset);
+    expect_event(response_records.size() == records + 1, $sformatf("%s: %0d responses", what, response_records.size() - records));
+    if (response_records.size() == records + 1) begin
+      expect_event(header_address(response_records[records].header) == line, $sformatf("%s: response for another line", what));
+      expect_event((header_opcode(response_records[records].header) == OUT_SNP_DATA) == (offset >= -1),
+                   $sformatf("%s: response %h", what, header_opcode(response_records[records].header)));
+    end
+    check_response_lines(records, line, expected, what);
+    expect_event(model.phase_of(tag) == FREE, $sformatf("%s: tag %0d not freed", what, tag));
+    wait_idle(400);
+  endtask
+
+  // Two snoop hits wait for credits across the acknowledgment
+  // A hint that comes while they wait must get another tag, and one after
+  // they have left gets the freed tag, with both responses carrying the
+  // first line.
+  task automatic snoops_before_reuse();
+    bit [41:0] line;
+    bit [41:0] waiting;
+    bit [41:0] later;
+    int tag;
+    int other;
+    int records;
+    int responses;
+    longint requested;
+    line_t expected;
+    line = new_line();
+    sent_dirty(line, tag, expected);
+    use_up_credits();
+    records = response_records.size();
+    responses = response_log.size();
+    snoop_at[cycle + 1] = line;
+    snoop_at[cycle + 2] = line;
+    wait_cycles(6);
+    ack_held[tag] = 0;
+    while (!model.entries[tag].acked) @(cycle_done);
+    wait_cycles(4);
+    expect_event(model.phase_of(tag) == SENT, "entry freed with two snoop responses waiting");
+    waiting = new_line();
+    l2_state[waiting] = LINE_MODIFIED;
+    request_log.delete(waiting);
+    hint_fifo.push_back('{address: waiting, shared: 0});
+    wait_request(waiting, other, requested);
+    expect_event(other != tag, $sformatf("tag %0d reused with two snoop responses waiting", tag));
+    wait_cycles(10);
+    credit_hold = 0;
+    wait_response(responses + 2);
+    wait_cycles(6);
+    later = new_line();
+    l2_state[later] = LINE_MODIFIED;
+    request_log.delete(later);
+    hint_fifo.push_back('{address: later, shared: 0});
+    wait_request(later, other, requested);
+    expect_event(other == tag, $sformatf("line %h took tag %0d, not the freed tag %0d", later, other, tag));
+    expect_event(response_log.size() == responses + 2 && response_log[responses + 1] < requested,
+                 "the tag was reallocated before both snoop responses had left");
+    check_response_lines(records, line, expected, "two snoops across the acknowledgment");
+    for (int index = records; index < response_records.size(); index++) begin
+      expect_event(header_address(response_records[index].header) == line &&
+                   header_opcode(response_records[index].header) == OUT_SNP_DATA,
+                   $sformatf("response %h for line %h, expected SNP_DATA of %h", header_opcode(response_records[index].header),
+                             header_address(response_records[index].header), line));
+    end
+    wait_idle(400);
+  endtask
+
+  // Neighbors leave the core reset in other cycles than the block
+  // The mesh stop returns its credits once it has seen mesh_credit_ready.
+  // With further returns held, all of them must carry flits or grants.
+  task automatic staggered_release(input int stop_offset, input int l2_offset, input string what);
+    int waited;
+    int first_request;
+    longint used;
+    wait_idle(1000);
+    note($sformatf("core reset with %s", what));
+    stop_release_offset = stop_offset;
+    l2_release_offset = l2_offset;
+    core_reset(50);
+    stop_release_offset = 0;
+    l2_release_offset = 0;
+    waited = 0;
+    while ((!stop_saw_ready || !l2_running || initial_returns_left > 0 || cycle < l2_ready_at + 12) && waited < 200) begin
+      @(cycle_done);
+      waited++;
+    end
+    expect_event(stop_saw_ready && initial_returns_left == 0, $sformatf("%s: the mesh stop did not return its credits", what));
+    expect_event(snoop_credits_held == SNOOP_CREDITS, $sformatf("%s: %0d snoop credits", what, snoop_credits_held));
+    expect_event(l2_wb_credits == WB_CREDITS_MAX, $sformatf("%s: %0d write-back credits", what, l2_wb_credits));
+    ahb_write(REG_CTRL, 32'h1);
+
+    // hold the answers, then stage the lines one a cycle
+    credit_hold = 1;
+    l2_hold_new = 1;
+    first_request = request_cycles.size();
+    for (int index = 0; index < MESH_CREDITS + 2; index++) begin
+      fresh_line++;
+      l2_state[fresh_line] = LINE_MODIFIED;
+      hint_fifo.push_back('{address: fresh_line, shared: 0});
+    end
+    waited = 0;
+    while (request_cycles.size() < first_request + MESH_CREDITS + 2 && waited < 200) begin
+      @(cycle_done);
+      waited++;
+    end
+    l2_hold_new = 0;
+    answer_all_soon();
+    wait_cycles(MESH_CREDITS + 20);
+    used = model.demote_flits + model.response_flits + model.grants;
+    expect_event(used == MESH_CREDITS, $sformatf("%s: %0d of %0d flit credits used", what, used, MESH_CREDITS));
+    expect_event(model.demote_flits == MESH_CREDITS - WB_CREDITS_MAX,
+                 $sformatf("%s: %0d demote flits", what, model.demote_flits));
+    for (int index = demote_log.size() - int'(model.demote_flits) + 1; index < demote_log.size(); index++) begin
+      if (demote_log[index] != demote_log[index - 1] + 1) begin
+        fail($sformatf("%s: demote flits not back to back, %0d then %0d", what, demote_log[index - 1], demote_log[index]));
+        break;
+      end
+    end
+
+    // let the two write-backs use their grants
+    wb_orders.push_back('{address: new_line(), plan: NO_ERRORS, earliest: cycle});
+    wb_orders.push_back('{address: new_line(), plan: NO_ERRORS, earliest: cycle});
+    wait_cycles(12);
+    expect_event(wb_orders.size() == 0 && l2_wb_credits == 0, $sformatf("%s: write-backs not sent", what));
+    credit_hold = 0;
+    wait_idle(1000);
+    wait_cycles(20);
+    expect_event(l2_wb_credits == WB_CREDITS_MAX, $sformatf("%s: %0d write-back credits after the flits", what,
+                                                             l2_wb_credits));
   endtask
 
   // Credits, a full queue and a full tracker
   task automatic test_credits();
+    int stop_offsets [5] = '{-8, 0, 7, -3, 0};
+    int l2_offsets [5] = '{0, -8, 9, 6, 0};
+    string release_orders [5] = '{"the mesh stop released 8 cycles ahead", "the L2 released 8 cycles ahead",
+                                  "the block released ahead of both", "the mesh stop ahead and the L2 behind",
+                                  "all released together"};
     longint returns [4];
     bit [31:0] value;
     ahb_outcome_t outcome;
@@ -1012,6 +1429,16 @@
     credit_hold = 0;
     release_acks();
     wait_idle(2000);
+
+    note("acknowledgment around S0 of a snoop to the entry");
+    for (int offset = -3; offset <= 1; offset++) ack_against_snoop(offset);
+
+    note("two snoops wait for credits across the acknowledgment, then the tag is reused");
+    snoops_before_reuse();
+
+    for (int index = 0; index < 5; index++) begin
+      staggered_release(stop_offsets[index], l2_offsets[index], release_orders[index]);
+    end
   endtask
 
   // Hold every credit back, but for the two write-back grants
@@ -1123,6 +1550,27 @@
     ahb_bus.put(1);
   endtask
 
+  // Make two transfers back to back, and check the value each reads or writes
+  task automatic pair_checked(input bit first_write, input bit [7:0] first_offset, input bit [31:0] first_value,
+                              input bit second_write, input bit [7:0] second_offset, input bit [31:0] second_value);
+    bit [31:0] values [2];
+    ahb_outcome_t outcomes [2];
+    access_t served [2];
+    wait_ahb_settled();
+    ahb_pair(first_write, first_offset, first_value, second_write, second_offset, second_value, values, outcomes, served);
+    if (served[0] == ACCESS_SERVED && first_write) apply_write(first_offset, first_value, cycle);
+    if (served[0] == ACCESS_SERVED && !first_write && values[0] !== first_value) begin
+      fail($sformatf("first of two reads of %02h gave %h, expected %h", first_offset, values[0], first_value));
+    end
+    if (served[1] == ACCESS_SERVED && second_write) apply_write(second_offset, second_value, cycle);
+    if (served[1] == ACCESS_SERVED && !second_write && values[1] !== second_value) begin
+      fail($sformatf("read of %02h right after another access gave %h, expected %h", second_offset, values[1],
+                     second_value));
+    end
+    if (first_write) ahb_expect(first_offset, first_value, "first of two writes");
+    if (second_write) ahb_expect(second_offset, second_value, "second of two writes");
+  endtask
+
   task automatic test_registers();
     bit [31:0] controls [4] = '{32'h7, 32'h2, 32'h4, 32'h0};
     bit [31:0] gaps [4] = '{32'ha5, 32'h5a, 32'hff, 32'h0};
@@ -1182,6 +1630,13 @@
       ahb_expect(counter_offset(index), value, counter_name(index));
     end
     for (int index = 0; index < COUNTERS; index++) ahb_write(counter_offset(index), 0);
+
+    note("transfers back to back");
+    pair_checked(1, REG_THROTTLE, 32'h5a, 0, REG_THROTTLE, 32'h5a);
+    pair_checked(0, REG_THROTTLE, 32'h5a, 1, REG_CTRL, 32'h6);
+    pair_checked(1, REG_THROTTLE, 32'h0, 0, REG_CTRL, 32'h6);
+    pair_checked(0, counter_offset(CNT_CE), 32'h0, 0, REG_PROT_ERR, 32'h0);
+    ahb_write(REG_CTRL, 0);
 
     note("transfers of the wrong size");
     ahb_write(REG_THROTTLE, 32'h33);
@@ -1257,11 +1712,18 @@
 
   // Core reset at each point of an access
   // The access ends with ERROR, or with OKAY if the core side carried it out
-  // just before the reset, and the reset clears a write either way.
+  // just before the reset, and the reset clears a write either way. A
+  // negative point starts the access that many fclk cycles after rst_n falls,
+  // before the fabric side has seen the reset. In the second round the access
+  // follows another at once, so the reset can also meet the closing
+  // handshake of the first.
   task automatic core_reset_sweep();
     ahb_outcome_t outcome;
+    ahb_outcome_t outcomes [2];
     access_t served;
+    access_t served_pair [2];
     bit [31:0] value;
+    bit [31:0] values [2];
     longint first;
     longint last;
     int length;
@@ -1269,20 +1731,37 @@
     note("core reset at each point of an access");
     ahb_write(REG_THROTTLE, 32'h11);
     length = ahb_data_phase_edges;
-    for (int hit = 0; hit < length; hit++) begin
-      for (int write = 0; write < 2; write++) begin
-        fork
-          ahb_access(write, REG_THROTTLE, 3'd2, HTRANS_NONSEQ, 32'h22, value, outcome, first, last, served);
-        join_none
-        wait (ahb_in_data_phase);
-        repeat (hit) @(negedge fclk);
-        reset_request = 50;
-        while (core_state == CORE_RUN) @(cycle_done);
-        while (ahb_in_data_phase) @(negedge fclk);
-        if (debug) $display("debug access cut at wait state %0d by a core reset: %s", hit, outcome.name());
-        while (core_state != CORE_RUN) @(cycle_done);
-        ahb_expect(REG_THROTTLE, 32'h0, $sformatf("THROTTLE after a core reset at wait state %0d", hit));
-        ahb_write(REG_THROTTLE, 32'h11);
+    for (int follow = 0; follow < 2; follow++) begin
+      for (int hit = -3; hit < length; hit++) begin
+        for (int write = 0; write < 2; write++) begin
+          if (hit < 0) begin
+            reset_request = 50;
+            while (core_state == CORE_RUN) @(cycle_done);
+            repeat (3 + hit) @(negedge fclk);
+          end
+          fork
+            if (follow) ahb_pair(1, REG_CTRL, 32'h4, write, REG_THROTTLE, 32'h22, values, outcomes, served_pair);
+            else ahb_access(write, REG_THROTTLE, 3'd2, HTRANS_NONSEQ, 32'h22, value, outcome, first, last, served);
+          join_none
+          wait (ahb_in_data_phase);
+          if (follow) begin
+            wait (!ahb_in_data_phase);
+            wait (ahb_in_data_phase);
+          end
+          if (hit >= 0) begin
+            repeat (hit) @(negedge fclk);
+            reset_request = 50;
+            while (core_state == CORE_RUN) @(cycle_done);
+          end
+          while (ahb_in_data_phase) @(negedge fclk);
+          if (debug) begin
+            $display("debug access at %0d from the core reset: %s", hit, follow ? outcomes[1].name() : outcome.name());
+          end
+          while (core_state != CORE_RUN) @(cycle_done);
+          ahb_expect(REG_THROTTLE, 32'h0, $sformatf("THROTTLE after a core reset at wait state %0d", hit));
+          ahb_expect(REG_CTRL, 32'h0, $sformatf("CTRL after a core reset at wait state %0d", hit));
+          ahb_write(REG_THROTTLE, 32'h11);
+        end
       end
     end
   endtask

@@ -366,13 +366,18 @@ Die (um)                           110.268 x    110.268 x
 Core (um)                          105.948 x    105.948 x
                                    150.120      137.700
 Rows                               556          510
-Utilization after the scan swap    41.5%        45.2%
-Utilization after placement repair 42.6%        46.4%
+Utilization after global placement 42.9%        46.8%
+Utilization after placement repair 43.6%        47.5%
+Utilization after routing          46.2%        50.3%
 ================================== ============ ============
 
 The floorplan check holds the placed utilization within 2 points of 42% in
 the base outline, and of 45.8% in the strip outline, which is 42% scaled by
-the loss of core height.
+the loss of core height. The utilization check of the routed design holds
+it to the same bounds, and fails: after placement, hold repair adds about
+3,900 delay cells (the 1,600 inputs have no minimum delay, and the register
+files need 50 ps of hold), and the clock tree and port buffers add about
+1,300 cells more. The figures are from the layouts of commit ``6a2cf45``.
 
 Pin plan
 ~~~~~~~~
@@ -699,3 +704,13 @@ The testbench is weak in these places, so do not rely on it there.
 * The fabric reset sweep checks that the register ends with the written or
   the old value, and does not report which offsets gave which.
 * A ready level that falls while the block runs is not tested.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``b7daeac``, after the first whole sign-off run
+and the second review of the plan. The outline is frozen with it: the base
+die is 110.268 by 154.440 um, 17,029.79 um2 (``die_area_um2``), and the
+sign-off configuration holds every outline to that area as a goal. A later
+change to ``rtl/`` needs a reason from a sign-off report, a review finding
+or a failing test, and the commit that makes it names that reason.

@@ -677,24 +677,28 @@ checks the exact three. The four-state reset check
 and checks that no valid, ready, hit, credit, response or interrupt output
 is unknown after the reset.
 
-Coverage counts every run together: 99.6% of lines and 99.6% of branches.
-The only point left out is the default arm of the AHB slave's state, which
-no input reaches, since its six states take six of eight codes. Mutation
-catches 28 of 30 mutants in all modules and 18 of 20 in control logic.
+Coverage counts every run together: 100% of lines and branches. The only
+point left out is the default arm of the AHB slave's state, which no input
+reaches, since its six states take six of eight codes. Mutation catches 29
+of 30 mutants in all modules and 18 of 20 in control logic, with one more
+proved equivalent.
 
 Known gaps
 ~~~~~~~~~~
 
 The testbench is weak in these places, so do not rely on it there.
 
-* A CANCEL for tag 0 while the update port has been idle for a while is
-  not tested. A mutant that keeps that tag off the port survives.
-* The exact cycle in which an acknowledged entry frees, while a snoop hit
-  for another entry waits in the launch register, is not checked. A mutant
-  that holds every entry for that time survives.
+* A mutant that keeps tag 15 off the update port in the cycle after a
+  COMMIT or CANCEL of tag 15 survives. Entry 15 can be CANCEL_PENDING then
+  only if it was committed and cancelled at once, which the launch block
+  prevents. Only ``scan_en`` high, which reloads the tracker's gated
+  address registers, could reach it, and functional use holds it at 0.
 * The flit bits while ``mesh_tx_valid`` is low are not checked, since the
   interface leaves them free. A mutant that loads the flit register in
   every cycle survives.
+* A mutant that takes the reset off the snoop-hit strobe of
+  ``SNOOP_HIT_COUNT`` survives. The strobe can only be high in the first
+  cycle of a core reset, while the counter itself is held in reset.
 * The L2 model applies a store to its line state when the store is
   presented, not when it takes the store result, so the check of
   ``l2_snp_hit`` against the L2 covers only its demote-pending mark.

@@ -361,6 +361,8 @@ module dme_tb;
   bit [41:0] line_of_tag [ENTRIES];
   longint flit_log [ENTRIES];
   longint cancel_log [ENTRIES];
+  bit [41:0] cancel_line_log [ENTRIES];
+  longint last_update = -1;
   int     demote_flits_of [bit [41:0]];
   longint store_hit_log [$];
   longint response_log [$];
@@ -723,6 +725,7 @@ module dme_tb;
       if (debug) begin
         $display("debug cycle %0d: update %0d tag %0d line %h", cycle, pins.update_op, pins.update_tag, pins.update_address);
       end
+      last_update = cycle;
       if (absent_line_of_tag.exists(pins.update_tag) && absent_line_of_tag[pins.update_tag] == pins.update_address) begin
         late_updates++;
         fail($sformatf("%s for tag %0d line %h, which the L2 answered absent", pins.update_op == UPD_CANCEL ? "CANCEL" :
@@ -739,7 +742,10 @@ module dme_tb;
       case (pins.update_op)
         UPD_COMMIT_SHARED: l2_state[pins.update_address] = LINE_SHARED;
         UPD_COMMIT_INVALID: l2_state[pins.update_address] = LINE_INVALID;
-        default: cancel_log[pins.update_tag] = cycle;
+        default: begin
+          cancel_log[pins.update_tag] = cycle;
+          cancel_line_log[pins.update_tag] = pins.update_address;
+        end
       endcase
     end
 

@@ -662,6 +662,68 @@
     wait_idle(400);
   endtask
 
+  // CANCEL from an idle update port
+  // Flit credits are held, so the STAGED entries cannot launch and l2_upd
+  // stays idle. An entry hit in cycle c is CANCEL_PENDING from c+2 and sends
+  // CANCEL in c+3. A second entry hit in the same cycle follows in c+4.
+  task automatic idle_port_cancels();
+    bit [41:0] lines [3];
+    int tags [3];
+    longint requested;
+    longint probe;
+    int waited;
+
+    wait_idle(400);
+    use_up_credits();
+    foreach (lines[index]) begin
+      lines[index] = new_line();
+      l2_state[lines[index]] = index == 1 ? LINE_EXCLUSIVE : LINE_MODIFIED;
+      request_log.delete(lines[index]);
+      hint_fifo.push_back('{address: lines[index], shared: index == 1});
+    end
+    foreach (lines[index]) begin
+      wait_request(lines[index], tags[index], requested);
+      expect_event(tags[index] == index, $sformatf("line %0d of an idle tracker took tag %0d", index, tags[index]));
+    end
+
+    // wait for STAGED entries and a long idle spell on l2_upd
+    waited = 0;
+    while (model.phase_of(tags[0]) != STAGED || model.phase_of(tags[1]) != STAGED ||
+           model.phase_of(tags[2]) != STAGED || cycle < last_update + 32) begin
+      @(cycle_done);
+      waited++;
+      if (waited > 400) begin
+        fail("entries not STAGED with l2_upd idle");
+        break;
+      end
+    end
+
+    probe = cycle + 2;
+    store_at[probe] = lines[0];
+    wait_until(probe + 8);
+    expect_event(logged(store_hit_log, probe + 2), "store on the STAGED tag 0 did not hit");
+    expect_event(cancel_log[tags[0]] == probe + 3 && cancel_line_log[tags[0]] == lines[0],
+                 $sformatf("CANCEL of tag 0 line %h in %0d for a store in %0d, expected line %h in %0d",
+                           cancel_line_log[tags[0]], cancel_log[tags[0]], probe, lines[0], probe + 3));
+    expect_event(last_update == probe + 3, $sformatf("l2_upd valid in %0d after the CANCEL of tag 0", last_update));
+
+    wait_until(last_update + 32);
+    probe = cycle + 2;
+    snoop_at[probe] = lines[1];
+    store_at[probe] = lines[2];
+    wait_until(probe + 8);
+    expect_event(cancel_log[tags[1]] == probe + 3 && cancel_line_log[tags[1]] == lines[1],
+                 $sformatf("CANCEL of tag 1 line %h in %0d for a snoop in %0d, expected line %h in %0d",
+                           cancel_line_log[tags[1]], cancel_log[tags[1]], probe, lines[1], probe + 3));
+    expect_event(cancel_log[tags[2]] == probe + 4 && cancel_line_log[tags[2]] == lines[2],
+                 $sformatf("CANCEL of tag 2 line %h in %0d for a store in %0d, expected line %h in %0d",
+                           cancel_line_log[tags[2]], cancel_log[tags[2]], probe, lines[2], probe + 4));
+    expect_event(last_update == probe + 4, $sformatf("l2_upd valid in %0d after the CANCEL of tag 2", last_update));
+
+    credit_hold = 0;
+    wait_idle(400);
+  endtask
+
   task automatic test_races();
     bit [41:0] lines [3];
     int tags [3];
@@ -847,6 +909,9 @@
     wait_until(answered + 10);
     expect_event(cancel_log[tag] >= answered + 3, "CANCEL after a snoop in REQ missing, or early");
     wait_idle(400);
+
+    note("CANCEL from an idle update port, tags 0 to 2");
+    idle_port_cancels();
 
     // Every tag is cancelled once in REQ and once in STAGED, and the CANCELs
     // leave lowest tag first.
@@ -1423,9 +1488,10 @@
     for (int tag = ENTRIES / 2; tag < ENTRIES; tag++) snoops_across_ack(tag, tag - ENTRIES / 2);
     settle_sent();
 
-    note("F1 on tags 0 to 15");
+    note("F1 on tags 0 to 15, and reuse of tags 16 to 31 beside their responses");
+    send_hints(ENTRIES / 2, 50);
     hold_credits();
-    for (int tag = 0; tag < ENTRIES / 2; tag++) snoops_across_ack(tag, -1);
+    for (int tag = 0; tag < ENTRIES / 2; tag++) snoops_across_ack(tag, tag + ENTRIES / 2);
     credit_hold = 0;
     release_acks();
     wait_idle(2000);
@@ -1482,9 +1548,10 @@
 
   // Two snoop hits on one SENT entry, acknowledged between their responses
   // With every entry busy and hints waiting, a tag freed before its second
-  // response has read staging is taken by a hint at once. The acknowledgment
-  // of a second tag, when given, lands in a cycle near that response, and
-  // its tag must be taken exactly three cycles later.
+  // response has read staging is taken by a hint at once. The other tag is
+  // acknowledged while that response waits for its credit, and must be
+  // taken exactly three cycles later, because the waiting response holds
+  // only its own entry.
   task automatic snoops_across_ack(input int tag, input int other);
     int responses;
     longint credit_at;
@@ -1505,15 +1572,18 @@
 
     credit_at = cycle + 5;
     credit_release[credit_at] = 1;
-    if (other >= 0) begin
-      ack_at = credit_at - 3 + tag % 4;
-      present_ack_at(other, ack_at);
-      wait_until(ack_at + 4);
-      expect_event(request_tag_at.exists(ack_at + 3) && request_tag_at[ack_at + 3] == other,
-                   $sformatf("tag %0d, acknowledged in %0d with a hint waiting, not requested in %0d", other, ack_at,
-                             ack_at + 3));
-    end
+    ack_at = credit_at - 3 + tag % 4;
+    present_ack_at(other, ack_at);
+    wait_until(ack_at + 4);
+    expect_event(request_tag_at.exists(ack_at + 3) && request_tag_at[ack_at + 3] == other,
+                 $sformatf("tag %0d, acknowledged in %0d with a hint waiting, not requested in %0d", other, ack_at,
+                           ack_at + 3));
     wait_response(responses + 2);
+    if (response_log.size() > responses + 1) begin
+      expect_event(response_log[responses + 1] >= ack_at + 2,
+                   $sformatf("snoop response of tag %0d left in %0d, before the acknowledgment of tag %0d in %0d was taken",
+                             tag, response_log[responses + 1], other, ack_at));
+    end
   endtask
 
   function bit tag_requested_since(int tag, longint since);

@@ -20,6 +20,8 @@ Date       Outline Stage              WNS (ps)  TNS   Hold     Overflow  DRC   C
 2026-12-20 base    detailed placement +72.5     0     n/a      n/a       n/a   n/a        ``2026-12-20-first-signoff.rst``
 2026-12-20 strip   detailed placement +10.1     0     n/a      n/a       n/a   n/a        ``2026-12-20-first-signoff.rst``
 2026-12-20 base    whole sign-off     +60.6     0     +10.3    34        0     4,713.8    ``2026-12-20-first-signoff.rst``
+2026-12-20 base    whole sign-off     +35.0     0     +8.6     309       0     4,563.6    ``2026-12-20-frozen-signoff.rst``
+2026-12-20 strip   whole sign-off     +49.7     0     +11.2    323       0     4,573.6    ``2026-12-20-frozen-signoff.rst``
 ========== ======= ================== ========= ===== ======== ========= ===== ========== ======================================
 
 Placement slack is at SS with ideal clocks, scan flops, clock gates,

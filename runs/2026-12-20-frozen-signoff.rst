@@ -103,7 +103,26 @@ Open and not checked
 The project's utilization check fails: 46.2% of the core against 42% with
 2 points allowed, and 50.3% against 45.8% in the strip outline. Placement
 ends at 43.6% (47.5%), and hold repair, the clock tree and the port
-buffers add the rest. It stays in ``signoff/pending``.
+buffers add the rest. The routed base outline's standard cells, by the
+names that each step gives them:
+
+====================================== ========= ==========
+Cells                                  Count     Area (um2)
+====================================== ========= ==========
+Synthesized logic and scan flops       25,827    3,986.8
+Hold delay cells and buffers           3,920     271.3
+Setup repair buffers and rebuilt logic 1,637     177.4
+Input port buffers                     886       64.6
+Clock tree                             386       63.7
+====================================== ========= ==========
+
+The check would pass at about 7,000 um2 of cells, taps and macros, 300 um2
+below the 7,300 that routing ends with, which is more than all the hold
+cells together. Three attempts have missed it: the outline sized to 42% at
+placement, the delay cells for hold repair (47.0% to 46.2%), and area
+recovery after repair at global route (``repair_timing -recover_power
+100``, a trial on the base outline that gave 46.2% again). The outline is
+frozen with the RTL, so it stays in ``signoff/pending``.
 
 The DRC deck ran on a sample of 39 of the die's 192 windows, as the
 command draws them. The register files have no layout, so DRC and LVS

@@ -377,7 +377,8 @@ the loss of core height. The utilization check of the routed design holds
 it to the same bounds, and fails: after placement, hold repair adds about
 3,900 delay cells (the 1,600 inputs have no minimum delay, and the register
 files need 50 ps of hold), and the clock tree and port buffers add about
-1,300 cells more. The figures are from the layouts of commit ``6a2cf45``.
+1,300 cells more. The figures are from ``make final`` of commit ``6a2cf45``
+at seven threads.
 
 Pin plan
 ~~~~~~~~

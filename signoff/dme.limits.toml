@@ -2,8 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# Ceiling on synthesized cells: twice the planned 48,000 placed cells
-cells = 96000
+# Ceiling on synthesized cells: twice the planned size, corrected at the
+# first synthesis from 48,000 to about 33,000 placed cells
+cells = 66000
 
 [limits]
 ir_drop_pct = 3
@@ -114,3 +115,13 @@ min = 0.99
 [[goal]]
 figure = "bench_entry_loop_cycles"
 min = 64
+
+# Ceiling on the base outline at the specified 42% utilization after
+# routing. The frozen RTL routes to about 7,340 um2 of cells, taps and
+# macros, which 42% turns into a core of about 17,480 um2 and, 1.4 times
+# taller than wide with its margins, a die of about 18,650 um2. The bound
+# leaves room for the repair cells that a larger outline adds, and stops
+# short of about 40.8% of that routed area. The strip outline is smaller.
+[[goal]]
+figure = "die_area_um2"
+max = 19200

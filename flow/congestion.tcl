@@ -168,7 +168,7 @@ puts $out ""
 puts $out $overflow_line
 puts $out ""
 puts $out [join $column_lines "\n"]
-puts $out [format "M6 use over the staging macros, worst column: %.1f %% (limit 60 %%)" $worst]
+puts $out [format "M6 use over the staging macros, worst column: %.1f %%" $worst]
 close $out
 foreach line $column_lines {
     puts "congestion: $line"

@@ -3,7 +3,8 @@
 # guides in $guide_file. Each gcell shows its busiest layer: the nets whose
 # guides cross its edge towards the next gcell in the layer's direction,
 # over the tracks that the layer adjustment leaves there. Blue is empty,
-# green half full, yellow 80 % and red full; macros are grey.
+# green half full, yellow 80 % and red full. Macros are grey where less
+# than half full, and outlined in white.
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -73,8 +74,12 @@ foreach layer [$tech getLayers] {
     if {[$layer getType] ne "ROUTING" || [$layer getPitch] == 0} {
         continue
     }
+    set held 0.0
+    if {[dict exists $layer_adjustments [$layer getName]]} {
+        set held [dict get $layer_adjustments [$layer getName]]
+    }
     dict set tracks [$layer getName] \
-        [expr {max(1.0, (1.0 - $layer_adjustment) * $gcell / [$layer getPitch])}]
+        [expr {max(1.0, (1.0 - $held) * $gcell / [$layer getPitch])}]
 }
 
 # Find the busiest layer of each gcell
@@ -123,31 +128,105 @@ proc share_colour {share} {
     }
 }
 
-# Write the PNG, four pixels a gcell, north up
+# Lay out the frame
+# The map has the frame and scale of the layout pictures: 0.1 um a pixel,
+# a 2 um margin around the die and 32 um to its east for the colour scale,
+# north up.
+set map_resolution 0.1
+set map_margin 2.0
+set map_legend_width 32.0
+set microns [expr {double([$block getDefUnits])}]
+set map_die_width [expr {[$die xMax] / $microns}]
+set map_die_height [expr {[$die yMax] / $microns}]
+set map_width [expr {int(($map_die_width + $map_legend_width + 2 * $map_margin) / $map_resolution)}]
+set map_height [expr {int(($map_die_height + 2 * $map_margin) / $map_resolution)}]
+proc pixel_column {x} {
+    return [expr {int(floor(($x + $::map_margin) / $::map_resolution))}]
+}
+proc pixel_row {y} {
+    return [expr {int(floor(($::map_die_height + $::map_margin - $y) / $::map_resolution))}]
+}
+
+# Colour each gcell row
+set black [binary format ccc 0 0 0]
+set white [binary format ccc -1 -1 -1]
+for {set row 0} {$row < $rows} {incr row} {
+    set line {}
+    for {set pixel 0} {$pixel < $map_width} {incr pixel} {
+        set x [expr {-$map_margin + ($pixel + 0.5) * $map_resolution}]
+        set column [expr {int(floor($x * $microns / $gcell))}]
+        if {$x < 0 || $x >= $map_die_width || $column >= $columns} {
+            lappend line $black
+        } elseif {[info exists macro_gcell($column,$row)] && $gcell_use($column,$row) < 0.5} {
+            lappend line [binary format ccc 150 150 150]
+        } else {
+            lappend line [binary format ccc {*}[share_colour $gcell_use($column,$row)]]
+        }
+    }
+    set gcell_line($row) $line
+}
+
+# Find the macro outlines
+set outlines {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        set inside [expr {$map_resolution / 2}]
+        lappend outlines [list [pixel_column [expr {[$box xMin] / $microns + $inside}]] \
+            [pixel_column [expr {[$box xMax] / $microns - $inside}]] \
+            [pixel_row [expr {[$box yMax] / $microns - $inside}]] \
+            [pixel_row [expr {[$box yMin] / $microns + $inside}]]]
+    }
+}
+
+# Place the colour scale
+# A bar runs from empty at the bottom to full at the top, with the macro
+# grey below it.
+set scale_left [pixel_column [expr {$map_die_width + 4.0}]]
+set scale_right [pixel_column [expr {$map_die_width + 7.0}]]
+set scale_top [pixel_row [expr {$map_die_height - 1.0}]]
+set scale_bottom [pixel_row [expr {$map_die_height - 31.0}]]
+set grey_top [pixel_row [expr {$map_die_height - 32.0}]]
+set grey_bottom [pixel_row [expr {$map_die_height - 35.0}]]
+
+# Write the PNG
 proc png_chunk {type data} {
     set body [binary format a4 $type]$data
     return [binary format I [string length $data]]$body[binary format I [zlib crc32 $body]]
 }
 
-set scale 4
+set blank [lrepeat $map_width $black]
 set pixels ""
-for {set row [expr {$rows - 1}]} {$row >= 0} {incr row -1} {
-    set line [binary format c 0]
-    for {set column 0} {$column < $columns} {incr column} {
-        if {[info exists macro_gcell($column,$row)] && $gcell_use($column,$row) < 0.5} {
-            set colour {150 150 150}
-        } else {
-            set colour [share_colour $gcell_use($column,$row)]
-        }
-        append line [string repeat [binary format ccc {*}$colour] $scale]
+for {set pixel_y 0} {$pixel_y < $map_height} {incr pixel_y} {
+    set y [expr {$map_die_height + $map_margin - ($pixel_y + 0.5) * $map_resolution}]
+    set row [expr {int(floor($y * $microns / $gcell))}]
+    if {$y >= 0 && $y < $map_die_height && $row < $rows} {
+        set line $gcell_line($row)
+    } else {
+        set line $blank
     }
-    append pixels [string repeat $line $scale]
+    foreach outline $outlines {
+        lassign $outline left right top bottom
+        if {$pixel_y == $top || $pixel_y == $bottom} {
+            set line [lreplace $line $left $right {*}[lrepeat [expr {$right - $left + 1}] $white]]
+        } elseif {$pixel_y > $top && $pixel_y < $bottom} {
+            lset line $left $white
+            lset line $right $white
+        }
+    }
+    if {$pixel_y >= $scale_top && $pixel_y <= $scale_bottom} {
+        set share [expr {1.0 * ($scale_bottom - $pixel_y) / ($scale_bottom - $scale_top)}]
+        set colour [binary format ccc {*}[share_colour $share]]
+        set line [lreplace $line $scale_left $scale_right {*}[lrepeat [expr {$scale_right - $scale_left + 1}] $colour]]
+    } elseif {$pixel_y >= $grey_top && $pixel_y <= $grey_bottom} {
+        set colour [binary format ccc 150 150 150]
+        set line [lreplace $line $scale_left $scale_right {*}[lrepeat [expr {$scale_right - $scale_left + 1}] $colour]]
+    }
+    append pixels [binary format c 0] [join $line ""]
 }
-set width [expr {$columns * $scale}]
-set height [expr {$rows * $scale}]
 set handle [open $map_file wb]
 puts -nonewline $handle [binary format c8 {-119 80 78 71 13 10 26 10}]
-puts -nonewline $handle [png_chunk IHDR [binary format IIccccc $width $height 8 2 0 0 0]]
+puts -nonewline $handle [png_chunk IHDR [binary format IIccccc $map_width $map_height 8 2 0 0 0]]
 puts -nonewline $handle [png_chunk IDAT [zlib compress $pixels 9]]
 puts -nonewline $handle [png_chunk IEND ""]
 close $handle
@@ -159,5 +238,6 @@ foreach key [array names gcell_use] {
         incr full
     }
 }
+puts "congestion map: the bar east of the die runs from empty (blue) to full (red), and grey marks a macro"
 puts [format "congestion map: %d x %d gcells of %.2f um, %d at or over their tracks, in %s" \
     $columns $rows [ord::dbu_to_microns $gcell] $full $map_file]

@@ -29,6 +29,11 @@ clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew
 # Give a clock a buffer where the builder left it without a tree
 source $flow_dir/clock_nets.tcl
 
+# Order the scan chains within the leaves
+# Links between flops of different leaves or clock gates see up to 120 ps
+# of skew in shift, and took most of the hold repair of the chains.
+source $flow_dir/scan_order.tcl
+
 # Time both modes on the tree
 source $flow_dir/modes.tcl
 estimate_parasitics -placement

@@ -14,8 +14,9 @@ source $flow_dir/parasitics.tcl
 set_dont_use $dont_use_cells
 source $flow_dir/routing.tcl
 
-# Place the cells for timing
-global_placement -timing_driven -density $place_density -random_seed $seed
+# Place the cells for timing and routability
+global_placement -timing_driven -routability_driven -density $place_density \
+    -pad_left $place_padding -pad_right $place_padding -random_seed $seed
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 

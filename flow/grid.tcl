@@ -13,10 +13,32 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M8 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
-foreach {layer strap} [list M5 $m5_strap M6 $m6_strap M7 $m7_strap] {
+foreach {layer strap} [list M6 $m6_strap M7 $m7_strap] {
     add_pdn_stripe -grid core -layer $layer -width [dict get $strap width] \
         -pitch [dict get $strap pitch] -offset [dict get $strap offset]
 }
+
+# Lay M5 at its full pitch only across the staging columns
+# Every other M5 pair runs over the whole core. The pairs between them run
+# only across the staging columns, whose register files draw most of the
+# current, so that the standard cells to the west keep more vertical
+# tracks. Together they repeat the full pattern there.
+set m5_pitch [dict get $m5_strap pitch]
+set m5_width [dict get $m5_strap width]
+set m5_offset [dict get $m5_strap offset]
+set m5_spacing [expr {$m5_pitch / 2.0 - $m5_width}]
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing \
+    -pitch [expr {2 * $m5_pitch}] -offset $m5_offset
+set dense_pairs 0
+set dense_offset [expr {$m5_offset + $m5_pitch}]
+while {$core_left + $dense_offset + 2 * $m5_pitch < $m5_dense_span_left} {
+    set dense_offset [expr {$dense_offset + 2 * $m5_pitch}]
+}
+while {$core_left + $dense_offset + 2 * $m5_pitch * $dense_pairs < $m5_dense_span_right} {
+    incr dense_pairs
+}
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing \
+    -pitch [expr {2 * $m5_pitch}] -offset $dense_offset -number_of_straps $dense_pairs
 set m8_pitch [dict get $m8_strap pitch]
 set m8_offset [dict get $m8_strap offset]
 set m8_width [dict get $m8_strap width]
@@ -43,4 +65,5 @@ define_pdn_grid -name macros -macro -cells [list $staging_master $intake_master]
 add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
+puts [format "grid: %d more M5 pairs from x %.3f um" $dense_pairs [expr {$core_left + $dense_offset}]]
 puts "grid: $m8_pairs pairs of M8 supply straps below [format %.3f $macro_limit] um"

@@ -12,20 +12,20 @@ layout_env = LAYOUT_VARIANT=$(1) LAYOUT_DIR=$(BUILD)/$(1) THREADS=$(THREADS) \
 	SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" TYPICAL_LIBS="$(TYPICAL_LIBS)" \
 	MACRO_LIBS="$(MACRO_LIBS)" DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
-FLOORPLAN_SCRIPTS = flow/settings.tcl flow/floorplan.tcl flow/tracks.tcl flow/macros.tcl \
+FLOORPLAN_SCRIPTS = flow/settings.tcl flow/outline.tcl flow/floorplan.tcl flow/tracks.tcl flow/macros.tcl \
 	flow/grid.tcl flow/pins.tcl flow/scan_swap.tcl
-GPLACE_SCRIPTS = flow/settings.tcl flow/gplace.tcl flow/parasitics.tcl flow/routing.tcl \
+GPLACE_SCRIPTS = flow/settings.tcl flow/outline.tcl flow/gplace.tcl flow/parasitics.tcl flow/routing.tcl \
 	flow/scan_stitch.tcl flow/supply_check.tcl
-DPLACE_SCRIPTS = flow/settings.tcl flow/dplace.tcl flow/parasitics.tcl flow/routing.tcl \
+DPLACE_SCRIPTS = flow/settings.tcl flow/outline.tcl flow/dplace.tcl flow/parasitics.tcl flow/routing.tcl \
 	flow/supply_check.tcl flow/congestion.tcl flow/congestion_map.tcl flow/port_buffers.tcl
-TIMING_SCRIPTS = flow/settings.tcl flow/corners.tcl flow/modes.tcl flow/parasitics.tcl \
+TIMING_SCRIPTS = flow/settings.tcl flow/outline.tcl flow/corners.tcl flow/modes.tcl flow/parasitics.tcl \
 	flow/routing.tcl flow/supply_check.tcl flow/timing_report.tcl
-CTS_SCRIPTS = $(TIMING_SCRIPTS) flow/cts.tcl flow/clock_nets.tcl flow/clock_report.tcl
+CTS_SCRIPTS = $(TIMING_SCRIPTS) flow/cts.tcl flow/clock_nets.tcl flow/scan_order.tcl flow/clock_report.tcl
 GROUTE_SCRIPTS = $(TIMING_SCRIPTS) flow/groute.tcl flow/congestion.tcl flow/congestion_map.tcl
 ROUTE_SCRIPTS = $(TIMING_SCRIPTS) flow/route.tcl flow/pin_access.tcl flow/route_check.tcl
 ECO_SCRIPTS = $(TIMING_SCRIPTS) flow/eco.tcl flow/pin_access.tcl flow/route_check.tcl flow/clock_report.tcl \
 	flow/port_buffers.tcl
-HANDOFF_SCRIPTS = flow/settings.tcl flow/handoff.tcl flow/corners.tcl flow/modes.tcl
+HANDOFF_SCRIPTS = flow/settings.tcl flow/outline.tcl flow/handoff.tcl flow/corners.tcl flow/modes.tcl
 
 # Run one stage script of an outline
 # The log stays beside the database, and its tail is shown on a failure.
@@ -43,7 +43,7 @@ $(BUILD)/%/floorplan.odb: $$(SYNTH_NETLIST) $(FLOORPLAN_SCRIPTS)
 	$(call LAYOUT_STAGE,floorplan)
 
 # Global placement and scan stitching
-$(BUILD)/%/gplace.odb $(BUILD)/%/scan_chains.txt: $(BUILD)/%/floorplan.odb $$(FUNC_SDC) $(GPLACE_SCRIPTS)
+$(BUILD)/%/gplace.odb $(BUILD)/%/gplace_chains.txt: $(BUILD)/%/floorplan.odb $$(FUNC_SDC) $(GPLACE_SCRIPTS)
 	$(call LAYOUT_STAGE,gplace)
 
 # Repair, detailed placement, timing and congestion
@@ -53,7 +53,7 @@ $(BUILD)/%/placed.odb $(BUILD)/%/placed.def $(BUILD)/%/placed.v $(BUILD)/%/timin
 	@grep -h "worst" $(BUILD)/$*/timing.rpt $(BUILD)/$*/congestion.rpt
 
 # Clock tree, timing repair and legal placement
-$(BUILD)/%/cts.odb $(BUILD)/%/cts.rpt: $(BUILD)/%/placed.odb $$(FUNC_SDC) $$(SHIFT_SDC) $(CTS_SCRIPTS)
+$(BUILD)/%/cts.odb $(BUILD)/%/cts.rpt $(BUILD)/%/scan_chains.txt: $(BUILD)/%/placed.odb $$(FUNC_SDC) $$(SHIFT_SDC) $(CTS_SCRIPTS)
 	$(call LAYOUT_STAGE,cts)
 	@grep -h "^Worst" $(BUILD)/$*/cts.rpt
 
@@ -135,10 +135,13 @@ $(BUILD)/strip/pin_diff.txt: $(BUILD)/base/placed.def $(BUILD)/strip/placed.def 
 
 # Floorplan and scan check
 # Runs on the DEF of the stage that EARLY_STAGE names, with the settings of
-# the outline that VARIANT names.
-check-floorplan: $$(BUILD)/$$(VARIANT)/$$(EARLY_STAGE).def $$(BUILD)/$$(VARIANT)/scan_chains.txt \
-		scripts/check_floorplan.tcl scripts/power_sources.py flow/settings.tcl
-	@$(call layout_env,$(VARIANT)) CHECK_DEF=$< $(OPENROAD) -threads $(THREADS) -no_splash -exit \
+# the outline that VARIANT names. Chains are listed once at global placement
+# and again, in their final order, after the clock tree.
+CHAIN_LISTING = $(if $(filter gplace placed,$(EARLY_STAGE)),gplace_chains.txt,scan_chains.txt)
+
+check-floorplan: $$(BUILD)/$$(VARIANT)/$$(EARLY_STAGE).def $$(BUILD)/$$(VARIANT)/$$(CHAIN_LISTING) \
+		scripts/check_floorplan.tcl scripts/power_sources.py flow/settings.tcl flow/outline.tcl
+	@$(call layout_env,$(VARIANT)) CHECK_DEF=$< CHECK_STAGE=$(EARLY_STAGE) CHECK_CHAINS=$(BUILD)/$(VARIANT)/$(CHAIN_LISTING) $(OPENROAD) -threads $(THREADS) -no_splash -exit \
 	  scripts/check_floorplan.tcl 2>&1 | grep -v "^\[INFO"
 	@$(PYTHON) scripts/power_sources.py --check
 
@@ -164,7 +167,7 @@ layout: $(BUILD)/$(VARIANT)/placed.def $(BUILD)/$(VARIANT)/placed.v $(BUILD)/$(V
 layout-all: $(BUILD)/base/layout.png $(BUILD)/strip/layout.png $(BUILD)/strip/pin_diff.txt
 
 .PHONY: check-floorplan layout layout-all final handoff pictures
-.NOTINTERMEDIATE: $(BUILD)/%/floorplan.odb $(BUILD)/%/gplace.odb $(BUILD)/%/scan_chains.txt \
+.NOTINTERMEDIATE: $(BUILD)/%/floorplan.odb $(BUILD)/%/gplace.odb $(BUILD)/%/gplace_chains.txt $(BUILD)/%/scan_chains.txt \
 	$(BUILD)/%/placed.odb $(BUILD)/%/placed.def $(BUILD)/%/placed.v $(BUILD)/%/cts.odb \
 	$(BUILD)/%/groute.odb $(BUILD)/%/groute.def $(BUILD)/%/route.odb $(BUILD)/%/final.odb \
 	$(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.gds $(BUILD)/%/handoff/model.sdc

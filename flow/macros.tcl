@@ -23,6 +23,15 @@ if {[llength $staging] != 15 || [llength $intake] != 4} {
     error "expected 15 $staging_master and 4 $intake_master, found [llength $staging] and [llength $intake]"
 }
 
+# Compare the planned sizes with the LEF
+foreach {macro size} [list [lindex $staging 0] $staging_size [lindex $intake 0] $intake_size] {
+    set master [$macro getMaster]
+    set lef_size [list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]]
+    if {abs([lindex $lef_size 0] - [lindex $size 0]) > 0.0005 || abs([lindex $lef_size 1] - [lindex $size 1]) > 0.0005} {
+        error "[$master getName] is [join $lef_size { x }] um in its LEF, planned [join $size { x }] um"
+    }
+}
+
 # Trace a macro's read data to the flit pins
 # The read data reaches the flit register through the egress select, and
 # the register drives mesh_tx_flit directly or through a buffer. The flit

@@ -274,10 +274,11 @@ foreach chain $ordered {
 }
 
 # Write the chain listing
-# The scan shift simulation reads it: one header line a chain, then its
+# The clock tree stage orders each chain again and writes the listing of
+# the final layout, which the scan shift simulation reads: one header line a chain, then its
 # flops from scan_in to scan_out, named as in the netlist without the
 # database's escapes.
-set listing [open $layout_dir/scan_chains.txt w]
+set listing [open $layout_dir/gplace_chains.txt w]
 puts $listing "# chain clock scan_in scan_out length, then position and flop from scan_in on"
 puts $listing "# every stage inverts, since the scan flops have only QN"
 foreach chain $ordered {

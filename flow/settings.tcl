@@ -28,22 +28,17 @@ set func_sdc [required_env FUNC_SDC]
 set shift_sdc [required_env SHIFT_SDC]
 set dont_use_cells [required_env DONT_USE_CELLS]
 set site asap7sc7p5t
-set row_height 0.270
 set tap_master TAPCELL_ASAP7_75t_L
 
 # Outline
-# The base outline holds the netlist at 42 % utilization with a height of
-# 1.4 times the width. The strip outline gives the top 46 rows (8.0 % of the
-# base height) to the block to the north and keeps everything else.
-set target_utilization 42.0
-set die_width 110.268
-set base_height 154.440
-set core_margin 2.160
-set strip_rows 46
+# The sizes come from flow/outline.tcl. The strip outline gives the top
+# rows, at least 8% of the base height, to the block to the north and keeps
+# everything else.
+source [file join [file dirname [file normalize [info script]]] outline.tcl]
 if {$variant eq "base"} {
     set die_height $base_height
 } elseif {$variant eq "strip"} {
-    set die_height [expr {$base_height - $strip_rows * $row_height}]
+    set die_height $strip_height
 } else {
     error "unknown outline $variant"
 }
@@ -51,51 +46,8 @@ set core_left $core_margin
 set core_bottom $core_margin
 set core_right [expr {$die_width - $core_margin}]
 set core_top [expr {$die_height - $core_margin}]
-
-# Heights that both outlines share, from the base outline
-set macro_limit [expr {0.90 * $base_height}]
-set side_pin_limit [expr {0.80 * $base_height}]
-
-# Pins
-# The line band holds the header and the 576 line bits on the west and east
-# edges in flit order from the bottom, so each granule is one slice. The
-# control pins of the west and east edges sit above it at about the same
-# pitch, and all of them stay below the intake macros.
-set side_pin_layers {M4 M6}
-set end_pin_layer M5
-set pin_length 0.200
-set line_band_bottom 2.700
-set control_band_bottom 76.900
-set control_band_top 104.400
-set north_pin_span {0.25 0.75}
-set south_scan_span {0.04 0.96}
-
-# Staging macros
-# Five rows of three columns, all facing east. The row pitch leaves a 6 um
-# channel between rows, under a soft blockage, for M2 and M4 across the
-# columns, and the columns stand 8 um apart.
-set staging_master fakeregfile_32x46
-set staging_columns {51.840 65.920 80.000}
-set staging_bottom 4.320
-set staging_row_pitch 22.800
-set staging_orient MY
-
-# Intake macros
-# One row along the top of the west side, right above the hint pins and up
-# to the macro limit. The macros face each other in pairs across 5.7 um
-# channels that hold their pins.
-set intake_master fakeregfile_128x64
-set intake_places {
-    {2.160 105.312 MY} {16.240 105.312 R0}
-    {24.600 105.312 MY} {38.680 105.312 R0}
-}
-
-# Macro halos and keep-outs
-set halo_x 1.080
-set halo_y 0.540
-
-# Taps
-set tap_distance 25
+set core_width [expr {$core_right - $core_left}]
+set base_core_height [expr {$base_height - 2 * $core_margin}]
 
 # Power grid
 # M5 and M6 straps cover the whole core and the macros, M7 joins M6 to the
@@ -114,15 +66,98 @@ set m8_strap {width 1.600 pitch 5.400 offset 4.000}
 set m6_m7_cut_pitch {0.340 0.080}
 set m7_m8_cut_pitch 0.080
 
+# Macro halos and keep-outs
+set halo_x 1.080
+set halo_y 0.540
+
+# Register files
+# Sizes from their LEF, which the macro stage compares.
+set staging_master fakeregfile_32x46
+set staging_size {6.080 16.800}
+set intake_master fakeregfile_128x64
+set intake_size {8.360 33.600}
+set macro_y_step 0.048
+
+# Intake macros
+# One row along the top of the west side, up to the macro limit, on the
+# M4 tracks. The macros face each other in pairs across 5.72 um channels
+# that hold their pins.
+set intake_bottom [expr {$macro_y_step * floor(($macro_limit - [lindex $intake_size 1]) / $macro_y_step)}]
+set intake_places {}
+foreach {offset orient} {0.000 MY 14.080 R0 22.440 MY 36.520 R0} {
+    lappend intake_places [list [format %.3f [expr {$core_left + $offset}]] [format %.3f $intake_bottom] $orient]
+}
+
+# Staging macros
+# Five rows of three columns, all facing east, with 8 um between columns.
+# The first column keeps the share of the core width to its west that it
+# had in the first closed outline (run 2026-12-20-frozen-signoff), on the
+# same phase of the M5 strap pattern. The row pitch grows with the core
+# height, which widens the channels between rows, under soft blockages,
+# for M2 and M4 across the columns.
+set staging_orient MY
+set staging_bottom 4.320
+set staging_west_share 0.4689
+set staging_column_pitch 14.080
+set staging_row_share 0.17271
+set m5_pitch [dict get $m5_strap pitch]
+set m5_phase 1.080
+set first_column [expr {$core_left + $m5_phase
+    + $m5_pitch * round(($staging_west_share * $core_width - $m5_phase) / $m5_pitch)}]
+set staging_columns {}
+for {set column 0} {$column < 3} {incr column} {
+    lappend staging_columns [format %.3f [expr {$first_column + $column * $staging_column_pitch}]]
+}
+set staging_row_pitch [expr {$macro_y_step * round($staging_row_share * $base_core_height / $macro_y_step)}]
+
+# Span of the full M5 pattern
+# From one strap pitch west of the first column's halo to one east of the
+# last column's.
+set m5_dense_span_left [expr {[lindex $staging_columns 0] - $halo_x - $m5_pitch}]
+set m5_dense_span_right [expr {[lindex $staging_columns end] + [lindex $staging_size 0] + $halo_x + $m5_pitch}]
+
+# Pins
+# The line band holds the header and the 576 line bits on the west and east
+# edges in flit order from the bottom, so each granule is one slice. The
+# 246 control pins of the west edge sit above it at the same pitch, the 69
+# of the east edge spread over the same band, and all of them stay below
+# the intake macros.
+set side_pin_layers {M4 M6}
+set end_pin_layer M5
+set pin_length 0.200
+set line_band_bottom 2.700
+set control_band_top [expr {$intake_bottom - 0.900}]
+set control_band_bottom [expr {$line_band_bottom + ($control_band_top - $line_band_bottom) * 640 / 886.0}]
+set north_pin_span {0.25 0.75}
+set south_scan_span {0.04 0.96}
+
+# Taps
+set tap_distance 25
+
 # Routing
 set signal_layers M2-M7
 set clock_layers M4-M7
 set top_signal_layer M7
-set layer_adjustment 0.25
-set staging_m6_adjustment 0.45
+# Global routing holds back a share of each layer's tracks for the
+# detailed router. M2 to M4 carry the cells' pin access and keep a quarter,
+# and M5 to M7 keep less. M6 is the only layer across the staging macros,
+# where it gets 9 tracks a gcell: a share of 0.20 leaves it 7 of them, and
+# the strip outline's denser rows need 8 at some of the macros' edges.
+set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.15 M6 0.20 M7 0.15}
+if {$variant eq "strip"} {
+    dict set layer_adjustments M6 0.10
+}
 
 # Placement
-set place_density 0.60
+# Cells fill about 30% of the core outside the macros and halos. At a
+# target density of 0.60 the tracker's match logic packed into one block
+# in the west and overflowed vertical tracks there while a third of the
+# core stayed empty, so the target is 1.5 times the average.
+set place_density 0.45
+
+# Global placement pads every cell by one site on each side. The tracker's
+# match logic still overflowed vertical tracks at the target density.
+set place_padding 1
 set port_buffer BUFx2_ASAP7_75t_L
 
 # Clock tree

@@ -13,6 +13,7 @@ if {[catch {
     set flow_dir [file join [file dirname [file dirname [file normalize [info script]]]] flow]
     source $flow_dir/settings.tcl
     set def_file [required_env CHECK_DEF]
+    set check_stage [required_env CHECK_STAGE]
     read_lef $tech_lef
     foreach lef [concat $cell_lefs $macro_lefs] {
         read_lef $lef
@@ -22,7 +23,7 @@ if {[catch {
     if {$block eq "NULL"} {
         error "no design in $def_file"
     }
-    set chains_file $layout_dir/scan_chains.txt
+    set chains_file [required_env CHECK_CHAINS]
     set handle [open $chains_file]
     set chain_text [read $handle]
     close $handle
@@ -61,10 +62,12 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {double([$core dx]) * [$core dy]}]
 set utilization [expr {100.0 * $used / $core_area}]
-set base_core_height [expr {$base_height - 2 * $core_margin}]
 set target [expr {$target_utilization * $base_core_height / ($core_top - $core_bottom)}]
+if {$check_stage ne "final"} {
+    set target [expr {$target - 100.0 * $layout_growth / ($core_area / double([$block getDbUnitsPerMicron]) ** 2)}]
+}
 verdict utilization [expr {abs($utilization - $target) <= 2.0}] \
-    [format "%.1f %% of the core, target %.1f %% within 2 points" $utilization $target]
+    [format "%.1f %% of the core at stage %s, target %.1f %% within 2 points" $utilization $check_stage $target]
 
 # Macros
 # Staging macros stand in the planned columns and rows, intake macros in

@@ -2,6 +2,7 @@
 """Power feed points of the static IR-drop check"""
 import math
 import re
+import subprocess
 import sys
 from pathlib import Path
 
@@ -19,14 +20,22 @@ def setting(text, name):
     return match.group(1).strip()
 
 
+# Read the outline's sizes from its own script
+def outline():
+    script = f'source {{{ROOT / "flow" / "outline.tcl"}}}; puts "$core_margin $die_width $base_height"'
+    try:
+        result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True)
+        return [float(value) for value in result.stdout.split()]
+    except (OSError, subprocess.CalledProcessError, ValueError) as error:
+        sys.exit(f"power sources: cannot read flow/outline.tcl: {error}")
+
+
 # Print the crossings of the chip's M9 grid with the block's M8 straps as
 # the [power] sources lines of signoff/dme.toml, or with --check compare
 # them with that file.
 def main():
     text = (ROOT / "flow" / "settings.tcl").read_text()
-    margin = float(setting(text, "core_margin"))
-    width = float(setting(text, "die_width"))
-    base_height = float(setting(text, "base_height"))
+    margin, width, base_height = outline()
     strap = dict(re.findall(r"(\w+) ([\d.]+)", setting(text, "m8_strap")))
     pitch = float(strap["pitch"])
     offset = float(strap["offset"])

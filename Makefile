@@ -37,7 +37,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 FUNC_SDC = constraints/dme_func.sdc
 SHIFT_SDC = constraints/dme_shift.sdc
 SDC_FILES = $(sort $(wildcard constraints/*.sdc))
-SIGNOFF_CONFIG = signoff/dme.toml
+SIGNOFF_CONFIG = $(if $(filter strip,$(VARIANT)),signoff/dme-strip.toml,signoff/dme.toml)
 SIGNOFF = signoff
 
 # The layout's scripts read these from the environment
@@ -48,7 +48,7 @@ include tools/tools.mk
 -include flow/layout.mk
 include scripts/checks.mk
 
-.PHONY: synth place ci-place eq eq-synth bench early early-synth model test signoff xcheck clean FORCE
+.PHONY: synth place ci-place eq eq-synth bench early early-synth model test signoff signoff-run xcheck clean FORCE
 
 # Checksum stamps
 # A stamp is rewritten only when the contents of its inputs change, so a
@@ -137,8 +137,9 @@ early-synth: $(SYNTH_NETLIST)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) -D variant=$(VARIANT) --early $<
 
 # Run the full sign-off on each outline, after building it to GDS, and the
-# project's own checks beside it. SIGNOFF_ARGS=--record renews the figures
-# in runs/signoff.csv.
+# project's own checks beside it. The strip outline's configuration adds
+# the comparison of its pins with the final base. SIGNOFF_ARGS=--record
+# renews the figures in runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
 signoff:
@@ -146,12 +147,16 @@ signoff:
 	for variant in $(VARIANTS); do \
 	  echo "== sign-off of $$variant"; \
 	  $(MAKE) --no-print-directory VARIANT=$$variant final handoff || status=1; \
-	  $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) -D variant=$$variant $(SIGNOFF_ARGS) || status=1; \
+	  $(MAKE) --no-print-directory VARIANT=$$variant signoff-run || status=1; \
 	  $(MAKE) --no-print-directory VARIANT=$$variant EARLY_STAGE=final check-floorplan || status=1; \
 	  $(MAKE) --no-print-directory VARIANT=$$variant checks || status=1; \
 	done; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	exit $$status
+
+# One whole sign-off run of the outline that VARIANT names
+signoff-run:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) -D variant=$(VARIANT) $(SIGNOFF_ARGS)
 
 # Four-state reset check
 xcheck:

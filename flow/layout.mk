@@ -118,16 +118,23 @@ $(BUILD)/strip/handoff/pin_diff.txt: $(BUILD)/base/final.def $(BUILD)/strip/fina
 	python3 flow/pin_diff.py $(BUILD)/base/final.def $(BUILD)/strip/final.def --output $@
 
 # Picture of the placed design
-$(BUILD)/%/layout.png: $(BUILD)/%/placed.def flow/picture.tcl flow/settings.tcl
+# Cells take the colour of their unit, and the log repeats the legend.
+$(BUILD)/%/layout.png: $(BUILD)/%/placed.def flow/picture.tcl flow/settings.tcl flow/outline.tcl
 	@echo "layout: picture of $*"
-	@$(call layout_env,$*) $(PICTURE_RUN) flow/picture.tcl > $(BUILD)/$*/picture.log 2>&1 \
-	  || { tail -20 $(BUILD)/$*/picture.log; exit 1; }
+	@start=$$SECONDS; \
+	$(call layout_env,$*) $(PICTURE_RUN) flow/picture.tcl > $(BUILD)/$*/picture.log 2>&1 \
+	  || { tail -20 $(BUILD)/$*/picture.log; exit 1; }; \
+	grep -h "^picture: legend\|^picture: wrote" $(BUILD)/$*/picture.log; \
+	echo "layout: picture of $* took $$((SECONDS - start)) s"
 
 # Picture of the routed design
-$(BUILD)/%/final.png: $(BUILD)/%/final.def flow/picture.tcl flow/settings.tcl
+$(BUILD)/%/final.png: $(BUILD)/%/final.def flow/picture.tcl flow/settings.tcl flow/outline.tcl
 	@echo "layout: picture of the routed $*"
-	@$(call layout_env,$*) PICTURE_STAGE=final $(PICTURE_RUN) flow/picture.tcl > $(BUILD)/$*/final_picture.log 2>&1 \
-	  || { tail -20 $(BUILD)/$*/final_picture.log; exit 1; }
+	@start=$$SECONDS; \
+	$(call layout_env,$*) PICTURE_STAGE=final $(PICTURE_RUN) flow/picture.tcl > $(BUILD)/$*/final_picture.log 2>&1 \
+	  || { tail -20 $(BUILD)/$*/final_picture.log; exit 1; }; \
+	grep -h "^picture: wrote" $(BUILD)/$*/final_picture.log; \
+	echo "layout: picture of the routed $* took $$((SECONDS - start)) s"
 
 # Pin-location diff of the strip outline against the base
 $(BUILD)/strip/pin_diff.txt: $(BUILD)/base/placed.def $(BUILD)/strip/placed.def flow/pin_diff.py

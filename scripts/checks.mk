@@ -149,3 +149,35 @@ checks-faults:
 	ln -sf TT.spef $(FAULTS_DIR)/weak_leaves_parasitics/FF.spef
 	$(call expect_failure,clocks_weak_leaves,$(CLOCKS_CHECK) --layout $(FAULTS_DIR)/weak_leaves.def \
 	  --signoff-parasitics $(FAULTS_DIR)/weak_leaves_parasitics --output $(FAULTS_DIR)/clocks_weak_leaves,slew)
+
+# Reports
+# Each report reads the final layout of the outline that VARIANT names,
+# rebuilds nothing and ends with a one-line summary, so a missing layout
+# fails it. OpenROAD cannot read the router's databases, which have a newer
+# schema, so the repair report reads the final DEF.
+REPORTS_DIR = $(BUILD)/reports/$(VARIANT)
+CLOCK_GATING_REPORT = $(PYTHON) scripts/clock_gating.py --outline $(VARIANT) \
+	--liberty $(TYPICAL_LIBS) $(MACRO_LIBS) --top $(TOP) --sdc $(FUNC_SDC)
+REPAIRS_REPORT = $(OPENROAD) -threads $(THREADS) -no_splash -exit scripts/repair_classes.tcl
+
+.PHONY: reports report-clock-gating report-repairs
+
+reports:
+	@status=0; \
+	for report in clock-gating repairs; do \
+	  echo "== report $$report of $(VARIANT)"; \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) report-$$report || status=1; \
+	done; \
+	exit $$status
+
+# Registers behind a clock gate, and the reason for each ungated group
+report-clock-gating:
+	@mkdir -p $(REPORTS_DIR)
+	@$(CLOCK_GATING_REPORT) --netlist $(FINAL_DIR)/final.v --rtl $(RTL_FILES) --output $(REPORTS_DIR)
+
+# Hold, setup and port buffer cells by what they serve
+report-repairs:
+	@mkdir -p $(REPORTS_DIR)
+	@$(call layout_env,$(VARIANT)) REPAIR_LAYOUT=$(FINAL_DIR)/final.def REPAIR_OUTPUT=$(REPORTS_DIR) \
+	  $(REPAIRS_REPORT) > $(REPORTS_DIR)/repair_classes.log 2>&1; \
+	status=$$?; grep "^repair classes" $(REPORTS_DIR)/repair_classes.log; exit $$status

@@ -63,6 +63,7 @@
       "+test=hints",
       "+test=credits",
       "+test=registers",
+      "+test=port_reset",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3"

@@ -15,8 +15,9 @@ Every input is captured in a register at the pins, and every output comes
 straight from a register. A *cycle* below is one ``clk`` period, numbered
 by the cycle in which a signal is seen at the pins. The address, tag,
 opcode, identifier and flit outputs mean something only in a cycle in which
-their valid is high, and can change in any other cycle. The AHB-Lite port and
-``irq`` are on ``fclk``.
+their valid is high, and can change in any other cycle, except that the flit
+holds while the egress is idle (see `Mesh stop (east)`_). The AHB-Lite port
+and ``irq`` are on ``fclk``.
 
 Parameters
 ----------
@@ -119,6 +120,14 @@ Port                     Dir   Function
 ``mesh_ack[15:0]``       in    Bits 4:0 tag, bit 5 generation, bits 15:6
                                reserved and ignored.
 ======================== ===== ===============================================
+
+The flit register is loaded only for a flit that leaves or waits to leave,
+so that it does not toggle while the egress is idle. If no entry is STAGED
+and no snoop response is owed in cycles c-1 and c, ``mesh_tx_flit`` keeps
+in cycle c+1 the value that it had in cycle c, unless a flit leaves in c+1.
+A snoop response is owed from the cycle after its snoop until the response
+leaves. A flit that waits for a credit or an egress slot can load the
+register while ``mesh_tx_valid`` is low, and the bits mean nothing then.
 
 AHB-Lite and interrupt (north, on ``fclk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -509,9 +518,29 @@ cycle since its own reset. The block samples ``mesh_stop_ready`` and
 ``l2_ready`` like any input. If one of them is high in cycle c, the block
 may send that link's credit from c+2, and it sends none in a cycle two
 cycles after the level was low. The four snoop credits then leave one a
-cycle, and write-back credits as mesh credits allow. A ready level that
-falls while the block runs only holds that link's credits back, since the
-neighbors are reset together with the block.
+cycle, and write-back credits as mesh credits allow.
+
+The L2 or the mesh stop can also restart its count of one link's credits
+while the block runs, in a reset of its own port. The neighbor drops that
+link's ready level in the cycle in which its count restarts, and sends no
+write-back or snoop while the level is low. If the block sees the level low
+in cycle c, every credit of that link that it sent up to cycle c+1 and that
+the neighbor has not used is void. The block takes a void write-back credit
+back together with the flit credit that it reserved, which can carry a flit
+from c+3, and a void snoop credit back as owed, so no credit is lost or sent
+twice.
+
+Let r be the first cycle in which the level is high again. The neighbor
+holds no credit of that link in cycle r and counts only the credits that it
+sees after r. The block sends the link's credits again from r+2, as after a
+core reset. The L2 gets write-back credits until it holds two unused ones.
+The mesh stop gets one snoop credit a cycle for each of the four that no
+unanswered snoop holds, and then one for each later response. Snoops taken
+before the fall are answered as usual.
+
+A restart concerns only its link. The L2 still answers every request and
+takes every update and result, and the mesh stop still takes every flit and
+returns flit credits. The flit credits restart only with a core reset.
 
 Resets
 ------

@@ -216,9 +216,16 @@ module dme_egress #(
   assign response_take = !keep & response_valid;
   assign response_pending = (launch_valid & launch_response) ? launch_select : '0;
 
+  // An L2 that drops its ready level restarts its count, so the
+  // write-back credits that it holds and has not used give their reserved
+  // flit credits back.
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
       credits <= 4'd0;
+      granted <= 2'd0;
+      l2_wb_credit <= 1'b0;
+    end else if (!wb_credit_allowed) begin
+      credits <= credits + {3'd0, credit_return} - {3'd0, go} + {2'd0, granted};
       granted <= 2'd0;
       l2_wb_credit <= 1'b0;
     end else begin

@@ -43,6 +43,7 @@ module dme_snoop #(
   logic        queued_dirty [DEPTH];
   logic [4:0]  queued_tag [DEPTH];
   logic [2:0]  owed;
+  logic [2:0]  given;
   logic        stop_ready;
   logic        give;
 
@@ -148,12 +149,20 @@ module dme_snoop #(
   // grant snoop credits
   assign give = (owed != 3'd0) & stop_ready;
 
+  // A mesh stop that drops its ready level restarts its count, so the
+  // credits that it holds and has not used come back as owed.
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
       owed <= CREDITS;
+      given <= 3'd0;
+      mesh_snp_credit <= 1'b0;
+    end else if (!stop_ready) begin
+      owed <= owed + {2'd0, response_sent} + given;
+      given <= 3'd0;
       mesh_snp_credit <= 1'b0;
     end else begin
       owed <= owed + {2'd0, response_sent} - {2'd0, give};
+      given <= given + {2'd0, give} - {2'd0, snoop_valid};
       mesh_snp_credit <= give;
     end
   end

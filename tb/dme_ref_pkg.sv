@@ -217,11 +217,16 @@ package dme_ref_pkg;
     longint returned;
     longint returned_history [3];
     longint grants;
+    longint grants_void;
+    longint grants_void_history [3];
     longint writebacks_taken;
     longint writebacks_history [3];
     longint demote_flits;
     longint response_flits;
     longint snoop_credits;
+    longint snoop_credits_void;
+    bit     snoop_credit_mismatch;
+    bit     launch_stalled;
     bit     response_left;
     int     snoop_credits_owed;
     bit     stop_ready_history [2];
@@ -324,11 +329,16 @@ package dme_ref_pkg;
       returned = 0;
       returned_history = '{0, 0, 0};
       grants = 0;
+      grants_void = 0;
+      grants_void_history = '{0, 0, 0};
       writebacks_taken = 0;
       writebacks_history = '{0, 0, 0};
       demote_flits = 0;
       response_flits = 0;
       snoop_credits = 0;
+      snoop_credits_void = 0;
+      snoop_credit_mismatch = 0;
+      launch_stalled = 0;
       response_left = 0;
       snoop_credits_owed = SNOOP_CREDITS;
       stop_ready_history = '{0, 0};
@@ -439,7 +449,18 @@ package dme_ref_pkg;
     endfunction
 
     function longint mesh_credits_free();
-      return returned - grants - demote_flits - response_flits;
+      return returned - grants + grants_void - demote_flits - response_flits;
+    endfunction
+
+    // Snoop credits that the mesh stop holds or has used, less those voided
+    function longint snoop_credits_live();
+      return snoop_credits - snoop_credits_void;
+    endfunction
+
+    // Check whether the egress has a demote or a snoop response to send
+    function bit egress_waiting();
+      foreach (entries[tag]) if (entries[tag].phase == STAGED) return 1;
+      return responses.size() > 0;
     endfunction
 
     // Step one clk cycle
@@ -912,17 +933,22 @@ package dme_ref_pkg;
     endfunction
 
     // Check credits
+    // A ready level seen low voids the link's credits that the neighbor has
+    // not used, and the block counts them as returned. A write-back grant's
+    // flit credit is usable again two cycles later, like a returned one.
     function void check_credits(pins_t pins);
       longint nonwb;
+      longint unused;
+      bit expected;
       if (pins.wb_credit) grants++;
       nonwb = demote_flits + response_flits;
       checks++;
-      if (nonwb + grants > returned_history[1]) begin
-        error($sformatf("flit or grant without a credit: %0d flits and %0d grants against %0d credits returned",
-                        nonwb, grants, returned_history[1]));
+      if (nonwb + grants - grants_void_history[1] > returned_history[1]) begin
+        error($sformatf("flit or grant without a credit: %0d flits and %0d grants (%0d void) against %0d credits returned",
+                        nonwb, grants, grants_void_history[1], returned_history[1]));
       end
-      if (grants - writebacks_history[1] > WB_CREDITS_MAX) begin
-        error($sformatf("%0d write-back credits granted and unused", grants - writebacks_history[1]));
+      if (grants - grants_void - writebacks_history[1] > WB_CREDITS_MAX) begin
+        error($sformatf("%0d write-back credits granted and unused", grants - grants_void - writebacks_history[1]));
       end
       expect_true(pins.credit_ready, "mesh_credit_ready low while the block runs");
       if (pins.wb_credit && !l2_ready_history[1]) begin
@@ -930,21 +956,48 @@ package dme_ref_pkg;
       end
 
       // Snoop credits owed leave one a cycle, two cycles after mesh_stop_ready
+      // Once the count disagrees with the block it stays off until the next
+      // core reset, so only the first disagreement is reported.
       if (response_left) snoop_credits_owed++;
       if (pins.snoop_credit) begin
         snoop_credits++;
       end
-      expect_true(pins.snoop_credit == (snoop_credits_owed > 0 && stop_ready_history[1]),
-                  $sformatf("snoop credit %0d with %0d owed and mesh_stop_ready %0d two cycles before",
-                            pins.snoop_credit, snoop_credits_owed, stop_ready_history[1]));
+      expected = snoop_credits_owed > 0 && stop_ready_history[1];
+      checks++;
+      if (pins.snoop_credit != expected && !snoop_credit_mismatch) begin
+        error($sformatf("snoop credit %0d with %0d owed and mesh_stop_ready %0d two cycles before",
+                        pins.snoop_credit, snoop_credits_owed, stop_ready_history[1]));
+        snoop_credit_mismatch = 1;
+      end
       if (pins.snoop_credit && snoop_credits_owed > 0) snoop_credits_owed--;
       response_left = flit_kind == FLIT_RESPONSE;
+
+      // void credits of a link whose level was low last cycle
+      if (!stop_ready_history[0]) begin
+        unused = snoop_credits - snoop_credits_void - snoops;
+        if (unused > 0) begin
+          snoop_credits_void += unused;
+          snoop_credits_owed += int'(unused);
+          if (debug) $display("debug model %0d: %0d snoop credits void", cycle, unused);
+        end
+      end
+      if (!l2_ready_history[0]) begin
+        unused = grants - grants_void - writebacks_taken;
+        if (unused > 0) begin
+          grants_void += unused;
+          if (debug) $display("debug model %0d: %0d write-back credits void", cycle, unused);
+        end
+      end
+      grants_void_history[2] = grants_void_history[1];
+      grants_void_history[1] = grants_void_history[0];
+      grants_void_history[0] = grants_void;
+
       stop_ready_history[1] = stop_ready_history[0];
       stop_ready_history[0] = pins.stop_ready;
       l2_ready_history[1] = l2_ready_history[0];
       l2_ready_history[0] = pins.l2_ready;
-      if (snoop_credits > SNOOP_CREDITS + response_flits) begin
-        error($sformatf("%0d snoop credits for %0d responses", snoop_credits, response_flits));
+      if (snoop_credits_live() > SNOOP_CREDITS + response_flits) begin
+        error($sformatf("%0d snoop credits for %0d responses", snoop_credits_live(), response_flits));
       end
     endfunction
 
@@ -1068,7 +1121,7 @@ package dme_ref_pkg;
       if (pins.flit_credit) returned++;
       if (pins.snoop_valid) begin
         snoops++;
-        if (snoops > snoop_credits) error("the bench sent a snoop without a snoop credit");
+        if (snoops > snoop_credits_live()) error("the bench sent a snoop without a snoop credit");
       end
       returned_history[2] = returned_history[1];
       returned_history[1] = returned_history[0];
@@ -1128,11 +1181,16 @@ package dme_ref_pkg;
       foreach (entries[tag]) begin
         if (entries[tag].phase == STAGED && entries[tag].since <= cycle - 2) staged_ready = 1;
       end
-      credits = returned_history[2] - grants - (demote_flits + response_flits);
+      credits = returned_history[2] - grants + grants_void_history[2] - (demote_flits + response_flits);
       if (staged_ready && !pins.flit_valid && responses.size() == 0 && last_staged_hit < cycle - 2 &&
           credits >= 1 && cycle >= first_ready + 4) begin
-        error($sformatf("a STAGED entry did not launch: %0d credits returned by %0d, %0d grants, %0d flits",
-                        returned_history[2], cycle - 2, grants, demote_flits + response_flits));
+        if (!launch_stalled) begin
+          error($sformatf("a STAGED entry did not launch: %0d credits returned by %0d, %0d grants (%0d void), %0d flits",
+                          returned_history[2], cycle - 2, grants, grants_void_history[2], demote_flits + response_flits));
+        end
+        launch_stalled = 1;
+      end else begin
+        launch_stalled = 0;
       end
     endfunction
 

@@ -325,7 +325,23 @@ module dme_tb;
   bit     stop_saw_ready = 0;
   longint stop_saw_ready_at = -1;
   longint l2_ready_at = -1;
+  longint stop_ready_at = -1;
   int     initial_returns_left = 0;
+
+  // A neighbor can also restart the count of one credit link alone, with the
+  // block running. The restart waits for the next write-back or snoop and
+  // falls a set number of cycles after it.
+  bit     restart_armed = 0;
+  bit     restart_after_snoop = 0;
+  bit     restart_l2 = 0;
+  bit     restart_stop = 0;
+  int     restart_offset = 0;
+  int     restart_length = 1;
+  longint restart_at = -1;
+  bit     l2_link_down = 0;
+  bit     stop_link_down = 0;
+  longint last_wb_sent = -1;
+  longint last_snoop_sent = -1;
 
   // Mesh stop and LLC
 
@@ -603,6 +619,7 @@ module dme_tb;
       pins.ingress_line = line;
       l2_state[address] = LINE_INVALID;
       l2_wb_credits--;
+      last_wb_sent = cycle;
     end
 
     l2_in_valid = pins.ingress_valid;
@@ -660,6 +677,7 @@ module dme_tb;
     snoop_records[next_snoop_id] = '{address: address, sent: cycle, default: 0};
     next_snoop_id++;
     snoop_credits_held--;
+    last_snoop_sent = cycle;
   endfunction
 
   // Check that the LLC has acknowledged every flit sent before the last core
@@ -754,10 +772,10 @@ module dme_tb;
       l2_version[pins.store_address] = draw();
     end
 
-    if (pins.wb_credit && !l2_running) fail("write-back credit while the L2 is in reset");
-    if (pins.wb_credit) l2_wb_credits++;
-    if (pins.snoop_credit && !stop_running) fail("snoop credit while the mesh stop is in reset");
-    if (pins.snoop_credit) snoop_credits_held++;
+    // A neighbor counts the credits that it sees after raising its level.
+    // The model checks that none came too early.
+    if (pins.wb_credit && l2_running && !l2_link_down && cycle > l2_ready_at) l2_wb_credits++;
+    if (pins.snoop_credit && stop_running && !stop_link_down && cycle > stop_ready_at) snoop_credits_held++;
     if (pins.store_hit) store_hit_log.push_back(cycle);
 
     if (pins.flit_valid) begin
@@ -830,21 +848,53 @@ module dme_tb;
   // The mesh stop returns its flit credits only once it has seen
   // mesh_credit_ready high since its own reset.
   function void step_neighbors();
-    if (!stop_running && cycle >= stop_release_at) stop_running = 1;
+    if (!stop_running && cycle >= stop_release_at) begin
+      stop_running = 1;
+      stop_ready_at = cycle;
+    end
     if (!l2_running && cycle >= l2_release_at) begin
       l2_running = 1;
       l2_ready_at = cycle;
     end
-    mesh_stop_ready = stop_running;
-    l2_ready = l2_running;
-    pins.stop_ready = stop_running;
-    pins.l2_ready = l2_running;
+    step_restart();
+    mesh_stop_ready = stop_running && !stop_link_down;
+    l2_ready = l2_running && !l2_link_down;
+    pins.stop_ready = mesh_stop_ready;
+    pins.l2_ready = l2_ready;
     if (stop_running && !stop_saw_ready && pins.credit_ready) begin
       stop_saw_ready = 1;
       stop_saw_ready_at = cycle;
       for (int index = 0; index < MESH_CREDITS; index++) credit_due.push_back(cycle + 1 + index);
       initial_returns_left = MESH_CREDITS;
       if (initial_credit_hold) credit_hold = 1;
+    end
+  endfunction
+
+  // Restart a credit link
+  // The neighbor forgets the credits that it holds and drops its level. The
+  // L2 goes on answering requests, and the mesh stop goes on taking flits
+  // and returning flit credits.
+  function void step_restart();
+    if (restart_armed && (restart_after_snoop ? last_snoop_sent : last_wb_sent) == cycle - 1) begin
+      restart_armed = 0;
+      restart_at = cycle - 1 + restart_offset;
+    end
+    if (cycle == restart_at) begin
+      if (debug) $display("debug cycle %0d: restart of l2 %0d stop %0d", cycle, restart_l2, restart_stop);
+      if (restart_l2) begin
+        l2_link_down = 1;
+        l2_wb_credits = 0;
+      end
+      if (restart_stop) begin
+        stop_link_down = 1;
+        snoop_credits_held = 0;
+      end
+    end
+    if (restart_at >= 0 && cycle == restart_at + restart_length) begin
+      if (l2_link_down) l2_ready_at = cycle;
+      if (stop_link_down) stop_ready_at = cycle;
+      l2_link_down = 0;
+      stop_link_down = 0;
     end
   endfunction
 
@@ -863,6 +913,10 @@ module dme_tb;
     foreach (snoop_records[id]) snoop_records[id].sent = -1;
     stop_running = 0;
     l2_running = 0;
+    l2_link_down = 0;
+    stop_link_down = 0;
+    restart_armed = 0;
+    restart_at = -1;
     stop_saw_ready = 0;
     initial_returns_left = 0;
     mesh_stop_ready = 1'b0;
@@ -942,6 +996,7 @@ module dme_tb;
         observe();
         check_ready();
         check_writeback_bound();
+        check_flit_hold();
       end
     end
 
@@ -1024,6 +1079,22 @@ module dme_tb;
       end
     end
     if (pins.ingress_valid && !pins.ingress_header[3]) wb_arrivals.push_back(cycle);
+  endfunction
+
+  // Check that the flit register holds while nothing is to be sent
+  // A flit that waits for a credit or a slot may load the register without
+  // mesh_tx_valid, so the cycle before the change must also be idle.
+  logic [639:0] flit_before = '0;
+  bit           egress_busy [2] = '{1, 1};
+
+  function void check_flit_hold();
+    if (cycle >= first_ready + 2 && !egress_busy[0] && !egress_busy[1] && !pins.flit_valid &&
+        mesh_tx_flit !== flit_before) begin
+      fail($sformatf("mesh_tx_flit changed with nothing to send, header %h to %h", flit_before[63:0], mesh_tx_flit[63:0]));
+    end
+    egress_busy[1] = egress_busy[0];
+    egress_busy[0] = model.egress_waiting();
+    flit_before = mesh_tx_flit;
   endfunction
 
   // Reset edges as the fabric side sees them
@@ -1596,8 +1667,8 @@ module dme_tb;
       ahb_expect(counter_offset(index), model.counts[index], counter_name(index));
     end
     ahb_expect(REG_PROT_ERR, {30'd0, model.prot_err}, "PROT_ERR");
-    if (model.snoop_credits != SNOOP_CREDITS + model.response_flits) begin
-      fail($sformatf("%0d snoop credits returned for %0d responses", model.snoop_credits, model.response_flits));
+    if (model.snoop_credits_live() != SNOOP_CREDITS + model.response_flits) begin
+      fail($sformatf("%0d snoop credits returned for %0d responses", model.snoop_credits_live(), model.response_flits));
     end
     note($sformatf("registers match: %0d hints, %0d demotes, %0d cancels, %0d absent, %0d write-backs, %0d snoop hits",
                    model.counts[CNT_HINT], model.counts[CNT_DEMOTE], model.counts[CNT_CANCEL],
@@ -1715,6 +1786,14 @@ module dme_tb;
 
   initial begin
     wait (test_started);
+    if (test_name == "port_reset") begin
+      test_port_reset();
+      test_ended = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
     if (test_name == "random") begin
       test_random();
       test_ended = 1;
@@ -1756,7 +1835,7 @@ module dme_tb;
     note("out of reset");
 
     if (test_name inside {"workload", "reset_core", "reset_fabric", "ecc", "races", "hints", "credits",
-                          "registers", "random"}) begin
+                          "registers", "port_reset", "random"}) begin
       test_started = 1;
       wait (test_ended);
     end else begin

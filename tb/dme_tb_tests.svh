@@ -1836,6 +1836,157 @@
     end
   endtask
 
+  // Neighbor restarts one credit link alone
+  // The level falls a set number of cycles after a write-back or a snoop on
+  // that link, so that the fall meets a transfer in the block, a credit on
+  // its way or a credit in the cycle of the fall. Each case starts from a
+  // core reset, so that a link that an earlier case left without credits
+  // does not decide the next one.
+  string restart_problems [$];
+
+  function int open_snoops();
+    int count;
+    count = 0;
+    foreach (snoop_records[id]) if (snoop_records[id].sent >= 0) count++;
+    return count;
+  endfunction
+
+  task automatic restart_case(input bit l2_link, input bit stop_link, input int offset, input int length);
+    string what;
+    string levels;
+    string transfer;
+    string text;
+    bit [41:0] line;
+    longint raised;
+    longint writebacks;
+    int responses;
+    int waited;
+
+    wait_idle(3000);
+    core_reset(50);
+    ahb_write(REG_CTRL, 32'h1);
+    levels = "mesh_stop_ready";
+    transfer = "snoop";
+    if (l2_link) begin
+      levels = stop_link ? "l2_ready and mesh_stop_ready" : "l2_ready";
+      transfer = "write-back";
+    end
+    if (length == 1) what = $sformatf("%s low in cycle %0d after a %s", levels, offset, transfer);
+    else what = $sformatf("%s low in cycles %0d to %0d after a %s", levels, offset, offset + length - 1, transfer);
+    note(what);
+    restart_problems.delete();
+
+    // run write-backs, snoops and demotes
+    make_pool(48);
+    l2_latency_min = 4;
+    l2_latency_max = 12;
+    ack_latency_min = 20;
+    ack_latency_max = 40;
+    wb_percent = 40;
+    snoop_percent = 15;
+    feeding = 1;
+    fork
+      feed_mixed();
+    join_none
+    wait_cycles(150);
+
+    // drop the level after the next transfer
+    restart_l2 = l2_link;
+    restart_stop = stop_link;
+    restart_after_snoop = !l2_link;
+    restart_offset = offset;
+    restart_length = length;
+    restart_at = -1;
+    restart_armed = 1;
+    waited = 0;
+    while (restart_at < 0 || cycle < restart_at) begin
+      @(cycle_done);
+      waited++;
+      if (waited > 400) break;
+    end
+    if (restart_at < 0) begin
+      restart_armed = 0;
+      restart_problems.push_back($sformatf("no %s to restart after", transfer));
+      raised = cycle;
+    end else begin
+      raised = restart_at + length;
+    end
+    if (l2_link) wb_percent = 0;
+    if (stop_link) snoop_percent = 0;
+
+    // check the credits after the rise
+    wait_until(raised + 12);
+    if (l2_link && l2_wb_credits != WB_CREDITS_MAX) begin
+      restart_problems.push_back($sformatf("the L2 holds %0d of %0d write-back credits 12 cycles after it raised l2_ready",
+                                           l2_wb_credits, WB_CREDITS_MAX));
+    end
+    if (stop_link) begin
+      waited = 0;
+      while ((open_snoops() > 0 || model.responses.size() > 0) && waited < 200) begin
+        @(cycle_done);
+        waited++;
+      end
+      wait_cycles(SNOOP_CREDITS + 4);
+      if (open_snoops() > 0 || snoop_credits_held != SNOOP_CREDITS) begin
+        restart_problems.push_back($sformatf("the mesh stop holds %0d of %0d snoop credits with %0d snoops unanswered",
+                                             snoop_credits_held, SNOOP_CREDITS, open_snoops()));
+      end
+    end
+
+    // check that traffic resumes
+    wb_percent = 40;
+    snoop_percent = 15;
+    writebacks = model.counts[CNT_WB];
+    responses = response_log.size();
+    wait_cycles(150);
+    if (l2_link && model.counts[CNT_WB] == writebacks) begin
+      restart_problems.push_back("no write-back in 150 cycles after the restart");
+    end
+    if (stop_link && response_log.size() == responses) begin
+      restart_problems.push_back("no snoop answered in 150 cycles after the restart");
+    end
+    feeding = 0;
+    wb_percent = 0;
+    snoop_percent = 0;
+    wait_idle(3000);
+
+    // put every flit credit to use with returns held
+    credit_hold = 1;
+    for (int index = 0; index < MESH_CREDITS + 2; index++) begin
+      line = new_line();
+      l2_state[line] = LINE_MODIFIED;
+      hint_fifo.push_back('{address: line, shared: 0});
+    end
+    wait_cycles(120);
+    if (model.mesh_credits_free() != 0) begin
+      restart_problems.push_back($sformatf("%0d flit credits left unused with returns held", model.mesh_credits_free()));
+    end
+    credit_hold = 0;
+    wait_idle(3000);
+
+    if (restart_problems.size() == 0) begin
+      note({what, ": credits restored and traffic resumed"});
+    end else begin
+      text = restart_problems[0];
+      for (int index = 1; index < restart_problems.size(); index++) text = {text, ", ", restart_problems[index]};
+      fail({what, ": ", text});
+    end
+  endtask
+
+  // A write-back's credit comes back three cycles after it in the frozen
+  // RTL, and a snoop's at the earliest five cycles after it, so the offsets
+  // put that credit in the cycle of the fall, in the cycle after it, or
+  // behind the low level.
+  task automatic test_port_reset();
+    int wb_offsets [3] = '{1, 2, 3};
+    int snoop_offsets [3] = '{1, 4, 5};
+    int lengths [3] = '{1, 3, 8};
+    quiet_environment();
+    for (int index = 0; index < 3; index++) restart_case(1'b1, 1'b0, wb_offsets[index], lengths[index]);
+    for (int index = 0; index < 3; index++) restart_case(1'b0, 1'b1, snoop_offsets[index], lengths[index]);
+    restart_case(1'b1, 1'b1, 2, 4);
+  endtask
+
   // Random mix
   // A small pool of lines makes hints, stores, snoops and fills meet in
   // every phase.

@@ -140,13 +140,11 @@ set clock_layers M4-M7
 set top_signal_layer M7
 # Global routing holds back a share of each layer's tracks for the
 # detailed router. M2 to M4 carry the cells' pin access and keep a quarter,
-# and M5 to M7 keep less. M6 is the only layer across the staging macros,
-# where it gets 9 tracks a gcell: a share of 0.20 leaves it 7 of them, and
-# the strip outline's denser rows need 8 at some of the macros' edges.
-set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.15 M6 0.20 M7 0.15}
-if {$variant eq "strip"} {
-    dict set layer_adjustments M6 0.10
-}
+# and M5 and M7 keep less. M6 is the only layer across the staging macros,
+# where it has 9 tracks a gcell. Every write data bit crosses its own
+# macro and every read data bit the columns east of it, and at some of the
+# macros' edges that takes 8 of them, so M6 keeps one.
+set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.15 M6 0.10 M7 0.15}
 
 # Placement
 # Cells fill about 30% of the core outside the macros and halos. At a

@@ -40,6 +40,9 @@ if {"clk" ni $dropped || "fclk" ni $dropped} {
 puts "handoff: model.sdc leaves out the driving cells of [llength $dropped] ports"
 
 # Write the abstract and the netlist
-write_abstract_lef $handoff_dir/dme.lef
+# Each layer that the block uses is obstructed over the whole die. Shape
+# by shape, the abstract left gaps on M1 to M7 between the register files,
+# where the chip could have routed across the block.
+write_abstract_lef -bloat_occupied_layers $handoff_dir/dme.lef
 write_verilog -remove_cells $fill_cells $handoff_dir/dme.v
 puts "handoff: wrote dme.sdc, dme_shift.sdc, model.sdc, dme.lef and dme.v"

@@ -98,16 +98,58 @@ $(BUILD)/%/final.gds: $(BUILD)/%/final.def flow/stream.py
 # corner's parasitics and timing model from a session of its own.
 HANDOFF_CORNERS = SS TT FF
 
-$(BUILD)/%/handoff/dme.sdc $(BUILD)/%/handoff/model.sdc $(BUILD)/%/handoff/dme.lef: \
-		$(BUILD)/%/final.odb $$(FUNC_SDC) $$(SHIFT_SDC) $(HANDOFF_SCRIPTS)
-	$(call LAYOUT_STAGE,handoff)
+# Commit of the views
+# The last commit that changed an input of the layout, so that committing
+# the views leaves their header alone. Uncommitted changes to the inputs
+# are named as well. The stamp is rewritten only when this changes.
+VIEW_INPUTS = rtl constraints flow tools design.json Makefile
+VIEW_COMMIT := $(shell git log -1 --abbrev=12 --format=%h -- $(VIEW_INPUTS) 2> /dev/null)$(if \
+	$(shell git status --porcelain -- $(VIEW_INPUTS) 2> /dev/null), with uncommitted changes)
 
-$(BUILD)/%/handoff/dme_SS.lib: $(BUILD)/%/handoff/model.sdc flow/settings.tcl flow/handoff_model.tcl
+$(BUILD)/%/handoff/commit.txt: $$(if $$(findstring |$$(VIEW_COMMIT)|,|$$(file <$$@)|),,FORCE)
+	@test -n "$(firstword $(VIEW_COMMIT))" || { echo "handoff: git gives no commit for the layout's inputs"; exit 1; }
+	@mkdir -p $(@D)
+	@echo "$(VIEW_COMMIT)" > $@
+	@echo "handoff: views of $* from commit $(VIEW_COMMIT)"
+
+.NOTINTERMEDIATE: $(BUILD)/%/handoff/commit.txt
+
+# Put the project's header on a view
+# The router writes its name and version on the first line, which gives
+# way to the make target, the script and the commit. $(1) is the view, $(2)
+# the script that wrote it and $(3) a note, which may be empty.
+define VIEW_HEADER
+	@view=$(1); case $$view in *.lib) open='/*'; close=' */';; *) open='#'; close='';; esac; \
+	case "$$(head -n 1 $$view)" in "$$open"*"$$close") ;; \
+	  *) echo "handoff: $$view does not start with a comment line"; exit 1;; esac; \
+	{ for line in "Dewberry-DME hand-off view $(notdir $(1)), $* outline" "Made by make handoff VARIANT=$*, $(2)" \
+	    "From the layout's inputs at commit $$(cat $(BUILD)/$*/handoff/commit.txt)" $(3); do \
+	    echo "$$open $$line$$close"; done; tail -n +2 $$view; } > $$view.new && mv $$view.new $$view
+endef
+
+# Note in the timing models
+# The model writer leaves the derates out of the clock-to-output arcs but
+# keeps them in the setup and hold arcs, so the chip must derate the former.
+MODEL_NOTE = "Clock-to-output arcs carry no derate for on-chip variation, so the chip's derates apply to them." \
+	"Setup and hold arcs carry the block's own."
+
+$(BUILD)/%/handoff/dme.sdc $(BUILD)/%/handoff/model.sdc $(BUILD)/%/handoff/dme.lef: \
+		$(BUILD)/%/final.odb $(BUILD)/%/handoff/commit.txt $$(FUNC_SDC) $$(SHIFT_SDC) $(HANDOFF_SCRIPTS)
+	$(call LAYOUT_STAGE,handoff)
+	$(call VIEW_HEADER,$(BUILD)/$*/handoff/dme.lef,flow/handoff.tcl)
+	$(call VIEW_HEADER,$(BUILD)/$*/handoff/dme.sdc,flow/handoff.tcl)
+
+$(BUILD)/%/handoff/dme_SS.lib $(BUILD)/%/handoff/dme_TT.lib $(BUILD)/%/handoff/dme_FF.lib: \
+		$(BUILD)/%/handoff/model.sdc $(BUILD)/%/handoff/commit.txt flow/settings.tcl flow/outline.tcl \
+		flow/handoff_model.tcl
 	@for corner in $(HANDOFF_CORNERS); do \
 	  echo "layout: $$corner model of $*"; \
 	  HANDOFF_CORNER=$$corner $(call layout_env,$*) $(PNR_RUN) flow/handoff_model.tcl \
 	    > $(BUILD)/$*/handoff_$$corner.log 2>&1 || { tail -20 $(BUILD)/$*/handoff_$$corner.log; exit 1; }; \
 	done
+	$(call VIEW_HEADER,$(BUILD)/$*/handoff/dme_SS.lib,flow/handoff_model.tcl,$(MODEL_NOTE))
+	$(call VIEW_HEADER,$(BUILD)/$*/handoff/dme_TT.lib,flow/handoff_model.tcl,$(MODEL_NOTE))
+	$(call VIEW_HEADER,$(BUILD)/$*/handoff/dme_FF.lib,flow/handoff_model.tcl,$(MODEL_NOTE))
 
 $(BUILD)/%/handoff/dme.gds: $(BUILD)/%/final.gds
 	cp $< $@
@@ -156,8 +198,24 @@ check-floorplan: $$(BUILD)/$$(VARIANT)/$$(EARLY_STAGE).def $$(BUILD)/$$(VARIANT)
 final: $(BUILD)/$(VARIANT)/final.def $(BUILD)/$(VARIANT)/final.v $(BUILD)/$(VARIANT)/final.gds \
 	$(BUILD)/$(VARIANT)/final.png
 
-handoff: final $(addprefix $(BUILD)/$(VARIANT)/handoff/,dme.sdc dme.lef dme_SS.lib dme.gds) \
+handoff: final $(addprefix $(BUILD)/$(VARIANT)/handoff/,dme.sdc dme.lef dme_SS.lib dme_TT.lib dme_FF.lib dme.gds) \
 	$(if $(filter strip,$(VARIANT)),$(BUILD)/strip/handoff/pin_diff.txt)
+
+# Copy the text views of one outline into views/ for a commit
+# Views built from uncommitted inputs are refused, because a clean clone of
+# the commit could not build them again.
+COMMITTED_VIEWS = dme.lef dme_SS.lib dme_TT.lib dme_FF.lib dme.sdc
+
+views: handoff
+	@if grep -q "uncommitted" $(BUILD)/$(VARIANT)/handoff/commit.txt; then \
+	  echo "views: $(VARIANT) was built from uncommitted inputs, so commit them and run make views again"; \
+	  exit 1; \
+	fi
+	@mkdir -p views/$(VARIANT)
+	@cp $(addprefix $(BUILD)/$(VARIANT)/handoff/,$(COMMITTED_VIEWS)) views/$(VARIANT)/
+	@echo "views: copied $(COMMITTED_VIEWS) of $(VARIANT) from commit $$(cat $(BUILD)/$(VARIANT)/handoff/commit.txt)"
+
+.PHONY: views
 
 # Small pictures of both routed outlines for the records in runs/
 pictures: $(BUILD)/base/final.def $(BUILD)/strip/final.def flow/picture.tcl

@@ -11,8 +11,8 @@ VVP ?= vvp
 # ends its report with a one-line summary. The checks rebuild nothing, so a
 # missing layout fails them. The layout settings come from flow/layout.mk.
 CHECKS_DIR = $(BUILD)/checks/$(VARIANT)
-CHECK_NAMES = scan vt-mix clocks utilization
-CHECK_REPORTS = scan vt_mix clocks utilization
+CHECK_NAMES = scan vt-mix clocks utilization views
+CHECK_REPORTS = scan vt_mix clocks utilization views/views
 FINAL_DIR = $(BUILD)/$(VARIANT)
 SIGNOFF_PARASITICS = $(BUILD)/signoff/dme-$(VARIANT)/parasitics
 
@@ -97,3 +97,19 @@ report-repairs:
 	@$(call layout_env,$(VARIANT)) REPAIR_LAYOUT=$(FINAL_DIR)/final.def REPAIR_OUTPUT=$(REPORTS_DIR) \
 	  $(REPAIRS_REPORT) > $(REPORTS_DIR)/repair_classes.log 2>&1; \
 	status=$$?; grep "^repair classes" $(REPORTS_DIR)/repair_classes.log; exit $$status
+
+# Hand-off views as an integrator uses them
+# Compares the abstract with the final DEF and GDS, and times every port
+# through the timing models against the flat block at SS and FF. It
+# rebuilds nothing, so missing views fail it.
+STA ?= sta
+
+check-views:
+	@mkdir -p $(CHECKS_DIR)/views
+	@$(PYTHON) scripts/check_views.py --outline $(VARIANT) --views $(FINAL_DIR)/handoff \
+	  --layout $(FINAL_DIR)/final.def --netlist $(FINAL_DIR)/final.v --constraints $(FUNC_SDC) \
+	  --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt --slow-libs "$(SLOW_LIBS)" --fast-libs "$(FAST_LIBS)" \
+	  --macro-libs "$(MACRO_LIBS)" --sta $(STA) --script scripts/check_views.tcl --threads $(THREADS) \
+	  --output $(CHECKS_DIR)/views
+
+.PHONY: check-views

@@ -448,3 +448,30 @@ command = "make report-repairs VARIANT=$variant"
 says = "unclassified"
 release = true
 needs = ["build/$variant/final.def"]
+
+# Committed views
+# The text views of each outline in views/ equal those that make handoff
+# builds from the same commit.
+[[rebuilt]]
+committed = "views/$variant/dme.lef"
+built = "build/$variant/handoff/dme.lef"
+
+[[rebuilt]]
+committed = "views/$variant/dme_*.lib"
+built = "build/$variant/handoff/dme_*.lib"
+
+[[rebuilt]]
+committed = "views/$variant/dme.sdc"
+built = "build/$variant/handoff/dme.sdc"
+
+# A slow model arc
+# The late clock-to-output arc of l2_req_valid in the SS model is made 50 ps
+# slower, which the views check must see in that port's setup margin.
+[[fault]]
+name = "views_slow_model_arc"
+build = '''perl -0pi -e 's/(pin\("l2_req_valid"\).*?timing\(\).*?timing\(\).*?cell_rise\(\w+\) \{\s*values\()([^)]*)/my ($head, $table) = ($1, $2); $head . ($table =~ s{[\d.]+}{$& + 50}ger)/se' build/base/handoff/dme_SS.lib'''
+command = "make check-views VARIANT=base"
+says = "port margins at SS unlike the flat block's"
+release = true
+needs = ["build/base/final.def", "build/base/final.v", "build/base/handoff/dme.gds", "build/base/handoff/dme_SS.lib",
+    "build/base/handoff/dme_FF.lib", "build/base/handoff/dme_SS.spef", "build/base/handoff/dme_FF.spef"]

@@ -159,6 +159,19 @@ signoff:
 signoff-run:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) -D variant=$(VARIANT) $(SIGNOFF_ARGS)
 
+# Pin tables
+# Writes the pin tables document from the final layouts of both outlines.
+# RUN names the run that built them, so that the document can name it.
+PIN_TABLE = doc/pin_table.rst
+PIN_TABLE_INPUTS = --base $(BUILD)/base/final.def --strip $(BUILD)/strip/final.def \
+	--base-chains $(BUILD)/base/scan_chains.txt --strip-chains $(BUILD)/strip/scan_chains.txt
+
+pin-table:
+	@test -n "$(RUN)" || { echo "pin-table: name the run that built both layouts, as in RUN=2026-12-20-frozen-signoff"; exit 1; }
+	$(PYTHON) scripts/pin_table.py --run $(RUN) $(PIN_TABLE_INPUTS) --output $(PIN_TABLE)
+
+.PHONY: pin-table
+
 # Four-state reset check
 xcheck:
 	bash tools/xcheck.sh

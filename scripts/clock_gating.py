@@ -78,6 +78,7 @@ REASONS = [
     ("u_intake.spare_valid", "loads every cycle", "hint stage valid"),
     ("u_intake.fetch_valid", "loads every cycle", "hint stage valid"),
     ("u_snoop.owed", "loads every cycle", "snoop credit count"),
+    ("u_snoop.given", "loads every cycle", "count of snoop credits given and not yet used"),
     ("u_snoop.snoop_hit_event", "loads every cycle", "event pulse"),
     ("u_regs.state", "loads every cycle", "AHB state"),
     ("u_regs.request", "loads every cycle", "request level into clk"),

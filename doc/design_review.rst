@@ -94,9 +94,13 @@ testbench (``+test=NAME``) unless another check is named.
      - Only M6 crosses the staging macros horizontally, with about 1,130
        free tracks for about 1,100 nets.
      - high
-     - Rows of staging macros are 6 um apart under soft blockages, so M2
-       and M4 cross between them. M6 use over the columns stays under 60%.
-     - Global-route congestion of the placed design. Floorplan check in CI.
+     - Rows of staging macros are 10 um apart under soft blockages, so M2
+       and M4 cross between them. The plan first also kept M6 use over the
+       columns under 60%, which moved the overflow to the macros' edges,
+       and the resized outline drops that bound (57.5% in the base, 72.5%
+       in the strip, with no overflow).
+     - Global-route congestion of every layout, with no edge over the
+       adjusted capacity before detailed routing. Floorplan check in CI.
    * - DR-10
      - A store hit, a snoop hit and a launch in one cycle all want the
        single update port.

@@ -300,7 +300,11 @@ Every flip-flop except the reset synchronizers' becomes a scan flip-flop
 after the floorplan. The chains are stitched by location after the first
 global placement: 16 chains on ``clk`` and one on ``fclk``, from
 ``scan_in[i]`` to ``scan_out[i]``, with no chain crossing a clock and none
-ending on a synchronizer's first stage. The kit's scan flip-flops have only
+ending on a synchronizer's first stage. Once the clock tree is built, each
+chain is ordered again so that it visits the flops of one leaf clock net
+after another, keeping its ports and its last flop. A link between leaves
+or clock gates sees up to 120 ps of skew in shift, and in the resized base
+such links fell from 2,739 to 894 and their hold cells from 1,491 to 471. The kit's scan flip-flops have only
 an inverted output, so a chain inverts at every stage it passes. The clock
 gates' test enable is ``scan_en``. In ``func``, ``scan_en`` and
 ``test_mode`` are held at 0. In ``shift``, ``test_mode`` is held at 1 and
@@ -310,15 +314,15 @@ shift paths through the clock gates are timed and repaired for hold.
 Floorplan
 ---------
 
-The block is a rectangle 110.268 um wide and 154.440 um tall, 1.40 times
+The block is a rectangle 116.100 um wide and 160.650 um tall, 1.38 times
 taller than wide. The line runs from west to east in horizontal slices. It
 enters on the west edge, is captured and corrected in the ingress, is
 written to the staging macros in the middle of the lower band and leaves
 from the flit register on the east edge at the height at which it came in.
 The intake queue sits in the upper west corner next to the hint pins, and
-the tracker, the L2 interface, the snoop unit and the registers take the
-band above the staging columns. The top 12.42 um holds no macro and no
-west or east pin, so that the strip outline can give it away.
+the tracker, the L2 interface and the snoop unit take the west half below
+it. The registers sit under the north pins. The top 12.96 um holds no
+macro and no west or east pin, so that the strip outline can give it away.
 
 All lengths are in microns, and all coordinates count from the lower left
 corner of the die.
@@ -326,30 +330,28 @@ corner of the die.
 Outline and utilization
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The outline is sized from the synthesized netlist at 42% utilization,
-counting cells, taps and macros over the core. The scan swap is counted,
-because it takes place in the floorplan stage.
+Utilization counts cells, taps and macros over the core, after routing.
+The outline is sized from the routed area of the frozen RTL in the first
+closed outline (run ``2026-12-20-frozen-signoff``), where the clock tree,
+hold and setup repair and the port buffers had added 525 um2 since global
+placement, and about 750 um2 since synthesis.
 
 ===================================================== ===========
 Item                                                  Area (um2)
 ===================================================== ===========
-Standard cells of the synthesized netlist (24,500)      3,467.3
-Growth of the scan swap (4,814 flops)                     350.9
-Taps and row end caps (4,164)                             121.4
-Staging macros, 15 of 6.080 x 16.800                    1,532.2
-Intake macros, 4 of 8.360 x 33.600                      1,123.6
-Total                                                   6,595.4
-Core at 42%                                            15,703
+Routed cells, taps and macros                           7,340
+Core at 42%                                            17,476
 ===================================================== ===========
 
-A core of 15,703 um2 at 1.4 times its width is 105.9 um wide. The core is
-rounded to 105.948 um (981 steps of 0.108 um, a multiple of both the site
-width and the M1 and M3 pitch) and 150.120 um (556 rows of 0.270 um), and
-it sits 2.160 um inside the die on each side (8 rows, 20 steps of 0.108 um),
-which gives the die of 110.268 by 154.440 um. Rows are ASAP7 rows of 1,962
-sites of 0.054 by 0.270 um. Routing tracks take the pitch of each layer from
-the technology LEF, with the first track half a minimum width from the
-origin, and M2 has six tracks inside each row and one on its rail.
+A core of 17,476 um2 at 1.4 times its width is 111.7 um wide.
+``flow/outline.tcl`` rounds it to 111.780 um (1,035 steps of 0.108 um, a
+multiple of both the site width and the M1 and M3 pitch) and 156.330 um
+(579 rows of 0.270 um), and it sits 2.160 um inside the die on each side
+(8 rows, 20 steps of 0.108 um), which gives the die of 116.100 by
+160.650 um (18,651.47 um2). Rows are ASAP7 rows of 2,070 sites of 0.054 by
+0.270 um. Routing tracks take the pitch of each layer from the technology
+LEF, with the first track half a minimum width from the origin, and M2 has
+six tracks inside each row and one on its rail.
 
 The plan's estimate was 48,000 placed cells in about 125 by 175 um. The
 first synthesis gave 24,519 cells at 32 entries, 21,124 at 24 and 17,598 at
@@ -361,24 +363,23 @@ the outline above.
 ================================== ============ ============
 Figure                             Base         Strip
 ================================== ============ ============
-Die (um)                           110.268 x    110.268 x
-                                   154.440      142.020
-Core (um)                          105.948 x    105.948 x
-                                   150.120      137.700
-Rows                               556          510
-Utilization after global placement 42.9%        46.8%
-Utilization after placement repair 43.6%        47.5%
-Utilization after routing          46.2%        50.3%
+Die (um)                           116.100 x    116.100 x
+                                   160.650      147.690
+Core (um)                          111.780 x    111.780 x
+                                   156.330      143.370
+Rows                               579          531
+Utilization after global placement 39.4%        42.9%
+Utilization after placement repair 40.1%        43.6%
+Utilization after routing          41.8%        45.8%
 ================================== ============ ============
 
-The floorplan check holds the placed utilization within 2 points of 42% in
-the base outline, and of 45.8% in the strip outline, which is 42% scaled by
-the loss of core height. The utilization check of the routed design holds
-it to the same bounds, and fails: after placement, hold repair adds about
-3,900 delay cells (the 1,600 inputs have no minimum delay, and the register
-files need 50 ps of hold), and the clock tree and port buffers add about
-1,300 cells more. The figures are from ``make final`` of commit ``6a2cf45``
-at seven threads.
+The utilization check of the routed design holds it within 2 points of 42%
+in the base outline, and of 45.8% in the strip outline, which is 42% scaled
+by the loss of core height. The floorplan check in CI judges the placed
+design against the same target less the 525 um2 that layout adds after
+global placement (39.0% and 42.5%). The figures are from ``make final`` at
+eight threads on commit ``2d9e9a6``, the layouts that the views in
+``views/`` come from (``runs/2026-12-20-outline-closure.rst``).
 
 Pin plan
 ~~~~~~~~
@@ -391,30 +392,35 @@ under the straps of the power grid.
 ======= ===== ======================================= ================== ============
 Edge    Pins  Ports                                   Span (um)          Pitch (um)
 ======= ===== ======================================= ================== ============
-West    640   ``l2_in_hdr``, ``l2_in_line``           y 2.700 to 76.900  0.116
-West    246   ``l2_in_valid``, ``l2_wb_credit``,      y 76.900 to        0.112
-              ``l2_req_*``, ``l2_upd_*``, hits,       104.400
+West    640   ``l2_in_hdr``, ``l2_in_line``           y 2.700 to 80.263  0.121
+West    246   ``l2_in_valid``, ``l2_wb_credit``,      y 80.263 to        0.121
+              ``l2_req_*``, ``l2_upd_*``, hits,       110.076
               ``l2_snp_*``, ``l2_ready``,
               ``lsu_*`` (hints last)
-East    640   ``mesh_tx_flit``                        y 2.700 to 76.900  0.116
-East    69    ``mesh_tx_valid``, ``mesh_tx_credit``,  y 76.900 to        0.399
-              ``mesh_credit_ready``, ``mesh_snp_*``,  104.400
+East    640   ``mesh_tx_flit``                        y 2.700 to 80.263  0.121
+East    69    ``mesh_tx_valid``, ``mesh_tx_credit``,  y 80.263 to        0.432
+              ``mesh_credit_ready``, ``mesh_snp_*``,  110.076
               ``mesh_stop_ready``, ``mesh_ack*``
-North   83    ``ahb_*``, ``irq``                      x 27.900 to 82.380 0.664
-South   40    clocks, resets, scan                    x 6.012 to 104.316
+North   83    ``ahb_*``, ``irq``                      x 29.025 to 87.075 0.699
+South   40    clocks, resets, scan                    x 4.644 to 111.456
 ======= ===== ======================================= ================== ============
+
+The west and east bands are set by the intake macros. The control band ends
+0.9 um below them, and the west edge's 886 pins share one pitch from 2.7 um
+up to there, so the line band takes 640/886 of the height.
+The *Dewberry-DME pin tables* document lists every pin of both outlines.
 
 The line band holds the flit in bit order from the bottom. Flit bit f
 enters on ``l2_in_hdr[f]`` (f below 64) or ``l2_in_line[f-64]`` and leaves on
 ``mesh_tx_flit[f]`` at the same height and on the same layer, so each
-SEC-DED granule (line bits 72g to 72g+71) forms a slice 8.35 um tall and the
+SEC-DED granule (line bits 72g to 72g+71) forms a slice 8.7 um tall and the
 pass-through runs straight across. The header slice at the bottom is
-7.42 um tall. The west control pins sit above the line band with the hint
+7.75 um tall. The west control pins sit above the line band with the hint
 pins at the top, right below the intake macros. All west and east pins stay
-below 104.4 um, well under 0.80 of the base height (123.552 um) and under
-the top tenth of the strip outline (127.818 um).
+below 110.1 um, well under 0.80 of the base height (128.520 um) and under
+the top tenth of the strip outline (132.921 um).
 
-``clk`` enters at the south centre (x 55.164), with ``fclk`` 1.06 um east of
+``clk`` enters at the south centre (x 58.050), with ``fclk`` 1.06 um east of
 it and the resets, ``scan_en`` and ``test_mode`` within 3.3 um. The south
 edge is cut into sixteen equal strips, and ``scan_in[i]`` and ``scan_out[i]``
 stand under the left and right halves of strip i. The ``fclk`` chain has its
@@ -441,14 +447,22 @@ in the corner).
 ================ ============ ============================ ==========
 Macros           Orientation  Lower left corners (um)      Top (um)
 ================ ============ ============================ ==========
-Staging columns  MY           x 51.840, 65.920, 80.000     112.320
-Staging rows                  y 4.320, 27.120, 49.920,
-                              72.720, 95.520
-Intake           MY, R0, MY,  x 2.160, 16.240, 24.600,     138.912
-                 R0           38.680 at y 105.312
+Staging columns  MY           x 54.540, 68.620, 82.700     129.024
+Staging rows                  y 4.320, 31.296, 58.272,
+                              85.248, 112.224
+Intake           MY, R0, MY,  x 2.160, 16.240, 24.600,     144.576
+                 R0           38.680 at y 110.976
 ================ ============ ============================ ==========
 
-Every macro lies below 0.90 of the base height (138.996 um), so the strip
+``flow/settings.tcl`` derives these places from the outline. The intake row
+is the highest on the M4 tracks below the macro limit. The first staging
+column keeps the share of the core width west of it that it had in the
+first closed outline (46.9%), rounded to the same phase of the M5 straps,
+and the row pitch is 17.3% of the core height. The rows were 15.2% apart in
+the first outline, and at that pitch the crossings over the macros
+overflowed M6 at the macros' edges (``runs/2026-12-20-outline-closure.rst``).
+
+Every macro lies below 0.90 of the base height (144.585 um), so the strip
 outline keeps the same macro placement. Macro y coordinates are multiples of
 0.048 um, which puts the macro pins on the M4 tracks. Rows are cut 1.08 um
 beside and 0.54 um above and below each macro.
@@ -459,12 +473,12 @@ Channels
 ================================ ========== =====================================
 Channel                          Width (um) Use
 ================================ ========== =====================================
-Between staging rows             6.000      Soft blockage, M2 and M4 across the
+Between staging rows             10.176     Soft blockage, M2 and M4 across the
                                             column
 Between staging columns          8.000      Macro pins, cells in 5.8 um row
                                             pieces
 Between intake macros that face  5.720      Macro pins
-Intake row to first column       4.800      Halos only
+Intake row to first column       7.500      Halos and cells
 ================================ ========== =====================================
 
 Row pieces shorter than 14 um beside the macros are kept and get a tap at
@@ -480,13 +494,16 @@ corrected line on its way to the flit register (138 bits a row) and by the
 read data of the columns to its west (46 bits a macro), which makes about
 1,100 to 1,300 crossings a column. The five macros of a column are 84 um
 tall and have 1,312 M6 tracks, of which 92% are clear of the grid's M6
-straps. The 6 um channels between rows add M2 and M4 tracks across the
+straps. The 10 um channels between rows add M2 and M4 tracks across the
 column.
 
-Global routing holds back 45% of the M6 capacity over the staging macros,
-so that crossings move into the channels, and 25% on every signal layer. M6
-use over the macros is the share of clear M6 tracks, gcell by gcell, that
-carry a global route. It must stay below 60%.
+M6 use over the macros is the share of clear M6 tracks, gcell by gcell, that
+carry a global route. The first closed outline held back 45% of the M6
+capacity over the macros to push crossings into the channels, and global
+routing then overflowed at the macros' edges. Holding back more capacity
+there only moves the overflow, because every write data bit crosses its own
+macro and every read data bit the columns east of its own. Global routing
+now holds back the same share of M6 over the macros as elsewhere.
 
 Power grid
 ~~~~~~~~~~
@@ -496,18 +513,23 @@ Layer         Width (um) Pair pitch Offset (um)  Extent
                          (um)
 ============= ========== ========== ============ ========================
 M1 and M2     0.018      rails      rows         Every row
-M5            0.312      2.700      0.594        Whole core, over macros
+M5            0.312      5.400      0.594        Whole core, over macros
+M5, between   0.312      5.400      3.294 plus   Nine pairs from x 48.654,
+                                    5.400 n      across the staging columns
 M6            0.288      10.800     2.700        Whole core, over macros
 M7            0.288      2.700      2.700        Whole core
-M8 (pins)     1.600      5.400      4.000        24 pairs, below 133.86
+M8 (pins)     1.600      5.400      4.000        25 pairs, below 139.26
 ============= ========== ========== ============ ========================
 
 Pitches are for a VDD and VSS pair, with VSS half a pitch above or right of
 VDD, and offsets count from the lower left corner of the core to the centre
 of the first VDD strap. The macros' supply pins are M4 stripes, which the M5
 straps reach through M4 to M5 vias. The register files draw most of the
-current and only M5 reaches them, so M5 and M7 run at a quarter of the M6
-pitch and every staging macro gets two or three straps of each rail. M6
+current and only M5 reaches them, so across the staging columns M5 and M7
+run at a quarter of the M6 pitch and every staging macro gets two or three
+straps of each rail. West of the columns, where only standard cells draw
+current, every other M5 pair is left out, which gives the tracker's match
+logic vertical tracks back (its drop was 0.6% in the frozen-RTL run). M6
 keeps its pitch because the side pins are placed clear of its straps. The
 M5 offset keeps every strap that crosses a staging macro on its M4 stripes,
 since a strap that overhangs the stripes' ends at a macro edge gets no
@@ -534,15 +556,16 @@ Strip outline
 -------------
 
 The strip outline keeps the netlist, the macros and the west, east and south
-pins. The die loses its top 46 rows (12.42 um, 8.04% of the height), so it
-is 142.020 um tall. The north pins move down with the edge by 12.42 um, in
+pins. The die loses its top 48 rows (12.96 um, 8.07% of the height), so it
+is 147.690 um tall. The north pins move down with the edge by 12.96 um, in
 the same order and at the same x. The core keeps its margin, so it loses the
-same 46 rows. Cells, scan chains, the tree and the routes are made again.
+same 48 rows. Cells, scan chains, the tree and the routes are made again.
 
-When you compare the pins of the placed strip outline with those of the
-base, the diff lists 83 moved pins, all on the north edge, each straight
-down by 12.42 um, and no change on the west, east or south edges or to the
-supply pins.
+When you compare the pins of the final strip outline with those of the
+final base, the diff lists 83 moved pins, all on the north edge, each
+straight down by 12.96 um, and no change on the west, east or south edges
+or to the supply pins. The sign-off run of the strip judges the same with
+its frozen check against the final base (``signoff/dme-strip.toml``).
 
 Protocol models
 ---------------
@@ -665,6 +688,11 @@ has a watchdog and ends with ``BENCH PASS`` or ``BENCH FAIL``.
        acknowledgment before the tag is reused, and the block, the L2 and
        the mesh stop leaving a core reset in each order (DR-3, DR-15,
        DR-17).
+   * - ``port_reset``
+     - ``l2_ready``, ``mesh_stop_ready`` or both low for 1 to 8 cycles in
+       mid-traffic, 1 to 5 cycles after a write-back or a snoop, with the
+       neighbour's credit count restarting at the fall. Every credit must
+       come back, none twice, and all lines must complete.
    * - ``registers``
      - Every register's reset value, access type, W1C bits, wrong sizes and
        unlisted offsets.
@@ -681,7 +709,7 @@ is unknown after the reset.
 Coverage counts every run together: 100% of lines and branches. The only
 point left out is the default arm of the AHB slave's state, which no input
 reaches, since its six states take six of eight codes. Mutation catches 29
-of 30 mutants in all modules and 18 of 20 in control logic, with one more
+of 30 mutants in all modules and 19 of 20 in control logic, with one more
 proved equivalent.
 
 Known gaps
@@ -689,17 +717,6 @@ Known gaps
 
 The testbench is weak in these places, so do not rely on it there.
 
-* A mutant that keeps tag 15 off the update port in the cycle after a
-  COMMIT or CANCEL of tag 15 survives. Entry 15 can be CANCEL_PENDING then
-  only if it was committed and cancelled at once, which the launch block
-  prevents. Only ``scan_en`` high, which reloads the tracker's gated
-  address registers, could reach it, and functional use holds it at 0.
-* The flit bits while ``mesh_tx_valid`` is low are not checked, since the
-  interface leaves them free. A mutant that loads the flit register in
-  every cycle survives.
-* A mutant that takes the reset off the snoop-hit strobe of
-  ``SNOOP_HIT_COUNT`` survives. The strobe can only be high in the first
-  cycle of a core reset, while the counter itself is held in reset.
 * The L2 model applies a store to its line state when the store is
   presented, not when it takes the store result, so the check of
   ``l2_snp_hit`` against the L2 covers only its demote-pending mark.
@@ -708,14 +725,65 @@ The testbench is weak in these places, so do not rely on it there.
   gets two is checked in every run.
 * The fabric reset sweep checks that the register ends with the written or
   the old value, and does not report which offsets gave which.
-* A ready level that falls while the block runs is not tested.
+* In four states the simulator fails the ``ecc`` run (``flit header
+  unknown``) unless unknown initial values are set to 0. The sign-off runs
+  the testbench in two states, and the four-state reset check passes. The
+  cause was not looked into.
+* Two mutants survive that no functional input reaches, by the arguments
+  below. They were made by hand and not proved by a tool.
+
+  - The CANCEL choice leaves out tag 15 whenever ``l2_upd_tag`` is 15,
+    instead of only when a CANCEL of tag 15 is on the port. The two differ
+    only in a cycle with a COMMIT of tag 15 on ``l2_upd`` while entry 15 is
+    CANCEL_PENDING. Outside a core reset, ``l2_upd_tag`` is 15 only with a
+    COMMIT or CANCEL of tag 15 on the port, and such a COMMIT follows a
+    launch of entry 15 in the cycle before. A launch needs the entry STAGED
+    and no S0 store or snoop on ``launch_addr``. The entry's address
+    register loads only at allocation, so it equals ``launch_addr`` while
+    the entry is STAGED, and the S0 match that would move the entry to
+    CANCEL_PENDING blocks the launch instead. The entry is therefore SENT in
+    the cycle of its COMMIT. In a core reset ``l2_upd_tag`` can be 15 with
+    ``l2_upd_valid`` low, but every entry is FREE then. The argument holds
+    for every tag. With ``scan_en`` high the address registers reload in
+    every cycle and it fails, but functional use holds ``scan_en`` at 0.
+  - The snoop-hit strobe of ``SNOOP_HIT_COUNT`` (``snoop_hit_event``) loses
+    its reset. The strobe is the registered AND of ``snoop_valid`` and the
+    tracker's hit. The synchronized core reset is low for at least two
+    ``clk`` edges, because its synchronizer releases through two stages.
+    The first edge clears ``snoop_valid``, so the strobe can be high only
+    until the second edge, at which the counter is still held in reset and
+    the strobe loads 0. ``snoop_valid`` stays low until ``core_run`` rises
+    after the reset. In test mode the pin bypasses the synchronizer, so a
+    reset over one edge could count the strobe, but functional use holds
+    ``test_mode`` at 0.
+
+Every run asserts the interface document's rule that the flit register
+holds while the egress is idle, which catches the mutant that loads the
+flit register in every cycle. Flit bits are still not checked while a flit
+waits for a credit or a slot, since the interface leaves them free there.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``b7daeac``, after the first whole sign-off run
-and the second review of the plan. The outline is frozen with it: the base
-die is 110.268 by 154.440 um, 17,029.79 um2 (``die_area_um2``), and the
-sign-off configuration holds every outline to that area as a goal. A later
-change to ``rtl/`` needs a reason from a sign-off report, a review finding
-or a failing test, and the commit that makes it names that reason.
+The RTL was frozen at commit ``b7daeac``, after the first whole sign-off run
+and the second review of the plan. A later change to ``rtl/`` needs a reason
+from a sign-off report, a review finding or a failing test, and the commit
+that makes it names that reason.
+
+One change has been made since. The ``port_reset`` run, which restarts the
+credit count of the L2 or the mesh stop alone, failed on the frozen RTL in
+all seven cases: the block went on counting the write-back credits that it
+had granted before the fall, so the L2 got none again and the flit credits
+that those grants reserved were lost, and the snoop credits that the mesh
+stop held at the fall were lost the same way. Both links stalled until a
+core reset. The egress now gives the reserved flit credits back and clears
+its count of granted write-back credits while ``l2_ready`` is seen low, and
+the snoop unit counts the credits that it has given and not seen used and
+adds them back to those owed while ``mesh_stop_ready`` is seen low. All
+twelve runs then pass.
+
+The outline was frozen with the RTL at 110.268 by 154.440 um, sized from the
+synthesized netlist, and routed to 46.2% against 42%. It was then sized
+again from the routed area (see `Outline and utilization`_), and the
+sign-off configuration holds the base die to 18,651.47 um2
+(``die_area_um2``).

@@ -22,6 +22,14 @@ Date       Outline Stage              WNS (ps)  TNS   Hold     Overflow  DRC   C
 2026-12-20 base    whole sign-off     +60.6     0     +10.3    34        0     4,713.8    ``2026-12-20-first-signoff.rst``
 2026-12-20 base    whole sign-off     +35.0     0     +8.6     309       0     4,563.6    ``2026-12-20-frozen-signoff.rst``
 2026-12-20 strip   whole sign-off     +49.7     0     +11.2    323       0     4,573.6    ``2026-12-20-frozen-signoff.rst``
+2026-12-20 base    global route, r1   +33.9     0     n/a      306       n/a   n/a        ``2026-12-20-outline-closure.rst``
+2026-12-20 strip   global route, r1   +64.3     0     n/a      759       n/a   n/a        ``2026-12-20-outline-closure.rst``
+2026-12-20 base    global route, r3   +19.7     0     n/a      57        n/a   n/a        ``2026-12-20-outline-closure.rst``
+2026-12-20 base    global route, r6   +46.0     0     n/a      259       n/a   n/a        ``2026-12-20-outline-closure.rst``
+2026-12-20 base    global route, r10  +32.0     0     n/a      0         n/a   n/a        ``2026-12-20-outline-closure.rst``
+2026-12-20 base    global route, r14  +22.4     0     n/a      26        n/a   n/a        ``2026-12-20-outline-closure.rst``
+2026-12-20 base    whole sign-off     +48.4     0     +11.5    0         0     4,526.6    ``2026-12-20-outline-closure.rst``
+2026-12-20 strip   whole sign-off     +91.3     0     +11.5    0         0     4,563.4    ``2026-12-20-outline-closure.rst``
 ========== ======= ================== ========= ===== ======== ========= ===== ========== ======================================
 
 Placement slack is at SS with ideal clocks, scan flops, clock gates,

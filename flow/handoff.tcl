@@ -44,5 +44,23 @@ puts "handoff: model.sdc leaves out the driving cells of [llength $dropped] port
 # by shape, the abstract left gaps on M1 to M7 between the register files,
 # where the chip could have routed across the block.
 write_abstract_lef -bloat_occupied_layers $handoff_dir/dme.lef
+
+# Take the supply layer out of the obstructions
+# The bloat covers M8 too, where the block has only its supply straps, and
+# an obstruction there would stop the chip's M9 vias from landing on them.
+set handle [open $handoff_dir/dme.lef]
+set lef [read $handle]
+close $handle
+set above_signals {}
+foreach layer {M8 M9} {
+    set pattern "\n    LAYER $layer ;\n(     RECT \[^\n\]*\n)+"
+    if {[regsub -all $pattern $lef "\n" lef]} {
+        lappend above_signals $layer
+    }
+}
+set handle [open $handoff_dir/dme.lef w]
+puts -nonewline $handle $lef
+close $handle
+puts "handoff: obstructions above $top_signal_layer taken out on [llength $above_signals] layers"
 write_verilog -remove_cells $fill_cells $handoff_dir/dme.v
 puts "handoff: wrote dme.sdc, dme_shift.sdc, model.sdc, dme.lef and dme.v"

@@ -2,9 +2,20 @@ Integration notes
 =================
 
 Dewberry-DME is delivered as a hard block named ``dme``, placed once beside
-each core's L2. This document tells you what the chip must provide around
-it. The ports and their protocol are in the *Dewberry-DME interface*
-document, and the floorplan in the *Dewberry-DME specification*.
+each core's L2 controller. Its west edge faces the L2 controller and the
+load-store unit, its east edge the core's mesh stop, its north edge the AHB
+fabric, and its south edge takes the clocks, resets and scan. It comes in
+two outlines of one netlist. The ``base`` outline is the full block, and
+the ``strip`` outline gives the top of the die to the trace block to the
+north. This guide tells you how to place, feed, clock and reset the block
+in the chip. The ports and their protocol are in the *Dewberry-DME
+interface* document, and the floorplan in the *Dewberry-DME
+specification*.
+
+Every figure below names the run that produced it. Run
+2026-12-20-outline-closure built the final layouts of both outlines from
+commit ``02d5ca0`` and ran the whole sign-off and the project's own checks
+on them.
 
 Views
 -----
@@ -13,99 +24,456 @@ Views
 views of each outline from its routed database into ``build/base/handoff``
 and ``build/strip/handoff``, and ``make signoff`` builds both.
 
-=================== ==========================================================
-View                Contents
-=================== ==========================================================
-``dme.gds``         Layout, with the kit's cells merged. The register files
-                    have no layout and stay black boxes, referenced by name.
-``dme.lef``         Abstract: outline, pins, supply pins on M8, obstructions
-                    up to M7.
-``dme_SS.lib``,     Timing models at SS, TT and FF. Each is written in a
-``dme_TT.lib``,     session of its own, from constraints without the clock
-``dme_FF.lib``      port's driving cell, so the clock-to-output times are the
-                    block's own.
-``dme.v``           Netlist of the routed block, with scan stitched.
-``dme_SS.spef``,    Parasitics of the routed block at each corner.
-``dme_TT.spef``,
-``dme_FF.spef``
-``dme.sdc``,        The constraints of the ``func`` and ``shift`` modes.
-``dme_shift.sdc``
-=================== ==========================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
 
-The two outlines have the same netlist and the same west, east and south
-pins. The strip outline is 12.42 um lower, and its north pins have moved
-down with the edge in the same order and at the same x.
-``build/strip/pin_diff.txt`` lists the difference.
+   * - View
+     - Contents
+   * - ``dme.gds``
+     - Layout, with the kit's cells merged. The register files have no
+       layout and stay black boxes, referenced by name.
+   * - ``dme.lef``
+     - Abstract with the outline, the signal pins, the supply pins on M8
+       and an obstruction over the whole die on every layer from M1 to M7.
+   * - ``dme_SS.lib``, ``dme_TT.lib``, ``dme_FF.lib``
+     - Timing models at SS, TT and FF. Each is written in a session of its
+       own, from constraints without the clock port's driving cell, so the
+       clock-to-output times are the block's own.
+   * - ``dme.v``
+     - Netlist of the routed block, with scan stitched.
+   * - ``dme_SS.spef``, ``dme_TT.spef``, ``dme_FF.spef``
+     - Parasitics of the routed block at each corner.
+   * - ``dme.sdc``, ``dme_shift.sdc``
+     - Constraints of the ``func`` and ``shift`` modes.
+   * - ``pin_diff.txt``
+     - Strip outline only. Pin-location diff against the base outline.
 
-Clocks and resets
------------------
+The abstract, the timing models and ``dme.sdc`` of each outline are also
+kept in the repository under ``views/base`` and ``views/strip``. Each file
+names in its header the commit of the layout's inputs, which is ``30f76ae``
+for the current set. In run 2026-12-20-outline-closure the sign-off run of
+each outline found the committed files equal to those it had just built.
 
-``clk`` and ``fclk`` enter at the south centre. ``clk`` runs at 1.0 GHz and
-``fclk`` at 400 MHz, with no phase relation between them. In scan shift
-both run at 100 MHz. Port delays count from the block's mean clock arrival,
-so the chip's clock tree must balance to the insertion delay given in the
-timing models.
+``make checks VARIANT=base`` and ``make checks VARIANT=strip`` run the
+project's check of the views as you would use them
+(``scripts/check_views.py`` and ``scripts/check_views.tcl``). It compares
+every pin of the abstract with the final DEF and the GDS, checks that M1 to
+M7 are closed over the core and that the M8 straps are the supply pins, and
+times every port through the timing models at the top level against the
+flat block at SS and FF. A port margin may differ from the flat block's by
+at most +5 ps (better) and -10 ps (worse). The 1,712 ports with a budget
+were compared, 18 of which neither side times. The clocks, the resets,
+``scan_en`` and ``test_mode`` have no budget and were not compared.
 
-``rst_n`` and ``frst_n`` are active low and may be asserted at any time. Hold
-each low for at least 16 ``fclk`` cycles. The core reset must be applied
-together with the reset of the L2 controller and of the mesh stop port. Two
-core resets must be further apart than the LLC's longest acknowledgment
-latency, and after a core reset the L2 must send no miss to the LLC until
-that time has passed, because the cleared tracker can no longer protect a
-line whose demote flit is still on the mesh.
+======= ==================== ==================== ==================== ======
+Outline SS setup (ps)        SS hold (ps)         FF hold (ps)         Result
+======= ==================== ==================== ==================== ======
+base    +1.35 to -2.18       +1.40 to -1.77       +1.62 to -1.96       pass
+strip   +1.63 to -2.41       +1.69 to -1.96       +1.74 to -2.16       pass
+======= ==================== ==================== ==================== ======
 
-Neighbors
----------
+The table gives the largest differences of the port margins through the
+models from those of the flat block, in run 2026-12-20-outline-closure.
 
-The block relies on these orders outside it.
+Outlines
+--------
 
-* The L2 takes a store or snoop result before a request of the same cycle,
-  and applies every update before a result that it takes later.
-* The L2 looks up each snoop in the cycle in which it takes the snoop's
-  result on ``l2_snp_*``, and by no other path.
-* An absent answer ends the L2's demote-pending mark for its request. No
-  COMMIT or CANCEL follows it.
-* The mesh delivers this block's flits for one line in the order in which
-  they leave.
-* The LLC keeps its fills and acknowledgments to one core in order, echoes
-  the generation bit of each demote header, and acknowledges every demote
-  flit exactly once.
-* The mesh stop sends a snoop only with a snoop credit, and returns its
-  flit credits after each core reset once it has seen
-  ``mesh_credit_ready`` high. The mesh stop raises ``mesh_stop_ready``, and
-  the L2 raises ``l2_ready``, when each counts the credits that this block
-  sends it.
+``flow/outline.tcl`` sets the size of both outlines, and the layout
+settings in ``flow/settings.tcl`` read it. The base core is sized for 42%
+utilization after routing. The core sits 2.160 um inside every die edge,
+its width is a whole number of 0.108 um steps and its height a whole number
+of 0.270 um rows. The strip outline keeps the width and gives whole rows,
+at least 8% of the base height, to the block to the north. Its core loses
+the same rows.
+
+====================== ==================== ====================
+Figure                 Base                 Strip
+====================== ==================== ====================
+Die (um)               116.100 x 160.650    116.100 x 147.690
+Die area (um2)         18,651.47            17,146.81
+Core (um)              111.780 x 156.330    111.780 x 143.370
+Core lower left (um)   2.160, 2.160         2.160, 2.160
+Rows                   579                  531
+Rows given away                             48 (12.960 um)
+====================== ==================== ====================
+
+The figures are those of ``flow/outline.tcl`` in run
+2026-12-20-outline-closure, and the sign-off runs of that run measured the
+same die and core in the final layouts.
+
+Both outlines hold the same netlist and the same macro placement. Every
+macro and every M8 supply strap lies below 0.90 of the base height
+(144.585 um), and every west and east pin below 0.80 of it (128.520 um),
+so none of them is in the band that the strip outline gives away. Cells,
+scan chains, the clock tree and the routes are made again for each
+outline.
+
+Pins
+----
+
+The *Dewberry-DME pin tables* document lists every pin by edge, with its
+layer and its coordinate along the edge in both outlines, and marks the
+pins that the strip outline moves. It also gives the supply straps and the
+scan chains. ``make pin-table RUN=name`` writes it from the final DEF of
+both outlines and names the run in it.
+
+======= ============================================= =============
+Edge    Pins                                          Layers
+======= ============================================= =============
+West    ``l2_*`` and ``lsu_*``. The header and line   M4 and M6,
+        bits from the bottom in flit order, then the  alternating
+        control pins, with the hint pins at the top
+East    ``mesh_*``. Flit bit f at the height of the   M4 and M6,
+        west pin that carries it, then the control    alternating
+        pins
+North   ``ahb_*`` and ``irq``                         M5
+South   ``clk``, ``fclk``, the resets, ``scan_en``,   M5
+        ``test_mode`` and the scan chain pins
+======= ============================================= =============
+
+Every pin is a stub of 0.200 um into the die, as wide as its layer. Flit
+bit f enters on ``l2_in_hdr[f]`` or ``l2_in_line[f-64]`` and leaves on
+``mesh_tx_flit[f]`` at the same height and on the same layer. A few bits of
+the wide buses are swapped with their neighbours where a pin gave way to a
+supply strap, and the pin tables list them.
+
+The strip outline moves only the north pins. They move straight down with
+the north edge, in the same order and at the same x. West, east and south
+pins keep their exact coordinates and layers. In run
+2026-12-20-outline-closure the pin diff of the strip outline showed 83 north
+pins moved down by 12.960 um and nothing else.
+
+Placement and orientation
+-------------------------
+
+Place the block in R0, or mirrored about the y axis (MY, FN in DEF) where
+the core itself is mirrored and its L2 controller lies to the east.
+
+=========== ======= ==========================================================
+Orientation Allowed Effect
+=========== ======= ==========================================================
+R0 (N)      yes     As built.
+MY (FN)     yes     West and east pins change edges. The L2 and load-store
+                    pins face east and the mesh pins west, each pin at its own
+                    height, so the bit order from the bottom stays. North and
+                    south pins keep their edge and run in the reverse order,
+                    with x becoming the die width less x.
+MX (FS)     no      North and south change edges. The AHB pins would face
+                    south and the clock and scan pins north, and the strip
+                    outline would give away its bottom band instead of the
+                    top one facing the trace block.
+R180 (S)    no      Both mirrorings at once.
+R90, R270   no      Rows, routing directions and the M8 supply straps no
+                    longer match the chip's.
+=========== ======= ==========================================================
+
+The abstract of run 2026-12-20-outline-closure declares no ``SYMMETRY``, so
+a placer that follows it strictly offers R0 alone. Set MY on the mirrored
+instances yourself.
+
+Mirroring changes no timing inside the block. For an MY instance, mirror
+the chip's M9 supply straps with it, so that the feed points stay where the
+IR-drop check put them (see `Power`_).
+
+Routing over the block
+----------------------
+
+The block routes its signals on M2 to M7 and its clock tree on M4 to M7.
+Its supply grid uses M1 and M2 rails, straps on M5, M6 and M7, and the M8
+straps that are its supply pins. M5 runs at its full pitch only across the
+staging register files and at twice the pitch elsewhere. Nothing of the
+block is on M9.
+
+========= =====================================================================
+Layers    What the chip may route over the block
+========= =====================================================================
+M1 to M7  Nothing. The abstract obstructs each of these layers with one
+          rectangle over the whole die, so no routing blockage of your own is
+          needed.
+M8        Only between the block's 25 VDD and 25 VSS supply straps, which
+          are pins of the abstract, at the rule spacing from them. The
+          abstract has no M8 obstruction, so that the chip's M9 vias can
+          land on the straps.
+M9        Anything, apart from the chip's own M9 supply straps that feed the
+          block (see `Power`_).
+========= =====================================================================
+
+The abstract also covers the whole die on the implant layers LVTN, LVTP,
+SLVTN and SLVTP. These statements hold for the abstracts of run
+2026-12-20-outline-closure.
 
 Power
 -----
 
-The block's supplies are VDD and VSS. Its supply pins are horizontal M8
-straps, 1.6 um wide, 24 pairs at a pitch of 5.4 um, all below 0.90 of
-the base height. The chip's M9 grid must cross them. The static IR-drop
-check feeds the block where an M9 strap of each rail crosses an M8 strap of
-the same rail. It assumes vertical M9 straps with a pair pitch of 21.6 um,
-so that each rail is fed at five columns along every strap. The drops of
-the two levels add. The specification allows 3% of the supply on each rail
-in all, and the chip's M9 grid and bumps must stay within what the block
-leaves of it.
+The block's supplies are VDD and VSS, and its supply pins are horizontal M8
+straps across the full width of the core.
 
-The register files are assumed to draw 2 mW each (32x46) and 3 mW each
-(128x64), as the specification states. Their Liberty views are typical
-only, so every power and timing figure that rests on them is an estimate.
+=========================== ==================================================
+Setting                     Value
+=========================== ==================================================
+Width                       1.600 um
+Pair pitch                  5.400 um, VSS 2.700 um above each VDD strap
+First VDD strap             Centre 4.000 um above the bottom of the core
+Number of pairs             25, all that lie below 0.90 of the base height
+=========================== ==================================================
 
-Scan
-----
+The settings come from ``flow/settings.tcl``, and the pin tables give the
+resulting straps of each outline. Both outlines have the same straps, so the
+strip outline changes nothing in the supply. The band above the highest
+strap is fed inside the block through M5, M6 and M7.
 
-There are 17 chains: ``scan_in[i]`` to ``scan_out[i]`` for i from 0 to 15 on
-``clk``, and chain 16 on ``fclk``. Hold ``test_mode`` at 1 during scan, and
-drive ``scan_en`` as the shift enable. The kit's scan flip-flops have only an
-inverted output, so each chain inverts once for every flip-flop it passes.
-The chain listing of each outline is ``build/V/scan_chains.txt``. In
-functional use, hold ``scan_en`` and ``test_mode`` at 0.
+The chip's M9 grid must cross the M8 straps and feed them at the crossings.
+The static IR-drop check of the sign-off run assumes vertical M9 straps in
+VDD and VSS pairs at a pair pitch of 21.6 um, with a VDD strap 5.4 um right
+of the core's left edge and the VSS straps 10.8 um right of each VDD strap.
+Each rail is fed where an M9 strap of the rail crosses one of its M8
+straps. In run 2026-12-20-outline-closure that gave five feed points on
+every M8 strap and 125 for each rail, at x 7.560 to 93.960 um for VDD and
+18.360 to 104.760 um for VSS. ``scripts/power_sources.py`` writes these
+points from the settings. Another M9 pitch or alignment was not checked.
 
-Hierarchy
----------
+The drops of the block and of the chip add. The specification allows 3% of
+the supply on each rail in all, and the chip's M9 grid and bumps must stay
+within what the block leaves.
 
-The block is hardened flat as one level, so timing across a hierarchy
-inside it does not arise. At the chip, time the block by its timing models,
-or flat with ``dme.v`` and the SPEF of the matching corner.
+===== ====================== ====================== ===========================
+Rail  Base                   Strip                  Left for the chip
+===== ====================== ====================== ===========================
+VDD   1.96% (13.7 mV)        1.96% (13.7 mV)        1.04% (7.3 mV)
+VSS   2.15% (15.1 mV)        2.15% (15.0 mV)        0.85% (5.9 mV)
+===== ====================== ====================== ===========================
+
+The drops are from run 2026-12-20-outline-closure, static, at TT with
+0.70 V, with the power of the workload below. What is left for the chip
+counts from the larger drop of the two outlines. In both outlines the worst
+drop of each rail lies at a register file in the lowest staging row.
+
+The sign-off command reports power at one corner, the typical one. SS and
+FF power were not run.
+
+======= ======== ============ ============== ============ ============
+Corner  Outline  Total (mW)   Register files Other cells  Of which
+                              (mW)           (mW)         leakage (mW)
+======= ======== ============ ============== ============ ============
+TT      base     163.1        147.1          16.0         2.5
+TT      strip    163.5        147.2          16.3         2.5
+SS, FF  both     not run
+======= ======== ============ ============== ============ ============
+
+The figures are from run 2026-12-20-outline-closure, in the ``func`` mode,
+over the steady window of the testbench's workload run (1,614 to
+14,414 ns), with the activity of a simulation without cell delays, so
+glitch power is left out. The register files' share is their typical
+Liberty power plus the specification's assumed 2 mW for each 32x46 and
+3 mW for each 128x64 macro. Their Liberty views are typical only, so every
+power, IR-drop and timing figure that rests on them is an estimate.
+
+Clocks
+------
+
+``clk`` runs at 1.0 GHz and ``fclk`` at 400 MHz, with no phase relation
+between them. In scan shift both run at 100 MHz. Both enter at the south
+centre. The port delays of the specification's timing budgets count from
+the mean arrival of the clock at the block's flip-flops, so the chip's tree
+must reach the block's clock pin earlier than the neighbours' registers by
+the block's mean insertion delay.
+
+====== ====== ========================== ==========================
+Clock  Corner Base, mean (range) in ps   Strip, mean (range) in ps
+====== ====== ========================== ==========================
+clk    SS     193.2 (184.3 to 207.4)     193.3 (184.3 to 204.1)
+clk    TT     141.8 (135.1 to 153.4)     141.7 (133.9 to 149.8)
+clk    FF     113.2 (105.6 to 124.5)     112.9 (105.8 to 120.5)
+fclk   SS     143.8 (142.6 to 150.5)     134.4 (133.9 to 136.1)
+fclk   TT     106.8 (105.1 to 115.2)     103.3 (102.5 to 105.4)
+fclk   FF     85.9 (83.8 to 94.6)        85.7 (84.7 to 87.5)
+====== ====== ========================== ==========================
+
+The insertion delays are from the project's clock check in run
+2026-12-20-outline-closure, from the pin to each flip-flop's clock pin,
+midway between the early and late arrival. The range gives the earliest
+and the latest flip-flop. The port registers lie within 13.9 ps of the mean
+in the base outline and 7.2 ps in the strip outline, at every corner. The
+sign-off runs of the same run report the same mean arrivals to within
+0.1 ps. The timing models carry their own minimum and maximum clock tree
+paths against the slew at the clock pin.
+
+Reset and start-up
+------------------
+
+``rst_n`` and ``frst_n`` are active low. Each is asserted asynchronously and
+released through a two-flop synchronizer in its own clock domain, and either
+may be applied alone. The *Dewberry-DME interface* document gives the
+details in its sections *Core reset*, *Fabric reset* and *Credits*.
+
+A core reset runs as follows.
+
+1. Assert ``rst_n`` together with the resets of the L2 controller and of
+   the mesh stop's port, which drop their pending snoops. Hold it low for at
+   least 16 ``fclk`` cycles, so that the fabric side sees it.
+2. While ``rst_n`` is low and for two to four ``clk`` cycles after it rises,
+   every valid, ready, hit and credit output of the core domain is low and
+   no core-domain input is taken. An AHB access during the core reset ends
+   with ERROR.
+3. In the first cycle with ``lsu_hint_ready`` high, every core input is
+   taken and ``mesh_credit_ready`` rises.
+4. Each credit link then starts when the side that counts its credits
+   raises its ready level, so the three sides can leave the reset in any
+   order and in different cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 16 24 16
+
+   * - Credits
+     - Sent by
+     - Counted by
+     - Ready level
+     - Amount
+   * - Flit
+     - Mesh stop, on ``mesh_tx_credit``
+     - This block
+     - ``mesh_credit_ready`` (out)
+     - Up to 15
+   * - Snoop
+     - This block, on ``mesh_snp_credit``
+     - Mesh stop
+     - ``mesh_stop_ready`` (in)
+     - 4
+   * - Write-back
+     - This block, on ``l2_wb_credit``
+     - L2
+     - ``l2_ready`` (in)
+     - At most 2 unused
+
+The mesh stop returns its flit credits after each core reset once it has
+seen ``mesh_credit_ready`` high. The block may send a snoop or write-back
+credit from two cycles after it sees the matching ready level high, and
+sends none in a cycle two cycles after the level was low. Each write-back
+credit reserves one flit credit.
+
+The L2 or the mesh stop may also restart the count of its own link while
+the block runs, in a reset of its port alone. It drops the link's ready
+level in the cycle in which its count restarts and sends no write-back or
+snoop while the level is low. The block voids every credit of that link
+that the neighbour has not used, takes it back, and sends the link's credits
+again from two cycles after the level is high again, as after a core reset.
+No credit is lost or sent twice, the other links run on, and snoops taken
+before the fall are answered as usual. The flit credits restart only with a
+core reset. The *Dewberry-DME interface* document gives the cycles in its
+section *Credits*.
+
+The testbench's ``port_reset`` run drops ``l2_ready``, ``mesh_stop_ready``
+or both for 1 to 8 cycles in mid-traffic, with the neighbour's count
+restarting at the fall. It requires every credit back, none twice, and
+every line complete. In run 2026-12-20-outline-closure it passed on the
+RTL and in simulation of the synthesized and the final netlist of each
+outline.
+
+Two core resets must be further apart than the LLC's longest
+acknowledgment latency, and after a core reset the L2 must send no miss to
+the LLC until that time has passed. The reset clears the tracker, which can
+then no longer protect a line whose demote flit is still on the mesh.
+
+A fabric reset resets the AHB slave alone, and the core side keeps running.
+
+Snoop results and the L2
+------------------------
+
+Each snoop from the mesh stop gets one response on the mesh. Its result
+also goes west to the L2, which must look the snoop up in the cycle in
+which it takes that result.
+
+=========== ==================================================================
+Cycle       Event
+=========== ==================================================================
+c           ``mesh_snp_valid`` with address and id at the east pins
+c+1         Compared with every tracker entry
+c+2         ``l2_snp_valid``, ``l2_snp_id`` and ``l2_snp_hit`` at the west
+            pins
+c+4 or more Response flit at the east pins, in the order of the snoops. The
+            snoop credit returns in the cycle after it.
+=========== ==================================================================
+
+The L2 controller must keep these rules, which the *Dewberry-DME interface*
+document gives in its sections *Snoop match*, *Races at the launch* and
+*What the block expects of its neighbors*.
+
+* It takes a store or snoop result before a request of the same cycle, and
+  applies every update before a result that it takes in a later cycle.
+* It looks up each snoop in the cycle in which it takes the snoop's result
+  on ``l2_snp_*``, and by no other path.
+* With ``l2_snp_hit`` low it answers the snoop from its own state. With it
+  high it has already applied the entry's COMMIT, holds the line clean and
+  shared at most, and sends no data, because this block sends the line.
+* An absent answer ends its demote-pending mark for the request, and no
+  COMMIT or CANCEL follows.
+
+The mesh stop must send a snoop only with a snoop credit, and the mesh must
+deliver this block's flits for one line in the order in which they leave.
+The LLC must keep its fills and acknowledgments to one core in order, echo
+the generation bit of each demote header and acknowledge every demote flit
+once.
+
+Scan and test mode
+------------------
+
+Every flip-flop except the four of the reset synchronizers is a scan
+flip-flop. There are 17 chains, from ``scan_in[i]`` to ``scan_out[i]``.
+Chains 0 to 15 are on ``clk`` and chain 16 on ``fclk``, and no chain
+crosses a clock. The pin tables give the length of each chain in each
+outline. The kit's scan flip-flops have only an inverted output, so a chain
+inverts once for every flip-flop it passes, and a chain of odd length
+delivers its data inverted. ``build/V/scan_chains.txt`` lists the
+flip-flops of each chain in outline V.
+
+=============== ============== ===============================================
+Mode            ``test_mode``  ``scan_en``
+=============== ============== ===============================================
+Functional      0              0
+Scan            1              1 to shift and 0 to capture
+=============== ============== ===============================================
+
+In test mode the reset synchronizers are bypassed, so the tester controls
+both resets directly. ``scan_en`` is also the test enable of every clock
+gate. The ``shift`` mode leaves ``scan_en`` free, so shift and capture are
+both timed at the shift clocks, and the scan ports have 4.0 ns of the
+10 ns period outside the block, as the specification's timing budgets
+give. In run 2026-12-20-outline-closure the project's scan check shifted
+128 bits through every chain of both final netlists. Capture was not
+simulated.
+
+Timing at the chip
+------------------
+
+The block is hardened flat as one level, so no timing across a hierarchy
+inside it arises. At the chip, time the block with its timing models, or
+flat with ``dme.v`` and the SPEF of the matching corner.
+
+The clock-to-output arcs of the timing models carry no derate for on-chip
+variation, while their setup and hold arcs carry the block's own. Apply the
+chip's derates to the clock-to-output arcs as to the chip's own paths.
+
+The models carry no delay arc from ``rst_n`` or ``frst_n``. Each reset has
+only a setup check of its rising edge against its own clock. The block's
+own constraints treat both resets as asynchronous. They bound each path
+from the reset pin with a maximum delay of 1.0 ns that ignores clock
+latency, and drop its hold check, because the synchronizers retime the
+release. Time the reset nets of the chip the same way, with a maximum delay
+and no hold check.
+
+Every setup, hold, recovery, removal, pulse-width and period check of both
+modes passed at SS, TT and FF in both outlines. The worst slacks in the
+``func`` mode were these:
+
+======= =================== ==================
+Outline Setup at SS (ps)    Hold at FF (ps)
+======= =================== ==================
+base    +48.4               +11.5
+strip   +91.3               +11.5
+======= =================== ==================
+
+The slacks are from the sign-off runs of run 2026-12-20-outline-closure,
+timed flat on the extracted parasitics. Paths through the register files
+rest on their typical-only timing views and are estimates.

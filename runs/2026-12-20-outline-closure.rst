@@ -7,8 +7,9 @@ the strip at 50.3%, against 42% and 45.8%, and global routing left 309 and
 323 gcell edges over the adjusted capacity. This record covers the runs that
 closed both: ``make final`` at eight threads on the working tree, judged at
 global route, then the whole sign-off run of each outline and the project's
-own checks on the layouts of commit ``02d5ca0``, from which the views in
-``views/`` were made.
+own checks on the layouts of commit ``02d5ca0``. The views in ``views/``
+were made from the same layouts at commit ``30f76ae``, which took M8 out of
+the abstract's obstructions.
 
 Outline
 -------
@@ -210,7 +211,7 @@ Strip outline::
   PASS  slack     setup/func/SS    0.091276 ns  u_intake.capture_valid -> u_regs.g_counter[2].count[31]
   PASS  slack     hold/func/FF     0.011547 ns  u_tracker.phase[1][2] -> u_tracker.phase[9][1]/SI
   PASS  slack     setup/shift/SS   0.82272 ns   u_regs.held_data[18] -> u_regs.access_data[18]
-  PASS  clocks    port_skew/func/SS/clk   7.2 ps (at most 50), 0 of 1600 port registers over
+  PASS  clocks    port_skew/func/SS/clk   7.2 ps (at most 50), 0 of 1595 port registers over
   PASS  ir        drop/VDD  1.9584 % (at most 3), 13.7 mV at u_staging.g_side[1].u_rf.u_macro
   PASS  ir        drop/VSS  2.1493 % (at most 3), 15 mV at u_staging.g_line[0].u_rf.u_macro
   PASS  power     total     163.5 mW on the run test=workload, mode func, corner TT
@@ -220,50 +221,50 @@ Strip outline::
 
 Worst setup paths at SS, ``func``, in ps:
 
-=================================================== =================================== =====
-Start                                               End                                 Slack
-=================================================== =================================== =====
-``u_intake.capture_valid`` (base)                    ``u_regs.g_counter[2].count[31]``   +48.4
-``u_tracker.phase[1][0]`` (base)                      ``u_egress.turn_mask[25]``          +52.6
-``u_regs.control[0]`` (base)                          ``u_regs.g_counter[4].count[31]``   +58.1
-``u_tracker.store_addr[10]`` (base)                   ``u_tracker.phase[14][1]``          +58.6
-``u_ingress.err_ue_count[0]`` (base)                  ``u_regs.g_counter[1].count[31]``   +59.1
-``u_intake.capture_valid`` (strip)                    ``u_regs.g_counter[2].count[31]``   +91.3
-``u_ingress.i1_kind[0]`` (strip)                      ``u_regs.g_counter[9].count[31]``   +97.7
-``u_ingress.i1_kind[0]`` (strip)                      ``u_regs.g_counter[9].count[30]``   +100.6
-``u_egress.ack_captured`` (strip)                     ``u_regs.g_counter[10].count[31]``  +101.5
-``u_snoop.snoop_addr[11]`` (strip)                    ``u_tracker.phase[6][1]``           +106.1
-=================================================== =================================== =====
+===================================================== ===================================== ======
+Start                                                 End                                   Slack
+===================================================== ===================================== ======
+``u_intake.capture_valid`` (base)                     ``u_regs.g_counter[2].count[31]``     +48.4
+``u_tracker.phase[1][0]`` (base)                      ``u_egress.turn_mask[25]``            +52.6
+``u_regs.control[0]`` (base)                          ``u_regs.g_counter[4].count[31]``     +58.1
+``u_tracker.store_addr[10]`` (base)                   ``u_tracker.phase[14][1]``            +58.6
+``u_ingress.err_ue_count[0]`` (base)                  ``u_regs.g_counter[1].count[31]``     +59.1
+``u_intake.capture_valid`` (strip)                    ``u_regs.g_counter[2].count[31]``     +91.3
+``u_ingress.i1_kind[0]`` (strip)                      ``u_regs.g_counter[9].count[31]``     +97.7
+``u_ingress.i1_kind[0]`` (strip)                      ``u_regs.g_counter[9].count[30]``     +100.6
+``u_egress.ack_captured`` (strip)                     ``u_regs.g_counter[10].count[31]``    +101.5
+``u_snoop.snoop_addr[11]`` (strip)                    ``u_tracker.phase[6][1]``             +106.1
+===================================================== ===================================== ======
 
 Worst hold paths at FF, ``func``, in ps:
 
-=================================================== =================================== =====
-Start                                               End                                 Slack
-=================================================== =================================== =====
-``u_tracker.store_addr[34]`` (base)                   ``u_tracker.store_addr[36]``, SI    +11.5
-``u_ingress.i1_line[16]`` (base)                      ``u_ingress.i1_line[25]``, SI       +11.8
-``u_intake.capture_hint[42]`` (base)                  ``u_intake.capture_hint[40]``, SI   +12.0
-``u_intake.head_hint[30]`` (base)                     ``u_intake.head_hint[29]``, SI      +12.2
-``u_ingress.i1_hdr[0]`` (base)                        ``u_ingress.i1_hdr[3]``, SI         +12.3
-``u_tracker.phase[1][2]`` (strip)                     ``u_tracker.phase[9][1]``, SI       +11.5
-``ahb_hwdata[17]`` (strip)                            ``u_regs.held_data[17]``            +11.7
-``u_ingress.i1_line[183]`` (strip)                    ``u_ingress.i1_line[169]``, SI      +11.7
-``ahb_hwdata[14]`` (strip)                            ``u_regs.held_data[14]``            +11.9
-``u_ingress.i1_line[311]`` (strip)                    ``u_ingress.i1_line[307]``, SI      +12.0
-=================================================== =================================== =====
+===================================================== ===================================== ======
+Start                                                 End                                   Slack
+===================================================== ===================================== ======
+``u_tracker.store_addr[34]`` (base)                   ``u_tracker.store_addr[36]``, SI      +11.5
+``u_ingress.i1_line[16]`` (base)                      ``u_ingress.i1_line[25]``, SI         +11.8
+``u_intake.capture_hint[42]`` (base)                  ``u_intake.capture_hint[40]``, SI     +12.0
+``u_intake.head_hint[30]`` (base)                     ``u_intake.head_hint[29]``, SI        +12.2
+``u_ingress.i1_hdr[0]`` (base)                        ``u_ingress.i1_hdr[3]``, SI           +12.3
+``u_tracker.phase[1][2]`` (strip)                     ``u_tracker.phase[9][1]``, SI         +11.5
+``ahb_hwdata[17]`` (strip)                            ``u_regs.held_data[17]``              +11.7
+``u_ingress.i1_line[183]`` (strip)                    ``u_ingress.i1_line[169]``, SI        +11.7
+``ahb_hwdata[14]`` (strip)                            ``u_regs.held_data[14]``              +11.9
+``u_ingress.i1_line[311]`` (strip)                    ``u_ingress.i1_line[307]``, SI        +12.0
+===================================================== ===================================== ======
 
 Clock insertion of ``clk`` at the flip-flops, from the clocks check, in ps:
 
-======= ======= ============= ============= ====== ==============
-Outline Corner  Min to max    Mean          Skew   Port registers
-======= ======= ============= ============= ====== ==============
-base    SS      184.3 to 207.4 193.2         23.1   -6.3 to +13.9
-base    TT      135.1 to 153.4 141.8         18.3   -5.9 to +11.4
-base    FF      105.6 to 124.5 113.2         18.8   -5.9 to +10.0
-strip   SS      184.3 to 204.1 193.3         19.8   -6.3 to +7.2
-strip   TT      133.9 to 149.8 141.7         15.9   -6.0 to +6.2
-strip   FF      105.8 to 120.5 112.9         14.7   -6.0 to +5.9
-======= ======= ============= ============= ====== ==============
+======= ====== ============== ===== ===== ==============
+Outline Corner Min to max     Mean  Skew  Port offsets
+======= ====== ============== ===== ===== ==============
+base    SS     184.3 to 207.4 193.2 23.1  -6.3 to +13.9
+base    TT     135.1 to 153.4 141.8 18.3  -5.9 to +11.4
+base    FF     105.6 to 124.5 113.2 18.8  -5.9 to +10.0
+strip   SS     184.3 to 204.1 193.3 19.8  -6.3 to +7.2
+strip   TT     133.9 to 149.8 141.7 15.9  -6.0 to +6.2
+strip   FF     105.8 to 120.5 112.9 14.7  -6.0 to +5.9
+======= ====== ============== ===== ===== ==============
 
 Own checks::
 

@@ -8,10 +8,11 @@ Release 1.0 delivers Dewberry-DME in both outlines of one netlist: ``base``,
 116.100 by 160.650 um, and ``strip``, 116.100 by 147.690 um, which gives the
 top 12.96 um to the trace block to the north. Both pass the whole sign-off
 run with SIGNOFF PASS, and every check that the project writes passes on
-both. The release run is ``make signoff SIGNOFF_ARGS="--release --record"``
-on a clean clone of the release commit: it rebuilds both outlines from the
-RTL and applies the release bars, which also plant a fault for each of the
-project's own checks and expect it to fail. Its record is
+both. The release run is ``make signoff SIGNOFF_ARGS=--release`` on a clean
+clone of the release commit: it rebuilds both outlines from the RTL and
+applies the release bars, which also plant a fault for each of the
+project's own checks and expect it to fail, and compare the main figures
+with ``runs/signoff.csv``. Its record is
 ``runs/2026-12-20-release-signoff.rst``.
 
 Closed

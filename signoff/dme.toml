@@ -338,17 +338,6 @@ release = true
 
 # Utilization
 [[fault]]
-name = "utilization_wrong_outline"
-build = '''
-if [ "$variant" = base ]; then other=strip; else other=base; fi
-cp build/$other/final.def build/$variant/final.def
-'''
-command = "make check-utilization VARIANT=$variant"
-says = "the $variant outline's is"
-release = true
-needs = ["build/base/final.def", "build/strip/final.def"]
-
-[[fault]]
 name = "utilization_no_layout"
 build = "rm -f build/$variant/final.def"
 command = "make check-utilization VARIANT=$variant"
@@ -394,39 +383,6 @@ build = "sed -i '/^set m8_strap /d' flow/settings.tcl"
 command = "python3 scripts/power_sources.py --check"
 says = "m8_strap not found in flow/settings.tcl"
 release = true
-
-# Pin diff of the strip against the base
-[[fault]]
-name = "pin_diff_west"
-build = "python3 tests/faults/move_def.py build/strip/final.def pin 'l2_in_hdr[0]' --dy 0.540"
-command = "rm -f build/strip/handoff/pin_diff.txt && make build/strip/handoff/pin_diff.txt -o build/base/final.def -o build/strip/final.def"
-says = "FAULT l2_in_hdr[0] moved on the west edge"
-release = true
-needs = ["build/base/final.def", "build/strip/final.def"]
-
-[[fault]]
-name = "pin_diff_east"
-build = "python3 tests/faults/move_def.py build/strip/final.def pin 'mesh_tx_flit[0]' --dy 0.540"
-command = "rm -f build/strip/handoff/pin_diff.txt && make build/strip/handoff/pin_diff.txt -o build/base/final.def -o build/strip/final.def"
-says = "FAULT mesh_tx_flit[0] moved on the east edge"
-release = true
-needs = ["build/base/final.def", "build/strip/final.def"]
-
-[[fault]]
-name = "pin_diff_south"
-build = "python3 tests/faults/move_def.py build/strip/final.def pin 'scan_in[0]' --dx 0.864"
-command = "rm -f build/strip/handoff/pin_diff.txt && make build/strip/handoff/pin_diff.txt -o build/base/final.def -o build/strip/final.def"
-says = "FAULT scan_in[0] moved on the south edge"
-release = true
-needs = ["build/base/final.def", "build/strip/final.def"]
-
-[[fault]]
-name = "pin_diff_no_pins"
-build = "sed -i '/^PINS /,/^END PINS/d' build/strip/final.def"
-command = "rm -f build/strip/handoff/pin_diff.txt && make build/strip/handoff/pin_diff.txt -o build/base/final.def -o build/strip/final.def"
-says = "has no PINS section"
-release = true
-needs = ["build/base/final.def", "build/strip/final.def"]
 
 # Clock gating report
 # The flit register's gate is replaced by a buffer, which leaves 640

@@ -12,8 +12,13 @@ both. The release run is ``make signoff SIGNOFF_ARGS=--release`` on a clean
 clone of the release commit: it rebuilds both outlines from the RTL and
 applies the release bars, which also plant a fault for each of the
 project's own checks and expect it to fail, and compare the main figures
-with ``runs/signoff.csv``. Its record is
-``runs/2026-12-20-release-signoff.rst``.
+with ``runs/signoff.csv``. It ran on commit ``93c10ba``. The strip passed
+with all 25 faults caught. The base's five faults that need the strip's
+layout could not run before the strip was built, so commit ``d14313b``
+moved them to the strip's configuration, and the base's sign-off run,
+repeated on the same clone and build, passed with 20 of 20 caught. Both
+layouts equal those of run ``2026-12-20-outline-closure``, and so do the
+checksums below. The record is ``runs/2026-12-20-release-signoff.rst``.
 
 Closed
 ------
@@ -75,7 +80,7 @@ functional SDC, each headed with its generator and the commit of the
 layout's inputs (``30f76ae``). ``make handoff`` builds these and the binary
 views into ``build/OUTLINE/handoff``: the GDS, the netlist and the SPEF at
 each corner, whose SHA-256 are below, as built at eight threads from the
-layouts of commit ``02d5ca0``. The release run compares its own with them.
+layouts of commit ``02d5ca0``. The release run built the same files.
 
 ======= ================ ================================================================
 Outline File             SHA-256

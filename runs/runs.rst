@@ -30,6 +30,8 @@ Date       Outline Stage              WNS (ps)  TNS   Hold     Overflow  DRC   C
 2026-12-20 base    global route, r14  +22.4     0     n/a      26        n/a   n/a        ``2026-12-20-outline-closure.rst``
 2026-12-20 base    whole sign-off     +48.4     0     +11.5    0         0     4,526.6    ``2026-12-20-outline-closure.rst``
 2026-12-20 strip   whole sign-off     +91.3     0     +11.5    0         0     4,563.4    ``2026-12-20-outline-closure.rst``
+2026-12-20 base    release sign-off   +48.4     0     +11.5    0         0     4,526.6    ``2026-12-20-release-signoff.rst``
+2026-12-20 strip   release sign-off   +91.3     0     +11.5    0         0     4,563.4    ``2026-12-20-release-signoff.rst``
 ========== ======= ================== ========= ===== ======== ========= ===== ========== ======================================
 
 Placement slack is at SS with ideal clocks, scan flops, clock gates,

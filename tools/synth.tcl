@@ -37,7 +37,14 @@ read_rtl -top $env(SYNTH_TOP) {*}$parameters {*}$env(SYNTH_FILES)
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
 # Build the netlist and the stages that guide the equivalence proof
-synthesize -stages $out/stages
+# A change made after the layout follows the operators and polarities of
+# the frozen design's run, so that its netlist can be proved against that
+# layout.
+set like {}
+if {[info exists env(SYNTH_LIKE)] && $env(SYNTH_LIKE) ne ""} {
+    set like [list -like $env(SYNTH_LIKE)]
+}
+synthesize -stages $out/stages {*}$like
 
 # Write reports
 report_results > $out/results.txt
@@ -46,6 +53,7 @@ report_estimate -path_count 4 > $out/estimate.txt
 report_checks -path_count 20 > $out/paths.txt
 report_self_check > $out/self_check.txt
 write_register_record $out/registers.tsv
+report_choices > $out/choices.txt
 
 # Write the netlist
 write_netlist $out/dme.v

@@ -31,6 +31,11 @@ define GATE_RECIPE
 	@touch $@
 endef
 
+# Detailed routing of the metal-only change
+# Antennas are cured by metal bridges alone and without timing, because the
+# router would otherwise cure them with repeater cells.
+CHANGE_ROUTE_ARGS = -bridge_antennas -no_timing
+
 # Pictures
 # The router cannot draw, so pictures come from the open tool.
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads $(THREADS) -no_splash -exit
@@ -40,18 +45,19 @@ SIM_RUN = $(POPPY) sim
 SIM_VERILATE = $(POPPY) verilate --build-jobs $(THREADS)
 
 # Synthesis
-# Writes $(SYNTH_DIR)/run/dme.v, with the reports and the stages that guide
-# the equivalence proof beside it.
+# Writes $(1)/run/dme.v from the RTL files $(2), with the reports and the
+# stages that guide the equivalence proof beside it. $(3), if given, is the
+# choices file of an earlier run for the new run to follow.
 define SYNTH_RECIPE
-	@echo "synthesis: $(TOP) with ENTRIES=$(ENTRIES), $(THREADS) threads, log in $(SYNTH_DIR)/run/synth.log"
-	@rm -rf $(SYNTH_DIR)/run && mkdir -p $(SYNTH_DIR)/run
-	@SYNTH_DIR=$(SYNTH_DIR)/run THREADS=$(THREADS) SYNTH_TOP=$(TOP) \
-	SYNTH_PARAMETERS="ENTRIES=$(ENTRIES)" SYNTH_FILES="$(RTL_FILES)" \
+	@echo "synthesis: $(TOP) with ENTRIES=$(ENTRIES), $(THREADS) threads, log in $(1)/run/synth.log"
+	@rm -rf $(1)/run && mkdir -p $(1)/run
+	@SYNTH_DIR=$(1)/run THREADS=$(THREADS) SYNTH_TOP=$(TOP) \
+	SYNTH_PARAMETERS="ENTRIES=$(ENTRIES)" SYNTH_FILES="$(2)" \
 	SYNTH_SDC=$(FUNC_SDC) SYNTH_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" \
-	SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" DONT_USE_CELLS="$(DONT_USE_CELLS)" \
-	$(GATESYN) --run-record $(SYNTH_DIR)/run/run.json tools/synth.tcl > $(SYNTH_DIR)/run/synth.log 2>&1 \
-	  || { tail -20 $(SYNTH_DIR)/run/synth.log; exit 1; }
-	@grep -E "FLOW-04[0126]|PROOF-001" $(SYNTH_DIR)/run/synth.log
+	SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" DONT_USE_CELLS="$(DONT_USE_CELLS)" SYNTH_LIKE="$(3)" \
+	$(GATESYN) --run-record $(1)/run/run.json tools/synth.tcl > $(1)/run/synth.log 2>&1 \
+	  || { tail -20 $(1)/run/synth.log; exit 1; }
+	@grep -E "FLOW-04[0126]|PROOF-001" $(1)/run/synth.log
 endef
 
 # Layout database to DEF or Verilog

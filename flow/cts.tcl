@@ -24,6 +24,7 @@ set_max_transition -clock_path $clock_net_max_slew [all_clocks]
 # branches and balances them with the flops, whereas hanging the pins on
 # finished leaves afterwards overloads those leaves with 50 fF each.
 estimate_parasitics -placement
+hold_spare_flops 0
 clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew
 
 # Give a clock a buffer where the builder left it without a tree
@@ -33,6 +34,7 @@ source $flow_dir/clock_nets.tcl
 # Links between flops of different leaves or clock gates see up to 120 ps
 # of skew in shift, and took most of the hold repair of the chains.
 source $flow_dir/scan_order.tcl
+hold_spare_flops 1
 
 # Time both modes on the tree
 source $flow_dir/modes.tcl

@@ -20,8 +20,12 @@ global_placement -timing_driven -routability_driven -density $place_density \
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 
+# Place the spare cell groups among the registers
+source $flow_dir/spares.tcl
+
 # Stitch the scan chains by location
 source $flow_dir/scan_stitch.tcl
+hold_spare_flops 1
 global_connect
 source $flow_dir/supply_check.tcl
 

@@ -6,7 +6,7 @@
 
 .SECONDEXPANSION:
 
-layout_env = LAYOUT_VARIANT=$(1) LAYOUT_DIR=$(BUILD)/$(1) THREADS=$(THREADS) \
+layout_env = LAYOUT_VARIANT=$(firstword $(subst /, ,$(1))) LAYOUT_DIR=$(BUILD)/$(1) THREADS=$(THREADS) \
 	NETLIST=$(SYNTH_NETLIST) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
 	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" \
 	SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" TYPICAL_LIBS="$(TYPICAL_LIBS)" \
@@ -15,7 +15,7 @@ layout_env = LAYOUT_VARIANT=$(1) LAYOUT_DIR=$(BUILD)/$(1) THREADS=$(THREADS) \
 FLOORPLAN_SCRIPTS = flow/settings.tcl flow/outline.tcl flow/floorplan.tcl flow/tracks.tcl flow/macros.tcl \
 	flow/grid.tcl flow/pins.tcl flow/scan_swap.tcl
 GPLACE_SCRIPTS = flow/settings.tcl flow/outline.tcl flow/gplace.tcl flow/parasitics.tcl flow/routing.tcl \
-	flow/scan_stitch.tcl flow/supply_check.tcl
+	flow/scan_stitch.tcl flow/spares.tcl flow/supply_check.tcl
 DPLACE_SCRIPTS = flow/settings.tcl flow/outline.tcl flow/dplace.tcl flow/parasitics.tcl flow/routing.tcl \
 	flow/supply_check.tcl flow/congestion.tcl flow/congestion_map.tcl flow/port_buffers.tcl
 TIMING_SCRIPTS = flow/settings.tcl flow/outline.tcl flow/corners.tcl flow/modes.tcl flow/parasitics.tcl \
@@ -25,6 +25,7 @@ GROUTE_SCRIPTS = $(TIMING_SCRIPTS) flow/groute.tcl flow/congestion.tcl flow/cong
 ROUTE_SCRIPTS = $(TIMING_SCRIPTS) flow/route.tcl flow/pin_access.tcl flow/route_check.tcl
 ECO_SCRIPTS = $(TIMING_SCRIPTS) flow/eco.tcl flow/pin_access.tcl flow/route_check.tcl flow/clock_report.tcl \
 	flow/port_buffers.tcl
+CHANGE_SCRIPTS = $(TIMING_SCRIPTS) flow/change.tcl flow/pin_access.tcl flow/route_check.tcl
 HANDOFF_SCRIPTS = flow/settings.tcl flow/outline.tcl flow/handoff.tcl flow/corners.tcl flow/modes.tcl
 
 # Run one stage script of an outline
@@ -75,6 +76,20 @@ $(BUILD)/%/final.odb $(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.rp
 	$(call LAYOUT_STAGE,eco)
 	@grep -h "^route check\|^timing:.*WNS\|^clocks: worst\|without a buffer" $(BUILD)/$*/eco.log
 
+# Metal-only change on the final layout
+# Only spare cells serve it, and only their wires and those of the nets
+# that they join change. The result stands in $(BUILD)/OUTLINE/eco, where
+# the GDS, the views and the checks find it as they find a final layout.
+$(BUILD)/%/eco/final.odb $(BUILD)/%/eco/final.def $(BUILD)/%/eco/final.v $(BUILD)/%/eco/spares_used.txt \
+		$(BUILD)/%/eco/scan_chains.txt: $(BUILD)/%/final.odb $$(FUNC_SDC) $$(SHIFT_SDC) $(CHANGE_SCRIPTS)
+	@mkdir -p $(BUILD)/$*/eco
+	@echo "layout: change of $*"
+	@start=$$SECONDS; \
+	CHANGE_ROUTE_ARGS="$(CHANGE_ROUTE_ARGS)" $(call layout_env,$*) $(PNR_RUN) flow/change.tcl > $(BUILD)/$*/change.log 2>&1 \
+	  || { tail -20 $(BUILD)/$*/change.log; exit 1; }; \
+	echo "layout: change of $* took $$((SECONDS - start)) s"
+	@grep -h "^change: .*spares used\|^route check\|^timing:.*WNS" $(BUILD)/$*/change.log
+
 # GDS of the final DEF
 # KLayout merges the kit's cell layouts into the routed DEF with the
 # platform's layer map. The register files have no layout and stay black
@@ -102,7 +117,7 @@ HANDOFF_CORNERS = SS TT FF
 # The last commit that changed an input of the layout, so that committing
 # the views leaves their header alone. Uncommitted changes to the inputs
 # are named as well. The stamp is rewritten only when this changes.
-VIEW_INPUTS = rtl constraints flow tools design.json Makefile
+VIEW_INPUTS = rtl eco constraints flow tools design.json Makefile
 VIEW_COMMIT := $(shell git log -1 --abbrev=12 --format=%h -- $(VIEW_INPUTS) 2> /dev/null)$(if \
 	$(shell git status --porcelain -- $(VIEW_INPUTS) 2> /dev/null), with uncommitted changes)
 
@@ -122,7 +137,8 @@ define VIEW_HEADER
 	@view=$(1); case $$view in *.lib) open='/*'; close=' */';; *) open='#'; close='';; esac; \
 	case "$$(head -n 1 $$view)" in "$$open"*"$$close") ;; \
 	  *) echo "handoff: $$view does not start with a comment line"; exit 1;; esac; \
-	{ for line in "Dewberry-DME hand-off view $(notdir $(1)), $* outline" "Made by make handoff VARIANT=$*, $(2)" \
+	{ for line in "Dewberry-DME hand-off view $(notdir $(1)), $(firstword $(subst /, ,$*)) outline$(if $(findstring /eco,$*), after the metal-only change)" \
+	    "Made by make handoff VARIANT=$(firstword $(subst /, ,$*))$(if $(findstring /eco,$*), ECO=1), $(2)" \
 	    "From the layout's inputs at commit $$(cat $(BUILD)/$*/handoff/commit.txt)" $(3); do \
 	    echo "$$open $$line$$close"; done; tail -n +2 $$view; } > $$view.new && mv $$view.new $$view
 endef
@@ -159,6 +175,10 @@ $(BUILD)/strip/handoff/pin_diff.txt: $(BUILD)/base/final.def $(BUILD)/strip/fina
 	@mkdir -p $(@D)
 	python3 flow/pin_diff.py $(BUILD)/base/final.def $(BUILD)/strip/final.def --output $@
 
+$(BUILD)/strip/eco/handoff/pin_diff.txt: $(BUILD)/base/eco/final.def $(BUILD)/strip/eco/final.def flow/pin_diff.py
+	@mkdir -p $(@D)
+	python3 flow/pin_diff.py $(BUILD)/base/eco/final.def $(BUILD)/strip/eco/final.def --output $@
+
 # Picture of the placed design
 # Cells take the colour of their unit, and the log repeats the legend.
 $(BUILD)/%/layout.png: $(BUILD)/%/placed.def flow/picture.tcl flow/settings.tcl flow/outline.tcl
@@ -188,18 +208,19 @@ $(BUILD)/strip/pin_diff.txt: $(BUILD)/base/placed.def $(BUILD)/strip/placed.def 
 # and again, in their final order, after the clock tree.
 CHAIN_LISTING = $(if $(filter gplace placed,$(EARLY_STAGE)),gplace_chains.txt,scan_chains.txt)
 
-check-floorplan: $$(BUILD)/$$(VARIANT)/$$(EARLY_STAGE).def $$(BUILD)/$$(VARIANT)/$$(CHAIN_LISTING) \
+CHECK_DIR = $(if $(filter final,$(EARLY_STAGE)),$(FINAL_DIR),$(BUILD)/$(VARIANT))
+
+check-floorplan: $$(CHECK_DIR)/$$(EARLY_STAGE).def $$(CHECK_DIR)/$$(CHAIN_LISTING) \
 		scripts/check_floorplan.tcl scripts/power_sources.py flow/settings.tcl flow/outline.tcl
-	@$(call layout_env,$(VARIANT)) CHECK_DEF=$< CHECK_STAGE=$(EARLY_STAGE) CHECK_CHAINS=$(BUILD)/$(VARIANT)/$(CHAIN_LISTING) $(OPENROAD) -threads $(THREADS) -no_splash -exit \
+	@$(call layout_env,$(VARIANT)) CHECK_DEF=$< CHECK_STAGE=$(EARLY_STAGE) CHECK_CHAINS=$(CHECK_DIR)/$(CHAIN_LISTING) $(OPENROAD) -threads $(THREADS) -no_splash -exit \
 	  scripts/check_floorplan.tcl 2>&1 | grep -v "^\[INFO"
 	@$(PYTHON) scripts/power_sources.py --check
 
 # The final layout of one outline, and its hand-off views
-final: $(BUILD)/$(VARIANT)/final.def $(BUILD)/$(VARIANT)/final.v $(BUILD)/$(VARIANT)/final.gds \
-	$(BUILD)/$(VARIANT)/final.png
+final: $(FINAL_DIR)/final.def $(FINAL_DIR)/final.v $(FINAL_DIR)/final.gds $(FINAL_DIR)/final.png
 
-handoff: final $(addprefix $(BUILD)/$(VARIANT)/handoff/,dme.sdc dme.lef dme_SS.lib dme_TT.lib dme_FF.lib dme.gds) \
-	$(if $(filter strip,$(VARIANT)),$(BUILD)/strip/handoff/pin_diff.txt)
+handoff: final $(addprefix $(FINAL_DIR)/handoff/,dme.sdc dme.lef dme_SS.lib dme_TT.lib dme_FF.lib dme.gds) \
+	$(if $(filter strip,$(VARIANT)),$(FINAL_DIR)/handoff/pin_diff.txt)
 
 # Copy the text views of one outline into views/ for a commit
 # Views built from uncommitted inputs are refused, because a clean clone of
@@ -207,13 +228,14 @@ handoff: final $(addprefix $(BUILD)/$(VARIANT)/handoff/,dme.sdc dme.lef dme_SS.l
 COMMITTED_VIEWS = dme.lef dme_SS.lib dme_TT.lib dme_FF.lib dme.sdc
 
 views: handoff
-	@if grep -q "uncommitted" $(BUILD)/$(VARIANT)/handoff/commit.txt; then \
+	@test "$(ECO)" = 1 || { echo "views: the release ships the layouts after the change, so run make views ECO=1"; exit 1; }
+	@if grep -q "uncommitted" $(FINAL_DIR)/handoff/commit.txt; then \
 	  echo "views: $(VARIANT) was built from uncommitted inputs, so commit them and run make views again"; \
 	  exit 1; \
 	fi
 	@mkdir -p views/$(VARIANT)
-	@cp $(addprefix $(BUILD)/$(VARIANT)/handoff/,$(COMMITTED_VIEWS)) views/$(VARIANT)/
-	@echo "views: copied $(COMMITTED_VIEWS) of $(VARIANT) from commit $$(cat $(BUILD)/$(VARIANT)/handoff/commit.txt)"
+	@cp $(addprefix $(FINAL_DIR)/handoff/,$(COMMITTED_VIEWS)) views/$(VARIANT)/
+	@echo "views: copied $(COMMITTED_VIEWS) of $(LAYOUT_NAME) from commit $$(cat $(FINAL_DIR)/handoff/commit.txt)"
 
 .PHONY: views
 

@@ -46,6 +46,7 @@ set colours {
     u_regs    {12 #FFC0CB pink}
     clock     {13 #C08050 brown}
     repair    {11 #40B0B0 teal}
+    spares    {10 #BFFF00 lime}
     shared    {- #C0C0F0 lavender}
     physical  {- #A0A0A0 grey}
     fill      {- #707070 "dark grey"}
@@ -53,6 +54,7 @@ set colours {
 set legend_text {
     clock     "clock tree"
     repair    "repair, no single unit"
+    spares    "spare and tie cells"
     shared    "logic, no single unit"
     physical  "taps and end caps"
     fill      "fill, not drawn"
@@ -76,6 +78,8 @@ foreach inst [$block getInsts] {
         dict set group_of $name fill
     } elseif {$type in {CORE_WELLTAP CORE_ANTENNACELL} || [string match ENDCAP* $type]} {
         dict set group_of $name physical
+    } elseif {[string match spare_g* $name]} {
+        dict set group_of $name spares
     } elseif {[regexp {^([^.]+)\.} $name -> top_name]} {
         dict set group_of $name [expr {$top_name in $units ? $top_name : "shared"}]
     } else {
@@ -226,6 +230,21 @@ proc draw_picture {} {
             gui::add_label [expr {([$box xMin] + [$box xMax]) / 2 / $microns}] \
                 [expr {([$box yMin] + [$box yMax]) / 2 / $microns}] $label center white 12
         }
+    }
+
+    # Mark the spares that the metal-only change uses
+    set used_file [file join [file dirname $picture] spares_used.txt]
+    if {$with_text && [file exists $used_file]} {
+        set handle [open $used_file]
+        foreach line [split [read $handle] "\n"] {
+            set name [lindex $line 0]
+            if {$name eq "" || [string index $name 0] eq "#"} {
+                continue
+            }
+            set box [[$block findInst $name] getBBox]
+            gui::add_label [expr {[$box xMax] / $microns}] [expr {[$box yMax] / $microns}] "used" "bottom left" white 10
+        }
+        close $handle
     }
 
     # Write the legend beside the die

@@ -158,6 +158,43 @@ set place_density 0.45
 set place_padding 1
 set port_buffer BUFx2_ASAP7_75t_L
 
+# Spare cells
+# Each group holds what a small metal-only change needs. The kit has no
+# two-input mux, so an AND-OR gate and an inverter stand in for one. The
+# groups follow the registers after global placement, and their number is
+# the larger of what keeps every register within the reach of a group's
+# centre and what makes the spares the given share of the cells. The reach
+# is 18 um, which keeps registers within 20 um of a group's nearest cell.
+# Repair and the clock tree add about a fifth to the cells counted at
+# global placement, so 2.4% of those is 2% of the final cells.
+set spare_gates {
+    INVx2_ASAP7_75t_L inv 2
+    BUFx2_ASAP7_75t_L buf 2
+    NAND2x1_ASAP7_75t_L nand2 2
+    NOR2x1_ASAP7_75t_L nor2 2
+    AO21x1_ASAP7_75t_L ao21 1
+    AO22x1_ASAP7_75t_L ao22 1
+    OA21x2_ASAP7_75t_L oa21 1
+    OA22x2_ASAP7_75t_L oa22 1
+}
+set spare_flop SDFHx1_ASAP7_75t_L
+set spare_flops_per_group 2
+set spare_fclk_flops 2
+set spare_tie TIELOx1_ASAP7_75t_L
+set spare_reach 18.0
+set spare_share 0.024
+
+# Hold the spare flops against repair, or free them
+# The tree builder stops on a flop that may not be touched, and the chains
+# are stitched and ordered through the flops' pins, so those steps free them.
+proc hold_spare_flops {state} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match spare_g*_flop* [$inst getName]]} {
+            $inst setDoNotTouch $state
+        }
+    }
+}
+
 # Clock tree
 # Port registers must sit within 30 ps of the mean clock arrival at every
 # corner, and the skew limit leaves room for routing within that. Clock

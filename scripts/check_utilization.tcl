@@ -30,9 +30,11 @@ if {[catch {
 puts "utilization: $def_file against the $variant settings"
 
 # Sum the areas by kind
-# Cells, taps and macros count. Fill and other spacers do not.
-set areas [dict create cells 0.0 taps 0.0 macros 0.0 fill 0.0]
-set counts [dict create cells 0 taps 0 macros 0 fill 0]
+# Cells, spare cells with their tie cells, taps and macros count. Fill and
+# other spacers do not.
+set kinds {cells spares taps macros fill}
+set areas [dict create cells 0.0 spares 0.0 taps 0.0 macros 0.0 fill 0.0]
+set counts [dict create cells 0 spares 0 taps 0 macros 0 fill 0]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set type [$master getType]
@@ -43,6 +45,8 @@ foreach inst [$block getInsts] {
         set kind taps
     } elseif {$type eq "CORE_SPACER" || [string match FILLER* [$master getName]]} {
         set kind fill
+    } elseif {[string match spare_g* [$inst getName]]} {
+        set kind spares
     } else {
         set kind cells
     }
@@ -58,7 +62,7 @@ if {$core_area <= 0} {
     puts "utilization: FAIL, the layout has no core area"
     exit 1
 }
-set used [expr {[dict get $areas cells] + [dict get $areas taps] + [dict get $areas macros]}]
+set used [expr {[dict get $areas cells] + [dict get $areas spares] + [dict get $areas taps] + [dict get $areas macros]}]
 set utilization [expr {100.0 * $used / $core_area}]
 
 # Derive the target of this outline
@@ -88,12 +92,12 @@ puts $out "Layout: $def_file"
 puts $out [format "Core: %.3f x %.3f um, %.1f um2" $core_width $core_height $core_area]
 puts $out ""
 puts $out [format "%-8s %7s %10s %7s" Kind Count "Area (um2)" Share]
-foreach kind {cells taps macros fill} {
+foreach kind $kinds {
     set area [dict get $areas $kind]
     puts $out [format "%-8s %7d %10.1f %6.1f%%" $kind [dict get $counts $kind] $area [expr {100.0 * $area / $core_area}]]
 }
 puts $out ""
-puts $out [format "Utilization (cells, taps and macros over the core): %.1f%%" $utilization]
+puts $out [format "Utilization (cells, spares, taps and macros over the core): %.1f%%" $utilization]
 puts $out [format "Target: %.1f%%, within %.1f points" $target $tolerance]
 if {$ok} {
     set summary [format "utilization %s: PASS, %.1f%% of the core, target %.1f%% within %.1f points" \
@@ -105,7 +109,7 @@ puts $out ""
 puts $out $summary
 close $out
 
-foreach kind {cells taps macros fill} {
+foreach kind $kinds {
     puts [format "utilization: %-6s %6d, %8.1f um2" $kind [dict get $counts $kind] [dict get $areas $kind]]
 }
 puts $summary

@@ -10,13 +10,12 @@ VVP ?= vvp
 # Each check judges the final layout of the outline that VARIANT names and
 # ends its report with a one-line summary. The checks rebuild nothing, so a
 # missing layout fails them. The layout settings come from flow/layout.mk.
-CHECKS_DIR = $(BUILD)/checks/$(VARIANT)
-CHECK_NAMES = scan vt-mix clocks utilization views
-CHECK_REPORTS = scan vt_mix clocks utilization views/views
-FINAL_DIR = $(BUILD)/$(VARIANT)
-SIGNOFF_PARASITICS = $(BUILD)/signoff/dme-$(VARIANT)/parasitics
+CHECKS_DIR = $(BUILD)/checks/$(LAYOUT_NAME)
+CHECK_NAMES = scan vt-mix clocks utilization spares views
+CHECK_REPORTS = scan vt_mix clocks utilization spares views/views
+SIGNOFF_PARASITICS = $(BUILD)/signoff/dme-$(LAYOUT_NAME)/parasitics
 
-.PHONY: checks check-scan check-vt-mix check-clocks check-utilization
+.PHONY: checks check-scan check-vt-mix check-clocks check-utilization check-spares
 
 # Run every check of the outline
 # Each check runs even after another has failed, and the summaries close
@@ -66,12 +65,21 @@ check-utilization:
 	  > $(CHECKS_DIR)/utilization.log 2>&1; \
 	status=$$?; grep "^utilization" $(CHECKS_DIR)/utilization.log; exit $$status
 
+# Spare cells
+# Lists every spare with its state. Before the change no spare may drive a
+# net beyond the scan chains, and after it only those that the change lists.
+check-spares:
+	@mkdir -p $(CHECKS_DIR)
+	@rm -f $(CHECKS_DIR)/spares.rpt
+	@$(PYTHON) scripts/spare_report.py --outline $(LAYOUT_NAME) --def $(FINAL_DIR)/final.def \
+	  $(if $(filter 1,$(ECO)),--used $(FINAL_DIR)/spares_used.txt) --output $(CHECKS_DIR)/spares.rpt
+
 # Reports
 # Each report reads the final layout of the outline that VARIANT names,
 # rebuilds nothing and ends with a one-line summary, so a missing layout
 # fails it. OpenROAD cannot read the router's databases, which have a newer
 # schema, so the repair report reads the final DEF.
-REPORTS_DIR = $(BUILD)/reports/$(VARIANT)
+REPORTS_DIR = $(BUILD)/reports/$(LAYOUT_NAME)
 CLOCK_GATING_REPORT = $(PYTHON) scripts/clock_gating.py --outline $(VARIANT) \
 	--liberty $(TYPICAL_LIBS) $(MACRO_LIBS) --top $(TOP) --sdc $(FUNC_SDC)
 REPAIRS_REPORT = $(OPENROAD) -threads $(THREADS) -no_splash -exit scripts/repair_classes.tcl

@@ -31,7 +31,7 @@ def outline():
 
 
 # Print the crossings of the chip's M9 grid with the block's M8 straps as
-# the [power] sources lines of signoff/dme.toml, or with --check compare
+# the [power] sources lines of signoff/dme-common.toml, or with --check compare
 # them with that file.
 def main():
     text = (ROOT / "flow" / "settings.tcl").read_text()
@@ -59,12 +59,12 @@ def main():
         lines.append(f"sources.{net} = [{', '.join(points)}]")
 
     if "--check" in sys.argv:
-        config = (ROOT / "signoff" / "dme.toml").read_text()
+        config = (ROOT / "signoff" / "dme-common.toml").read_text()
         missing = [line.split(" =")[0] for line in lines if line not in config.splitlines()]
         if missing:
-            print(f"power sources: {', '.join(missing)} differ from signoff/dme.toml")
+            print(f"power sources: {', '.join(missing)} differ from signoff/dme-common.toml")
             return 1
-        print(f"power sources: signoff/dme.toml matches, {pairs} strap pairs")
+        print(f"power sources: signoff/dme-common.toml matches, {pairs} strap pairs")
         return 0
     print("\n".join(lines))
     return 0

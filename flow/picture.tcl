@@ -194,7 +194,7 @@ puts "picture: the unit search reached the flat cells in $steps steps"
 # Draw the picture
 # Highlights need the viewer's window, so the drawing runs inside it.
 proc draw_picture {} {
-    global block variant stage picture resolution with_text units colours legend_text group_of macros
+    global block variant stage picture resolution with_text units colours legend_text group_of macros layout_dir
 
     # Collect the groups
     set members [dict create]
@@ -260,6 +260,9 @@ proc draw_picture {} {
     set line [expr {18 * $resolution}]
     if {$with_text} {
         set state [expr {$stage eq "placed" ? "placed" : "routed"}]
+        if {[file tail $layout_dir] eq "eco"} {
+            append state ", after the metal-only change"
+        }
         gui::add_label $x $y "dme, $variant outline, $state" "top left" white 14
         set y [expr {$y - 2 * $line}]
     }

@@ -445,7 +445,7 @@ proc source_of {iterm} {
             return ""
         }
         set cell [$driver getInst]
-        if {![regexp {^(BUF|HB|INV)} [[$cell getMaster] getName]]} {
+        if {![regexp {^(BUF|HB|INV|CKINV)} [[$cell getMaster] getName]]} {
             return "[$cell getName]/[[$driver getMTerm] getName]"
         }
         set net [[$cell findITerm A] getNet]

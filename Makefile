@@ -180,9 +180,10 @@ bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) -D variant=$(VARIANT) --only lock,design,bench,mutants,coverage \
 	  --out $(BUILD)/signoff/bench
 
+# The change's configuration also plants its mutants of the new logic.
 eco-bench: eco-source
-	$(SIGNOFF) run signoff/dme-eco.toml -j $(THREADS) -D variant=$(VARIANT) --only lock,design,bench,mutants,coverage \
-	  --out $(BUILD)/signoff/eco-bench
+	$(SIGNOFF) run signoff/dme-eco.toml -j $(THREADS) -D variant=$(VARIANT) \
+	  --only lock,design,bench,mutants,coverage,faults --out $(BUILD)/signoff/eco-bench
 
 EARLY_STAGE ?= placed
 early: $(LAYOUT_DIR)/$(EARLY_STAGE).def

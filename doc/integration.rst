@@ -43,7 +43,8 @@ and ``build/strip/handoff``, and ``make signoff`` builds both.
    * - ``dme.v``
      - Netlist of the routed block, with scan stitched.
    * - ``dme_SS.spef``, ``dme_TT.spef``, ``dme_FF.spef``
-     - Parasitics of the routed block at each corner.
+     - Parasitics of the routed block, one file for each corner's model,
+       all with the same RC (see `Parasitics`_).
    * - ``dme.sdc``, ``dme_shift.sdc``
      - Constraints of the ``func`` and ``shift`` modes.
    * - ``pin_diff.txt``
@@ -450,6 +451,21 @@ Timing at the chip
 The block is hardened flat as one level, so no timing across a hierarchy
 inside it arises. At the chip, time the block with its timing models, or
 flat with ``dme.v`` and the SPEF of the matching corner.
+
+Parasitics
+~~~~~~~~~~
+
+The three SPEF files carry the same parasitics. The kit has one set of
+extraction rules, with a single RC model and no minimum or maximum corner,
+and each corner's session extracts with it, as the sign-off command does
+for its own SS, TT and FF timing. The files differ only in the last digit
+of a few values and in the order of some nodes, from extraction in separate
+sessions. Two of them can even be byte for byte equal, as the strip's SS
+and TT files of release 1.0 were. Do not take them for corner-specific RC.
+Every timing model, and every slack in this document, assumes this one
+nominal RC at SS, TT and FF alike, with the cells of each corner's library
+and the 5% derate of the sign-off. Add your own RC corners at the chip if
+its method asks for them.
 
 The clock-to-output arcs of the timing models carry no derate for on-chip
 variation, while their setup and hold arcs carry the block's own. Apply the

@@ -604,7 +604,7 @@ the table does not list read as zero and ignore writes.
 Offset Name              Type  Contents
 ====== ================= ===== ===============================================
 0x00   CTRL              RW    Bit 0 DEMOTE_EN, bit 1 UE_IRQ_EN, bit 2
-                               CE_IRQ_EN. Reset 0.
+                               CE_IRQ_EN, bit 3 PROT_IRQ_EN. Reset 0.
 0x04   THROTTLE          RW    Bits 7:0 GAP. Reset 0.
 0x08   STATUS            RO    Bits 5:0 live entries, bits 25:16 hints in the
                                intake queue.
@@ -634,8 +634,31 @@ that carries out the access. Writing 1 to a sticky bit clears it, and an
 event in the same cycle sets it again.
 
 ``irq`` is high while (``ECC_STATUS.UE`` and ``CTRL.UE_IRQ_EN``) or
-(``ECC_STATUS.CE`` and ``CTRL.CE_IRQ_EN``). It is synchronized to ``fclk``,
-so it follows a change within four ``fclk`` cycles.
+(``ECC_STATUS.CE`` and ``CTRL.CE_IRQ_EN``) or ((``PROT_ERR.ANSWER`` or
+``PROT_ERR.ACK``) and ``CTRL.PROT_IRQ_EN``), so a protocol error of a
+neighbor reaches software without polling. The three terms are combined in
+one core-domain register, which follows the sticky bits and the enables one
+``clk`` cycle later and is synchronized to ``fclk`` through two flip-flops
+and registered again at the pin. So ``irq`` follows a change of any of
+these bits within four ``fclk`` cycles of the ``clk`` edge that makes the
+change: one ``clk`` cycle, at most one ``fclk`` cycle to the next ``fclk``
+edge and two more, which is 3.4 ``fclk`` cycles and leaves 1.5 ns for the
+crossing, whose delay is bounded at 1.0 ns. A first synchronizer stage that
+goes metastable and resolves late adds one ``fclk`` cycle, to five.
+
+A write carried out in cycle c changes a register from cycle c+1, and a
+read carried out in cycle c returns the values of cycle c. An answer in
+cycle R that sets ``PROT_ERR.ANSWER`` sets it from cycle R+3, and an
+acknowledgment in cycle K that sets ``PROT_ERR.ACK`` sets it from K+3. So
+such an answer or acknowledgment two cycles before the cycle in which a
+write of 1 to that bit is carried out meets the write in the same cycle:
+the bit stays set, and ``irq``, if ``CTRL.PROT_IRQ_EN`` is 1, stays high
+without a gap. An answer or acknowledgment one cycle earlier is cleared by
+the write.
+
+``CTRL.PROT_IRQ_EN`` and its term of ``irq`` arrive with release 1.1. A
+part built from release 1.0 reads ``CTRL`` bit 3 as zero and ignores writes
+to it.
 
 AHB-Lite behavior
 ~~~~~~~~~~~~~~~~~

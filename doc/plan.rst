@@ -311,6 +311,72 @@ gates' test enable is ``scan_en``. In ``func``, ``scan_en`` and
 ``scan_en`` is left free and timed as a scan port, so that its tree and the
 shift paths through the clock gates are timed and repaired for hold.
 
+Spare cells
+-----------
+
+Spare cells let a late functional change be made in metal alone. They are
+placed in groups after the first global placement, before the chains are
+stitched, and every later stage leaves them alone: they are fixed in place,
+and all but the flops may not be touched by repair. The flops are freed
+only while the clock tree is built and the chains are ordered, since the
+tree builder stops on a flop that may not be touched, and are held again
+after that.
+
+Each group holds 14 spares and one tie cell.
+
+========================== ===== ==============================================
+Cell                       Count Use
+========================== ===== ==============================================
+``INVx2``                  2     inverter, or a mux with an AND-OR gate
+``BUFx2``                  2     buffer, also for hold or a long wire
+``NAND2x1``, ``NOR2x1``    2 + 2 two-input gates
+``AO21x1``, ``AO22x1``     1 + 1 AND-OR
+``OA21x2``, ``OA22x2``     1 + 1 OR-AND, also an AND2 with one input tied
+``SDFHx1``                 2     scan flip-flop, on a ``clk`` leaf
+``TIELOx1``                1     ties every input of the group low
+========================== ===== ==============================================
+
+The kit has no two-input mux, so an AO22 and an inverter stand in for one.
+All cells are LVT. Every input is tied low through the group's tie cell,
+and no output is connected, except that each spare flop is stitched into
+its chain like any other flop, so that a flop taken by a change stays
+scanned. Its clock pin is on the clock net before the tree is built, so
+the tree gives it a leaf of ``clk``. One flop in each of the two groups
+nearest the fabric registers is on ``fclk`` instead, and sits in the
+``fclk`` chain.
+
+The groups follow the registers. Lloyd's k-means over the placed flops,
+from a farthest-point start, puts the group centres where the registers
+are dense, so the tracker and the ingress get more groups than the north
+band. The count is the larger of two figures: the groups needed to keep
+every register within 18 um of a centre, and the groups needed for spares
+of 2.4% of the cells at global placement, which is about 2% of the final
+cells once repair and the clock tree have added theirs. 18 um to the
+centre leaves every register within about 20 um of the nearest spare, a
+wire that a metal-only change can take at 1 GHz without a buffer. The
+cells of a group are put in the free sites nearest the centre, one site
+apart.
+
+=========================================== ============ ============
+Figure                                      Base         Strip
+=========================================== ============ ============
+Groups                                      47           47
+Spare cells                                 658          658
+Tie cells                                   47           47
+Area of spares and ties (um2)               87.0         87.0
+Spare cells in the final cells              1.9%         1.9%
+Worst register distance to a spare (um)     15.1         15.0
+``fclk`` spare flops                        2            2
+=========================================== ============ ============
+
+The spares count in the utilization. ``make check-spares`` lists every
+spare with its place and state, and fails if a spare drives a net (for a
+flop, a net beyond its scan chain), has an input off its tie cell or is no
+longer fixed, unless the change's own list names it. Equivalence drops the
+unused spares as logic that reaches no output, and the spare flops as
+registers that are seen only through the scan chains, which functional
+mode holds still.
+
 Floorplan
 ---------
 
@@ -696,6 +762,16 @@ has a watchdog and ends with ``BENCH PASS`` or ``BENCH FAIL``.
    * - ``registers``
      - Every register's reset value, access type, W1C bits, wrong sizes and
        unlisted offsets.
+   * - ``prot_irq``
+     - ``CTRL.PROT_IRQ_EN``: bit 3 read back and cleared by a core reset,
+       both ``PROT_ERR`` bits set with the enable clear and ``irq`` low, the
+       enable set and cleared with the bits set, each bit alone raising
+       ``irq`` and a write of 1 clearing it, a write of 1 that meets a new
+       error of that bit in the same core cycle or one cycle after it, and
+       the ECC terms left off by bit 3. Each edge of ``irq`` is timed in
+       ``fclk`` cycles from the ``clk`` edge that caused it. The sign-off
+       runs it after ``registers`` in one run (``+test=registers,prot_irq``),
+       since the bench may have twelve runs at most.
    * - ``random`` (three seeds)
      - Mixed traffic of every kind against the reference model.
 
@@ -725,10 +801,39 @@ The testbench is weak in these places, so do not rely on it there.
   gets two is checked in every run.
 * The fabric reset sweep checks that the register ends with the written or
   the old value, and does not report which offsets gave which.
-* In four states the simulator fails the ``ecc`` run (``flit header
-  unknown``) unless unknown initial values are set to 0. The sign-off runs
-  the testbench in two states, and the four-state reset check passes. The
-  cause was not looked into.
+* The egress generation bit has no reset, so that it keeps its value over
+  a core reset. In a four-state simulation it stays unknown from power-up,
+  and every testbench run fails at its first demote (``flit header
+  unknown``), then with ``request of tag N while lower tag 0 was free``,
+  because the unknown acknowledgment compare holds entry 0 in SENT.
+  ``make fourstate`` gives the bit a power-up value from the testbench side
+  only, and all twelve runs pass with 0 and with 1. The sign-off runs the
+  testbench in two states, and the four-state reset check passes.
+
+  In the chip the bit powers up as 0 or 1 and flips as the first core
+  reset ends. Either value is safe, because the block drops only
+  acknowledgments of the other generation, and at power-up the LLC owes
+  this core none: no demote flit has left the block, and the LLC only
+  echoes the generation of a flit that it has received. This holds only if
+  the LLC keeps no outstanding demote of this core across the core's power
+  cycle. If the core powers up again while the LLC runs on, the LLC must
+  first acknowledge the core's last demote flits, as for two close core
+  resets (*Dewberry-DME interface*, What the block expects of its
+  neighbors). Otherwise an old acknowledgment matches the power-up value
+  with a chance of one half, and either retires a new entry of the same
+  tag early or sets ``PROT_ERR.ACK``.
+* The ``prot_irq`` run finds the core cycle that carries out an access
+  from reads that start at a given phase of ``fclk`` against ``clk``, and
+  takes a write that starts at that phase to be carried out in the same
+  cycle, which the interface document does not state. The bench's clocks
+  give only two such phases, so ``irq`` is timed only there, where its
+  edges come 2.45 to 2.85 ``fclk`` cycles after the change, against the
+  bound of four.
+* The sign-off's draw of mutants places none in the logic of the release
+  1.1 change. Four mutants of that logic are planted as faults of the
+  change's sign-off configuration instead (the enable stuck at 0, the
+  enable's reset lost, the read of bit 3 stuck at 0, and the AND of the
+  interrupt term made an OR), and the testbench must fail on each.
 * Two mutants survive that no functional input reaches, by the arguments
   below. They were made by hand and not proved by a tool.
 
@@ -782,8 +887,65 @@ the snoop unit counts the credits that it has given and not seen used and
 adds them back to those owed while ``mesh_stop_ready`` is seen low. All
 twelve runs then pass.
 
+A second change, for release 1.1, adds ``CTRL.PROT_IRQ_EN`` (bit 3) and
+its term of ``irq``, so that a protocol error of a neighbor that sets
+``PROT_ERR`` reaches software without polling (see the Registers section of
+the interface document). A part built from release 1.0 reads ``CTRL`` bit 3
+as zero and ignores writes to it. The ``prot_irq`` run covers the change,
+which is made in metal alone (see `Metal-only change`_).
+
 The outline was frozen with the RTL at 110.268 by 154.440 um, sized from the
 synthesized netlist, and routed to 46.2% against 42%. It was then sized
 again from the routed area (see `Outline and utilization`_), and the
 sign-off configuration holds the base die to 18,651.47 um2
 (``die_area_um2``).
+
+Metal-only change
+-----------------
+
+Release 1.1 adds ``CTRL.PROT_IRQ_EN`` and its term of ``irq`` (see
+*Dewberry-DME interface*, Registers) as a metal-only change. ``rtl/`` and
+``tb/`` keep the frozen design, from which ``make`` builds both outlines
+with their spare cells, the layouts before the change. The change of RTL
+and testbench is ``eco/prot_irq.patch``. ``make eco-source`` applies it to
+a copy in ``build/eco/src``, which ``eco/design.json`` names, and
+``make eco-synth`` synthesizes that copy, following the frozen netlist's
+choice of structure for each operator, so that logic outside the change
+keeps its form and the two can be proved equal.
+
+``flow/change.tcl`` then edits each routed layout (``make ECO=1 final``).
+It finds the nets that it needs by tracing from named registers: the
+synchronized reset, the write enable of ``CTRL`` in both polarities and the
+decode of its address at the data gate of ``CTRL`` bit 2, the read value of
+bit 3 at the data gate of ``read_data[3]``, and the inverted outputs of the
+two ``PROT_ERR`` bits. It stops if the logic there does not have the form
+that it expects. It takes the nearest free spare of each kind and wires
+this logic.
+
+============================= =================== =============================
+Function                      Spare               Inputs
+============================= =================== =============================
+``CTRL`` bit 3                ``SDFHx1``          data below, ``clk`` leaf
+bit 3 and data bit 3          two ``INVx2``       their flops' inverted outputs
+write or hold                 ``AO22x1``          enable and data, enable low
+                                                  and bit 3
+reset                         ``OA21x2``          that, and the reset
+read of bit 3                 ``AO21x1``          decode and bit 3, or the old
+                                                  read value
+either error                  ``NAND2x1``         both inverted ``PROT_ERR``
+                                                  bits
+enabled error                 ``OA22x2``          that, and bit 3
+next ``irq_core``             ``AO21x1``          reset and enabled error, or
+                                                  the old term
+============================= =================== =============================
+
+Nine spares and their wires serve the change, and 21 nets are routed again.
+No cell is added, removed or moved, fill included, and the sign-off's
+frozen check holds the changed layout to the base layers, placement and
+pins of the layout before it. The strip outline's pins are judged against
+the base before the change, and its change against the strip before the
+change, so the two comparisons form a chain. The spare flop stays in its
+scan chain, and ``make check-spares`` with ``ECO=1`` accepts exactly the
+spares that the change lists in ``build/OUTLINE/eco/spares_used.txt``. Every
+new path has hundreds of picoseconds of setup slack at SS and over 30 ps of
+hold slack at FF, so no buffer was needed.

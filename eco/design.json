@@ -62,8 +62,7 @@
       "+test=races",
       "+test=hints",
       "+test=credits",
-      "+test=registers",
-      "+test=prot_irq",
+      "+test=registers,prot_irq",
       "+test=port_reset",
       "+test=random +seed=1",
       "+test=random +seed=2",

@@ -36,3 +36,27 @@ built = "build/$variant/eco/handoff/dme_*.lib"
 committed = "views/$variant/dme.sdc"
 built = "build/$variant/eco/handoff/dme.sdc"
 
+
+# Mutants of the change
+# The sign-off's own draw of mutants places none in the logic that the
+# change adds, so these four are planted in the changed RTL instead, and
+# the testbench must fail on each.
+[[fault]]
+name = "prot_irq_enable_stuck_low"
+build = '''sed -i 's/assign prot_irq_en = control\[3\];/assign prot_irq_en = 1'"'"'b0;/' build/eco/src/rtl/dme_regs.sv && grep -q "prot_irq_en = 1'b0" build/eco/src/rtl/dme_regs.sv'''
+fails = "bench"
+
+[[fault]]
+name = "prot_irq_enable_reset_lost"
+build = '''sed -i "s/control <= 4'd0;/control <= {control[3], 3'd0};/" build/eco/src/rtl/dme_regs.sv && grep -q "control <= {control\[3\]" build/eco/src/rtl/dme_regs.sv'''
+fails = "bench"
+
+[[fault]]
+name = "prot_irq_read_low"
+build = '''sed -i "s/read_value = {28'd0, control};/read_value = {28'd0, 1'b0, control[2:0]};/" build/eco/src/rtl/dme_regs.sv && grep -q "1'b0, control\[2:0\]" build/eco/src/rtl/dme_regs.sv'''
+fails = "bench"
+
+[[fault]]
+name = "prot_irq_term_or"
+build = '''sed -i 's/(prot_answer | prot_ack) & prot_irq_en)/(prot_answer | prot_ack) | prot_irq_en)/' build/eco/src/rtl/dme_regs.sv && grep -q "prot_ack) | prot_irq_en" build/eco/src/rtl/dme_regs.sv'''
+fails = "bench"

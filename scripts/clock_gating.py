@@ -123,6 +123,9 @@ REASONS = [
     ("u_core_reset.stages", "reset synchronizer", "asserts at once, releases after two edges"),
     ("u_fabric_reset.stages", "reset synchronizer", "asserts at once, releases after two edges"),
 
+    # spare cells
+    ("spare_g*_flop*", "spare flop", "not in the RTL, on ungated clk and fclk leaves so that a change can use them"),
+
     # register files
     ("u_staging.g_*.u_rf.u_macro", "register file", "read and write enables act inside the macro"),
     ("u_intake.g_bank.u_rf.u_macro", "register file", "read and write enables act inside the macro"),
@@ -781,6 +784,18 @@ def main():
             if (name, pin) not in reached:
                 continue
             clock, gates = reached[(name, pin)]
+            if name.startswith("spare_g"):
+                counts["(spares)"][(kind, "all")] += 1
+                counts["(spares)"][(kind, "gated")] += bool(gates)
+                entry = ungated.setdefault(("spare_g*_flop*", ""), {"count": 0, "clock": clock, "kind": kind,
+                                                                    "register": None, "names": []})
+                entry["count"] += 1
+                entry["names"].append(name)
+                if gates:
+                    mismatches[("spare_g*_flop*", f"gated by {gates[0] if isinstance(gates, (list, tuple)) else gates}")] += 1
+                if clock != entry["clock"]:
+                    entry["clock"] = "both"
+                continue
             unit = name.split(".", 1)[0] if "." in name else "(top)"
             counts[unit][(kind, "all")] += 1
             counts[unit][(kind, "gated")] += bool(gates)
@@ -827,6 +842,9 @@ def main():
                     problem = f"a register-file clock pin listed as '{reason}'"
             elif reason == "register file":
                 problem = "listed as a register file"
+            elif reason == "spare flop" or register is None:
+                if reason != "spare flop" or not all(name.startswith("spare_g") for name in entry["names"]):
+                    problem = "a register without an RTL register, not listed as a spare flop"
             elif register.enable is not None and reason != "load enable without a gate":
                 problem = f"listed as '{reason}', but the RTL loads it only on {register.enable}"
             elif register.enable is None and reason == "load enable without a gate":

@@ -635,6 +635,7 @@ set prefixes {
     input "port buffers" output "port buffers"
     clkbuf "clock tree" clkload "clock tree"
     scan_out_buffer "scan chains"
+    spare "spare and tie cells"
 }
 set other_inserted {}
 foreach name [lsort -dictionary [array names kind_of]] {
@@ -643,6 +644,8 @@ foreach name [lsort -dictionary [array names kind_of]] {
     }
     if {[regexp {^(.+)_input\d*$} $name -> port] && [info exists edge_of_port($port)]} {
         set prefix input
+    } elseif {[string match spare_g* $name]} {
+        set prefix spare
     } elseif {[regexp {^(.+)_root$} $name -> port] && $port in $clock_ports} {
         set prefix clkbuf
     } elseif {![regexp {^([A-Za-z_]+?)_?\d+$} $name -> prefix] && ![regexp {^([A-Za-z]+)} $name -> prefix]} {

@@ -240,12 +240,15 @@ views: handoff
 .PHONY: views
 
 # Small pictures of both routed outlines for the records in runs/
-pictures: $(BUILD)/base/final.def $(BUILD)/strip/final.def flow/picture.tcl
+# With ECO=1 they show the layouts after the metal-only change.
+ECO_SUFFIX = $(if $(filter 1,$(ECO)),/eco)
+
+pictures: $(BUILD)/base$(ECO_SUFFIX)/final.def $(BUILD)/strip$(ECO_SUFFIX)/final.def flow/picture.tcl
 	@for variant in base strip; do \
-	  echo "layout: small picture of the routed $$variant"; \
-	  $(call layout_env,$$variant) PICTURE_STAGE=final PICTURE_RESOLUTION=0.25 PICTURE_FILE=runs/dme-$$variant.png \
-	    $(PICTURE_RUN) flow/picture.tcl > $(BUILD)/$$variant/small_picture.log 2>&1 \
-	    || { tail -20 $(BUILD)/$$variant/small_picture.log; exit 1; }; \
+	  echo "layout: small picture of the routed $$variant$(ECO_SUFFIX)"; \
+	  $(call layout_env,$$variant$(ECO_SUFFIX)) PICTURE_STAGE=final PICTURE_RESOLUTION=0.25 PICTURE_FILE=runs/dme-$$variant.png \
+	    $(PICTURE_RUN) flow/picture.tcl > $(BUILD)/$$variant$(ECO_SUFFIX)/small_picture.log 2>&1 \
+	    || { tail -20 $(BUILD)/$$variant$(ECO_SUFFIX)/small_picture.log; exit 1; }; \
 	done
 
 # The placed layout of one outline, with its picture, and the diff of both

@@ -5,37 +5,73 @@ dme-base,bench_entry_loop_cycles,64
 dme-base,bench_steady_end_ns,14414
 dme-base,bench_steady_start_ns,1614
 dme-base,bench_tracker_entries,32
-dme-base,cell_area_um2,4526.61
+dme-base,cell_area_um2,4674.7
 dme-base,core_area_um2,17474.6
 dme-base,demote_loop_efficiency,1
 dme-base,die_area_um2,18651.5
 dme-base,excepted_endpoints,311
 dme-base,exceptions,11
-dme-base,hold_slack_ns,0.01151
+dme-base,hold_slack_ns,0.011059
 dme-base,max_delays_ns,1
 dme-base,period_ns,1
 dme-base,power_mw,162.317
-dme-base,setup_slack_ns,0.048412
+dme-base,setup_slack_ns,0.029634
 dme-base,synth_cells,25289
 dme-base,timed_endpoints,28341
-dme-base,wire_length_um,443136
+dme-base,wire_length_um,449463
+dme-base-eco,bench_cycles,15915
+dme-base-eco,bench_demote_per_kcycle,500
+dme-base-eco,bench_entry_loop_cycles,64
+dme-base-eco,bench_steady_end_ns,14414
+dme-base-eco,bench_steady_start_ns,1614
+dme-base-eco,bench_tracker_entries,32
+dme-base-eco,cell_area_um2,4674.7
+dme-base-eco,core_area_um2,17474.6
+dme-base-eco,demote_loop_efficiency,1
+dme-base-eco,die_area_um2,18651.5
+dme-base-eco,excepted_endpoints,311
+dme-base-eco,exceptions,11
+dme-base-eco,hold_slack_ns,0.011059
+dme-base-eco,max_delays_ns,1
+dme-base-eco,period_ns,1
+dme-base-eco,power_mw,163.576
+dme-base-eco,setup_slack_ns,0.029587
+dme-base-eco,synth_cells,25159
+dme-base-eco,timed_endpoints,28640
+dme-base-eco,wire_length_um,449644
 dme-strip,bench_cycles,15915
 dme-strip,bench_demote_per_kcycle,500
 dme-strip,bench_entry_loop_cycles,64
 dme-strip,bench_steady_end_ns,14414
 dme-strip,bench_steady_start_ns,1614
 dme-strip,bench_tracker_entries,32
-dme-strip,cell_area_um2,4563.35
+dme-strip,cell_area_um2,4622.97
 dme-strip,core_area_um2,16025.9
 dme-strip,demote_loop_efficiency,1
 dme-strip,die_area_um2,17146.8
 dme-strip,excepted_endpoints,311
 dme-strip,exceptions,11
-dme-strip,hold_slack_ns,0.011547
+dme-strip,hold_slack_ns,0.011767
 dme-strip,max_delays_ns,1
 dme-strip,period_ns,1
 dme-strip,power_mw,162.463
-dme-strip,setup_slack_ns,0.091276
+dme-strip,setup_slack_ns,0.045871
 dme-strip,synth_cells,25289
 dme-strip,timed_endpoints,28341
-dme-strip,wire_length_um,447433
+dme-strip,wire_length_um,450116
+dme-strip-eco,bench_cycles,15915
+dme-strip-eco,bench_demote_per_kcycle,500
+dme-strip-eco,bench_entry_loop_cycles,64
+dme-strip-eco,bench_steady_end_ns,14414
+dme-strip-eco,bench_steady_start_ns,1614
+dme-strip-eco,bench_tracker_entries,32
+dme-strip-eco,cell_area_um2,4622.97
+dme-strip-eco,core_area_um2,16025.9
+dme-strip-eco,demote_loop_efficiency,1
+dme-strip-eco,die_area_um2,17146.8
+dme-strip-eco,hold_slack_ns,0.011767
+dme-strip-eco,period_ns,1
+dme-strip-eco,power_mw,163.556
+dme-strip-eco,setup_slack_ns,0.045942
+dme-strip-eco,synth_cells,25159
+dme-strip-eco,wire_length_um,450349

@@ -5,7 +5,11 @@ The plan was reviewed before design work, from the requirements and the
 plan alone. Each finding below was shown with a concrete failing case, and
 the plan was changed before the RTL was written. A second reading of the
 plan, made later in the same way, gave DR-12 to DR-17; where the
-specification or the RTL already covered a case, the fix column says so. The last column names the
+specification or the RTL already covered a case, the fix column says so.
+The spare cells and the interrupt enable of release 1.1 were reviewed the
+same way, from the requirements, the specification and the interface
+document, and gave DR-18 to DR-23. They were found after the layouts of
+the release had been built, so their fixes are to the documents. The last column names the
 test or run that covers the finding. Test names are runs of the top-level
 testbench (``+test=NAME``) unless another check is named.
 
@@ -178,3 +182,49 @@ testbench (``+test=NAME``) unless another check is named.
        the credits (``mesh_credit_ready``, ``mesh_stop_ready``,
        ``l2_ready``), and credits are sent only after it is seen high.
      - ``credits`` (the three sides released in each order).
+   * - DR-18
+     - A write of 1 to a ``PROT_ERR`` bit one or two ``clk`` cycles away
+       from a new error of that bit leaves the bit, and the enabled term,
+       set or clear for one or two cycles, so ``irq`` may miss the change
+       or show it for one ``fclk`` cycle, and the interface gave no outcome.
+     - medium
+     - The interface document states both outcomes as allowed, as for the
+       ECC terms.
+     - Not covered. Listed in the specification's Known gaps.
+   * - DR-19
+     - The four-cycle bound on ``irq`` left out the path from the pin
+       register to the pin, and claimed a fifth cycle for a metastable
+       first stage that the bound already counts.
+     - low
+     - The interface document gives the bound at the pin register, with
+       the pin behind it by the AHB-Lite output budget, and drops the
+       fifth cycle.
+     - ``prot_irq`` (edges 2.45 to 2.85 ``fclk`` cycles after the change).
+   * - DR-20
+     - A spare flop ends the strip's ``fclk`` chain, so it drives
+       ``scan_out[16]``, against the specification's word that a spare
+       flop feeds only the next scan input.
+     - low
+     - The specification says so, and that a change that used that flop
+       would show it on ``scan_out[16]`` in functional mode. The scan
+       outputs are not compared in functional mode.
+     - Scan shift simulation and equivalence in the release run.
+   * - DR-21
+     - The 20 um reach of the spares is a straight line to a spare of any
+       kind, while each group has one gate of each AND-OR and OR-AND kind.
+     - low
+     - The specification says so and gives the farthest spare that the
+       change took (13.4 um).
+     - Change stage logs of both outlines.
+   * - DR-22
+     - The timing budget gave 5.97 ns inside the block to both scan chains,
+       where the ``fclk`` chain gets 5.925 ns for its larger uncertainty.
+     - low
+     - The budget table gives both figures.
+     - Sign-off in the ``shift`` mode.
+   * - DR-23
+     - The specification said that 21 nets were routed again, where the
+       frozen check of the base counted 22.
+     - low
+     - The specification gives each outline's count and why they differ.
+     - Frozen check of both changed layouts.

@@ -639,12 +639,16 @@ event in the same cycle sets it again.
 neighbor reaches software without polling. The three terms are combined in
 one core-domain register, which follows the sticky bits and the enables one
 ``clk`` cycle later and is synchronized to ``fclk`` through two flip-flops
-and registered again at the pin. So ``irq`` follows a change of any of
-these bits within four ``fclk`` cycles of the ``clk`` edge that makes the
-change: one ``clk`` cycle, at most one ``fclk`` cycle to the next ``fclk``
-edge and two more, which is 3.4 ``fclk`` cycles and leaves 1.5 ns for the
-crossing, whose delay is bounded at 1.0 ns. A first synchronizer stage that
-goes metastable and resolves late adds one ``fclk`` cycle, to five.
+and registered again at the pin. So the ``irq`` pin register follows a
+change of any of these bits within four ``fclk`` cycles of the ``clk`` edge
+that makes the change: one ``clk`` cycle, at most one ``fclk`` cycle to the next ``fclk`` edge and two more,
+which is 3.4 ``fclk`` cycles and leaves 1.5 ns for the crossing, whose
+delay is bounded at 1.0 ns. A first synchronizer stage that goes
+metastable only moves the change to the next ``fclk`` edge, which the
+bound already counts. The pin follows its register by the output delay of
+the AHB-Lite budget. A term that holds for less than one ``fclk`` period
+gives either no change on ``irq`` or a change of exactly one ``fclk``
+cycle.
 
 A write carried out in cycle c changes a register from cycle c+1, and a
 read carried out in cycle c returns the values of cycle c. An answer in
@@ -653,8 +657,10 @@ acknowledgment in cycle K that sets ``PROT_ERR.ACK`` sets it from K+3. So
 such an answer or acknowledgment two cycles before the cycle in which a
 write of 1 to that bit is carried out meets the write in the same cycle:
 the bit stays set, and ``irq``, if ``CTRL.PROT_IRQ_EN`` is 1, stays high
-without a gap. An answer or acknowledgment one cycle earlier is cleared by
-the write.
+without a gap. An answer or acknowledgment one cycle earlier sets the bit
+in cycle c alone, and the write clears it. One cycle later, the bit is
+clear for one cycle and then set again. In both cases ``irq`` may or may
+not change for one ``fclk`` cycle.
 
 ``CTRL.PROT_IRQ_EN`` and its term of ``irq`` arrive with release 1.1. A
 part built from release 1.0 reads ``CTRL`` bit 3 as zero and ignores writes

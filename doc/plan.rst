@@ -284,7 +284,7 @@ outside delay and the setup uncertainty.
    * - ``scan_*`` (south, shift)
      - both, 10 ns
      - 4.0 ns
-     - 5.97 ns
+     - 5.97 ns on ``clk``, 5.925 ns on ``fclk``
 
 The inside budget pays for the setup time or clock-to-output of the port
 register, the port buffer and the wire to the edge. The slow corner is SS at
@@ -352,8 +352,12 @@ band. The count is the larger of two figures: the groups needed to keep
 every register within 18 um of a centre, and the groups needed for spares
 of 2.4% of the cells at global placement, which is about 2% of the final
 cells once repair and the clock tree have added theirs. 18 um to the
-centre leaves every register within about 20 um of the nearest spare, a
-wire that a metal-only change can take at 1 GHz without a buffer. The
+centre leaves every register within about 20 um of the nearest spare, as
+a straight line to a spare of any kind. Each group has one gate of each
+AND-OR and OR-AND kind, so a change that needs two of a kind takes the
+second from a neighbouring group, and its wire is longer. The change of
+release 1.1 took no spare farther than 13.4 um from its loads, and its
+new paths kept over 300 ps of setup slack. The
 cells of a group are put in the free sites nearest the centre, one site
 apart.
 
@@ -364,7 +368,7 @@ Groups                                      47           47
 Spare cells                                 658          658
 Tie cells                                   47           47
 Area of spares and ties (um2)               87.0         87.0
-Spare cells in the final cells              1.9%         1.9%
+Spare cells in the final cells              1.9%         2.0%
 Worst register distance to a spare (um)     15.1         15.0
 ``fclk`` spare flops                        2            2
 =========================================== ============ ============
@@ -372,10 +376,15 @@ Worst register distance to a spare (um)     15.1         15.0
 The spares count in the utilization. ``make check-spares`` lists every
 spare with its place and state, and fails if a spare drives a net (for a
 flop, a net beyond its scan chain), has an input off its tie cell or is no
-longer fixed, unless the change's own list names it. Equivalence drops the
-unused spares as logic that reaches no output, and the spare flops as
-registers that are seen only through the scan chains, which functional
-mode holds still.
+longer fixed, unless the change's own list names it. Both equivalence
+checks pass with the spares in the netlist. An unused spare reaches no
+output or register in functional mode, since a spare flop feeds only the
+next scan input, which ``scan_en`` at 0 deselects, so the proofs have
+nothing in it to compare. A spare flop that ends a chain drives that
+chain's ``scan_out`` buffer instead, as ``spare_g43_flop0`` does for the
+``fclk`` chain of the strip. The scan outputs are not compared in
+functional mode, so equivalence holds, but a change that uses such a flop
+shows its value on that ``scan_out`` pin in functional mode too.
 
 Floorplan
 ---------
@@ -438,6 +447,9 @@ Utilization after global placement 39.4%        42.9%
 Utilization after placement repair 40.1%        43.6%
 Utilization after routing          41.8%        45.8%
 ================================== ============ ============
+
+With the spare cells of release 1.1 the routed utilization is 42.7% in
+the base and 46.2% in the strip (run ``2026-12-20-release-1.1``).
 
 The utilization check of the routed design holds it within 2 points of 42%
 in the base outline, and of 45.8% in the strip outline, which is 42% scaled
@@ -829,6 +841,11 @@ The testbench is weak in these places, so do not rely on it there.
   give only two such phases, so ``irq`` is timed only there, where its
   edges come 2.45 to 2.85 ``fclk`` cycles after the change, against the
   bound of four.
+* A write of 1 to a ``PROT_ERR`` bit that meets a new error of that bit
+  one or two ``clk`` cycles apart leaves the bit, and so the enabled term,
+  set or clear for only one or two ``clk`` cycles. The interface document
+  gives the outcome (no change on ``irq``, or one ``fclk`` cycle of it),
+  but the ``prot_irq`` run tests neither window.
 * The sign-off's draw of mutants places none in the logic of the release
   1.1 change. Four mutants of that logic are planted as faults of the
   change's sign-off configuration instead (the enable stuck at 0, the
@@ -939,7 +956,10 @@ next ``irq_core``             ``AO21x1``          reset and enabled error, or
                                                   the old term
 ============================= =================== =============================
 
-Nine spares and their wires serve the change, and 21 nets are routed again.
+Nine spares and their wires serve the change, and the change stage routes
+21 nets again. The sign-off's frozen check counts 22 nets rerouted in the
+base, where the router also moved one net that the change did not touch,
+and 21 in the strip.
 No cell is added, removed or moved, fill included, and the sign-off's
 frozen check holds the changed layout to the base layers, placement and
 pins of the layout before it. The strip outline's pins are judged against

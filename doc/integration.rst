@@ -12,17 +12,24 @@ in the chip. The ports and their protocol are in the *Dewberry-DME
 interface* document, and the floorplan in the *Dewberry-DME
 specification*.
 
-Every figure below names the run that produced it. Run
-2026-12-20-outline-closure built the final layouts of both outlines from
-commit ``02d5ca0`` and ran the whole sign-off and the project's own checks
-on them.
+This guide is for release 1.1, whose layouts carry spare cells and the
+metal-only change that adds ``CTRL.PROT_IRQ_EN``. Nothing that you connect
+changed: the ports, pins, outline, supply straps and clock budgets are
+those of release 1.0. Every figure below names the run that produced it.
+Run 2026-12-20-release-1.1 built the layouts of both outlines, before and
+after the change, from commit ``8919eeb`` and ran the whole sign-off and the
+project's own checks on all four. The figures are those of the layouts
+after the change, which are the ones delivered. Figures that name run
+2026-12-20-outline-closure are of release 1.0 and were not measured again.
 
 Views
 -----
 
-``make VARIANT=base handoff`` and ``make VARIANT=strip handoff`` build the
-views of each outline from its routed database into ``build/base/handoff``
-and ``build/strip/handoff``, and ``make signoff`` builds both.
+``make VARIANT=base ECO=1 handoff`` and ``make VARIANT=strip ECO=1 handoff``
+build the views of each outline after the change from its routed database
+into ``build/base/eco/handoff`` and ``build/strip/eco/handoff``, and
+``make signoff`` builds them. Without ``ECO=1`` the same targets build the
+views of the layouts before the change, which are not delivered.
 
 .. list-table::
    :header-rows: 1
@@ -52,8 +59,8 @@ and ``build/strip/handoff``, and ``make signoff`` builds both.
 
 The abstract, the timing models and ``dme.sdc`` of each outline are also
 kept in the repository under ``views/base`` and ``views/strip``. Each file
-names in its header the commit of the layout's inputs, which is ``30f76ae``
-for the current set. In run 2026-12-20-outline-closure the sign-off run of
+names in its header the commit of the layout's inputs, which is ``4377ef7``
+for the current set. In run 2026-12-20-release-1.1 the sign-off run of
 each outline found the committed files equal to those it had just built.
 
 ``make checks VARIANT=base`` and ``make checks VARIANT=strip`` run the
@@ -70,12 +77,12 @@ were compared, 18 of which neither side times. The clocks, the resets,
 ======= ==================== ==================== ==================== ======
 Outline SS setup (ps)        SS hold (ps)         FF hold (ps)         Result
 ======= ==================== ==================== ==================== ======
-base    +1.35 to -2.18       +1.40 to -1.77       +1.62 to -1.96       pass
-strip   +1.63 to -2.41       +1.69 to -1.96       +1.74 to -2.16       pass
+base    +1.19 to -1.99       +1.16 to -1.56       +1.34 to -1.80       pass
+strip   +0.88 to -1.47       +1.15 to -1.86       +0.90 to -1.49       pass
 ======= ==================== ==================== ==================== ======
 
 The table gives the largest differences of the port margins through the
-models from those of the flat block, in run 2026-12-20-outline-closure.
+models from those of the flat block, in run 2026-12-20-release-1.1.
 
 Outlines
 --------
@@ -242,10 +249,10 @@ within what the block leaves.
 Rail  Base                   Strip                  Left for the chip
 ===== ====================== ====================== ===========================
 VDD   1.96% (13.7 mV)        1.96% (13.7 mV)        1.04% (7.3 mV)
-VSS   2.15% (15.1 mV)        2.15% (15.0 mV)        0.85% (5.9 mV)
+VSS   2.16% (15.1 mV)        2.15% (15.0 mV)        0.84% (5.9 mV)
 ===== ====================== ====================== ===========================
 
-The drops are from run 2026-12-20-outline-closure, static, at TT with
+The drops are from run 2026-12-20-release-1.1, static, at TT with
 0.70 V, with the power of the workload below. What is left for the chip
 counts from the larger drop of the two outlines. In both outlines the worst
 drop of each rail lies at a register file in the lowest staging row.
@@ -257,12 +264,12 @@ FF power were not run.
 Corner  Outline  Total (mW)   Register files Other cells  Of which
                               (mW)           (mW)         leakage (mW)
 ======= ======== ============ ============== ============ ============
-TT      base     163.1        147.1          16.0         2.5
-TT      strip    163.5        147.2          16.3         2.5
+TT      base     163.6        147.1          16.4         2.5
+TT      strip    163.6        147.2          16.4         2.5
 SS, FF  both     not run
 ======= ======== ============ ============== ============ ============
 
-The figures are from run 2026-12-20-outline-closure, in the ``func`` mode,
+The figures are from run 2026-12-20-release-1.1, in the ``func`` mode,
 over the steady window of the testbench's workload run (1,614 to
 14,414 ns), with the activity of a simulation without cell delays, so
 glitch power is left out. The register files' share is their typical
@@ -283,22 +290,23 @@ the block's mean insertion delay.
 ====== ====== ========================== ==========================
 Clock  Corner Base, mean (range) in ps   Strip, mean (range) in ps
 ====== ====== ========================== ==========================
-clk    SS     193.2 (184.3 to 207.4)     193.3 (184.3 to 204.1)
-clk    TT     141.8 (135.1 to 153.4)     141.7 (133.9 to 149.8)
-clk    FF     113.2 (105.6 to 124.5)     112.9 (105.8 to 120.5)
-fclk   SS     143.8 (142.6 to 150.5)     134.4 (133.9 to 136.1)
-fclk   TT     106.8 (105.1 to 115.2)     103.3 (102.5 to 105.4)
-fclk   FF     85.9 (83.8 to 94.6)        85.7 (84.7 to 87.5)
+clk    SS     194.3 (184.9 to 204.5)     202.9 (190.1 to 220.4)
+clk    TT     142.4 (135.1 to 150.7)     148.7 (139.0 to 164.4)
+clk    FF     113.6 (106.5 to 121.0)     118.5 (108.2 to 133.2)
+fclk   SS     138.2 (136.8 to 145.3)     131.9 (131.2 to 134.5)
+fclk   TT     103.8 (102.7 to 108.5)     100.6 (99.9 to 102.9)
+fclk   FF     84.6 (83.6 to 87.6)        83.0 (82.2 to 84.8)
 ====== ====== ========================== ==========================
 
 The insertion delays are from the project's clock check in run
-2026-12-20-outline-closure, from the pin to each flip-flop's clock pin,
-midway between the early and late arrival. The range gives the earliest
-and the latest flip-flop. The port registers lie within 13.9 ps of the mean
-in the base outline and 7.2 ps in the strip outline, at every corner. The
-sign-off runs of the same run report the same mean arrivals to within
-0.1 ps. The timing models carry their own minimum and maximum clock tree
-paths against the slew at the clock pin.
+2026-12-20-release-1.1, on the sign-off run's parasitics of the layouts
+before the change. The change leaves the clock tree alone. The check
+measures from the pin to each flip-flop's clock pin, midway between the
+early and late arrival, and the range gives the earliest and the latest
+flip-flop. The port registers lie within 6.6 ps of the mean in the base
+outline and 12.8 ps in the strip outline, at every corner. The timing
+models carry their own minimum and maximum clock tree paths against the
+slew at the clock pin.
 
 Reset and start-up
 ------------------
@@ -486,10 +494,10 @@ modes passed at SS, TT and FF in both outlines. The worst slacks in the
 ======= =================== ==================
 Outline Setup at SS (ps)    Hold at FF (ps)
 ======= =================== ==================
-base    +48.4               +11.5
-strip   +91.3               +11.5
+base    +29.6               +11.1
+strip   +45.9               +11.8
 ======= =================== ==================
 
-The slacks are from the sign-off runs of run 2026-12-20-outline-closure,
+The slacks are from the sign-off runs of run 2026-12-20-release-1.1,
 timed flat on the extracted parasitics. Paths through the register files
 rest on their typical-only timing views and are estimates.

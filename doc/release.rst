@@ -1,6 +1,163 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 keeps both outlines of release 1.0 and their netlist, and adds
+two things. Both outlines now carry 47 groups of spare cells, placed after
+global placement near the registers and stitched into the scan chains, so
+that a late functional change can be made in metal. The first such change
+is made in this release: ``CTRL.PROT_IRQ_EN`` (bit 3), which lets a
+protocol error of a neighbor raise ``irq`` (*Dewberry-DME interface*,
+Registers). It uses nine spares in each outline and changes only metal and
+vias. Release 1.0 stays buildable from its release commit, ``1c528ba``.
+
+=================================== ================ ================
+Spare cells                         Base             Strip
+=================================== ================ ================
+Groups                              47               47
+Spares (14 a group)                 658              658
+Tie cells                           47               47
+Area of spares and ties             87.0 um2         87.0 um2
+Share of the final cells            1.9%             2.0%
+Used by the change                  9                9
+=================================== ================ ================
+
+The release run is ``make signoff THREADS=8 SIGNOFF_ARGS=--release`` on a
+clean clone of the release commit. It rebuilds from the RTL both outlines
+with their spares, the layouts before the change, then the change on
+each, and judges all four layouts with the whole sign-off run, the release
+bars and the project's own checks. It ran on commit ``8919eeb`` (record
+``runs/2026-12-20-release-1.1.rst``). Three layouts ended with SIGNOFF
+PASS, and every own check and report passed on all four. The strip after
+the change failed only the record check, because four of its figures
+(``timed_endpoints``, ``exceptions``, ``excepted_endpoints``,
+``max_delays_ns``) had not been recorded: the ``--record`` run of that
+layout had left out the checks that make them. A further ``--record`` run
+of that layout's exception and constraint checks has written them, and
+the whole sign-off of the strip after the change has still to be run
+again against them, so release 1.1 is not yet signed off in that layout.
+
+What changed
+~~~~~~~~~~~~
+
+* Spare cells in both outlines (``flow/spares.tcl``), with
+  ``make check-spares``, which lists every spare with its state and fails
+  on a spare that drives a net the change does not list. The utilization,
+  clock gating and repair reports count the spares on their own rows.
+* The change itself: ``eco/prot_irq.patch`` (RTL and testbench, applied to
+  a copy by ``make eco-source``), ``flow/change.tcl`` (the metal-only edit
+  of each routed layout, ``make ECO=1 final``) and
+  ``signoff/dme-eco.toml``, whose frozen check holds each changed layout to
+  the base layers, placement and pins of the layout before it.
+* The testbench tests the new bit in the ``registers`` run and a new
+  ``prot_irq`` test in the same run, because the sign-off allows twelve
+  runs.
+* ``make fourstate`` runs all twelve testbench runs in four states with a
+  power-up value of the generation bit given from the testbench side. All
+  pass.
+* The notes on the three SPEF files: they carry the same RC (see below).
+
+Closed
+~~~~~~
+
+================================ ============ ============ ============ ============
+Item                             Base         Base,        Strip        Strip,
+                                              changed                   changed
+================================ ============ ============ ============ ============
+Sign-off with the release bars   PASS         PASS         PASS         FAIL, record
+Setup at SS, ``func``            +29.6 ps     +29.6 ps     +45.9 ps     +45.9 ps
+Hold at FF, ``func``             +11.1 ps     +11.1 ps     +11.8 ps     +11.8 ps
+Static IR drop, VDD and VSS      1.96%, 2.16% 1.96%, 2.16% 1.96%, 2.15% 1.96%, 2.15%
+Power of the workload at TT      163.6 mW     163.6 mW     163.6 mW     163.6 mW
+Utilization after routing        42.7%        42.7%        46.2%        46.2%
+Global-route overflow            0 edges      0 edges      0 edges      0 edges
+DRC and LVS                      clean        clean        clean        clean
+Cells, no taps or fill           34,129       34,129       33,179       33,179
+Faults of own checks caught      22 of 22     n/a          27 of 27     n/a
+Mutants of the change caught     n/a          4 of 4       n/a          4 of 4
+Cells added, removed, moved      n/a          0, 0, 0      n/a          0, 0, 0
+Nets rerouted by the change      n/a          22           n/a          21
+Own checks and reports           all pass     all pass     all pass     all pass
+================================ ============ ============ ============ ============
+
+The figures are from the release run. Pins of the strip match the base's
+but for the 83 north pins, by the frozen check and by the pin diff.
+
+Open
+~~~~
+
+The release run left two things open:
+
+* The strip after the change failed the record check of the release run
+  for four figures that ``runs/signoff.csv`` lacked (see above). They are
+  recorded now, and the whole sign-off of that layout with the release
+  bars must be run again.
+* ``flow/change.tcl`` copies the chain listing with its old date, so make
+  ran the change stage a second time when the floorplan check asked for
+  the listing. The second run wrote the same files, but left the sign-off's
+  parasitics older than the layout, so the clock check of both changed
+  layouts used an extraction of its own. It passed, with mean insertion
+  delays up to 4.8 ps lower than on the sign-off's parasitics. The clock
+  figures of the integration notes are therefore those of the layouts
+  before the change, whose clock tree the change leaves alone.
+
+These limits of the release are known:
+
+* The register files have typical timing views only and an assumed power
+  of 2 or 3 mW each, so every path through them and the power and IR-drop
+  figures are estimates.
+* The three SPEF files of each outline carry the same parasitics, equal up
+  to rounding in a few values and the order of some nodes, because the kit
+  has one set of extraction rules and every corner is extracted with it.
+  The timing models and the sign-off assume this nominal RC at SS, TT and
+  FF alike. There are no RC corners.
+* The timing models carry no arc from ``rst_n`` or ``frst_n``, and their
+  clock-to-output arcs carry no derate for on-chip variation, which the
+  chip must apply. The views check compares every budgeted port with the
+  flat block within +5 and -10 ps, but does not time the TT model.
+* The abstract declares no ``SYMMETRY``, so a mirrored (MY) instance must
+  be set by hand, and no run placed the block mirrored.
+* Scan capture is timed in the ``shift`` mode but not simulated. The scan
+  check shifts every chain with ``scan_en`` held high.
+* 392 flip-flops in 27 groups have a load enable and no clock gate, as in
+  release 1.0.
+* In four states the testbench passes only with a power-up value of the
+  generation bit, which has no reset by design. The specification's Known
+  gaps section says what its power-up value means for the LLC.
+* The sign-off's draw of mutants places none in the new logic. Four
+  planted mutants of it, which the testbench catches, stand in.
+* M6 use over the staging macros reaches 64.8% (base) and 72.0% (strip).
+
+The testbench's other known gaps are listed in the specification's Known
+gaps section.
+
+Views
+~~~~~
+
+``views/base`` and ``views/strip`` hold the text views of the layouts after
+the change, each headed with its generator and the commit of the layout's
+inputs (``4377ef7``). ``make handoff ECO=1`` builds these and the binary
+views into ``build/OUTLINE/eco/handoff``. The SHA-256 of the binary views,
+as built at eight threads, are below. The release run built the same
+files, byte for byte.
+
+======= ================ ================================================================
+Outline File             SHA-256
+======= ================ ================================================================
+base    ``dme.gds``      8a2b3910952b2457a735d9cb04883f633558c2117331fe1bedcea55fae36519b
+base    ``dme.v``        50aee2384649632c372aec7fa8a61551e22744c79b250ac50950c6caa3d60048
+base    ``dme_SS.spef``  8d26cb9385ef95e1cdf40eeecaffe4ab6e0cfe75eb56f1039ac65ab3603bfb76
+base    ``dme_TT.spef``  583e459090b1386b4447ed62dac76686cebd1b44925ca961a8450d6c8ec0f346
+base    ``dme_FF.spef``  4120a51bc47b4a0c9de2dda8c9cd9f2421a420ee60a4e1efd561fcdfe2b86361
+strip   ``dme.gds``      5651766289929fbe8df940a757ba50908b04a1c155d03979c3720c5c00b4d891
+strip   ``dme.v``        4702e0d33461047f4417de9d87854c2d7ead33414ee6c3a05cbb30b87c46826c
+strip   ``dme_SS.spef``  49b24ea55b0f9550caa1658f265182cc1ee94fada1c2c1ad476700fa643bea31
+strip   ``dme_TT.spef``  b57e5c30b56563f09caed341c0613dc0d64c37ef868624d22d244a2439bcd4b5
+strip   ``dme_FF.spef``  131081eb6b05ad44e874532ae3b43419b94b7b72972b3348c26b561a5f7808c7
+======= ================ ================================================================
+
 Release 1.0
 -----------
 
@@ -20,8 +177,8 @@ repeated on the same clone and build, passed with 20 of 20 caught. Both
 layouts equal those of run ``2026-12-20-outline-closure``, and so do the
 checksums below. The record is ``runs/2026-12-20-release-signoff.rst``.
 
-Closed
-------
+Closed in 1.0
+~~~~~~~~~~~~~
 
 =============================== ================================ ================================
 Item                            Base                             Strip
@@ -39,10 +196,25 @@ Own checks                      all pass                         all pass
 The figures are from run ``2026-12-20-outline-closure`` on the layouts of
 commit ``02d5ca0``, which the release run rebuilt.
 
-Open
-----
+Open in 1.0
+~~~~~~~~~~~
 
-Nothing is pending in the sign-off. These limits of the release are known:
+The release run left two things open:
+
+* The strip after the change failed the record check of the release run
+  for four figures that ``runs/signoff.csv`` lacked (see above). They are
+  recorded now, and the whole sign-off of that layout with the release
+  bars must be run again.
+* ``flow/change.tcl`` copies the chain listing with its old date, so make
+  ran the change stage a second time when the floorplan check asked for
+  the listing. The second run wrote the same files, but left the sign-off's
+  parasitics older than the layout, so the clock check of both changed
+  layouts used an extraction of its own. It passed, with mean insertion
+  delays up to 4.8 ps lower than on the sign-off's parasitics. The clock
+  figures of the integration notes are therefore those of the layouts
+  before the change, whose clock tree the change leaves alone.
+
+These limits of the release are known:
 
 * The register files have typical timing views only and an assumed power
   of 2 or 3 mW each, so every path through them and the power and IR-drop
@@ -71,8 +243,8 @@ presented, one snoop check runs only in the directed sweeps, the fabric
 reset sweep does not report which offsets gave which value, and two
 mutants survive that no functional input reaches.
 
-Views
------
+Views in 1.0
+~~~~~~~~~~~~
 
 ``views/base`` and ``views/strip`` hold the text views that an integrator
 reads: the abstract, the timing models at SS, TT and FF, and the

@@ -32,7 +32,18 @@ Date       Outline Stage              WNS (ps)  TNS   Hold     Overflow  DRC   C
 2026-12-20 strip   whole sign-off     +91.3     0     +11.5    0         0     4,563.4    ``2026-12-20-outline-closure.rst``
 2026-12-20 base    release sign-off   +48.4     0     +11.5    0         0     4,526.6    ``2026-12-20-release-signoff.rst``
 2026-12-20 strip   release sign-off   +91.3     0     +11.5    0         0     4,563.4    ``2026-12-20-release-signoff.rst``
+2026-12-20 base    spares, whole      +29.6     0     +11.1    0         0     4,674.7    ``2026-12-20-spares-and-change.rst``
+2026-12-20 strip   spares, record     +45.9     0     +11.8    0         0     4,623.0    ``2026-12-20-spares-and-change.rst``
+2026-12-20 base    change, whole      +29.6     0     +11.1    0         0     4,674.7    ``2026-12-20-spares-and-change.rst``
+2026-12-20 strip   change, --only     +45.9     0     +11.8    0         0     4,623.0    ``2026-12-20-spares-and-change.rst``
+2026-12-20 base    release 1.1        +29.6     0     +11.1    0         0     4,674.7    ``2026-12-20-release-1.1.rst``
+2026-12-20 base    release 1.1, chg.  +29.6     0     +11.1    0         0     4,674.7    ``2026-12-20-release-1.1.rst``
+2026-12-20 strip   release 1.1        +45.9     0     +11.8    0         0     4,623.0    ``2026-12-20-release-1.1.rst``
+2026-12-20 strip   release 1.1, chg.  +45.9     0     +11.8    0         0     4,623.0    ``2026-12-20-release-1.1.rst``
 ========== ======= ================== ========= ===== ======== ========= ===== ========== ======================================
+
+Rows of release 1.1 marked "chg." are the layouts after the metal-only
+change.
 
 Placement slack is at SS with ideal clocks, scan flops, clock gates,
 derates and uncertainty. Routed slack is from the sign-off command's own

@@ -69,9 +69,13 @@ dme-strip-eco,cell_area_um2,4622.97
 dme-strip-eco,core_area_um2,16025.9
 dme-strip-eco,demote_loop_efficiency,1
 dme-strip-eco,die_area_um2,17146.8
+dme-strip-eco,excepted_endpoints,311
+dme-strip-eco,exceptions,11
 dme-strip-eco,hold_slack_ns,0.011767
+dme-strip-eco,max_delays_ns,1
 dme-strip-eco,period_ns,1
 dme-strip-eco,power_mw,163.556
 dme-strip-eco,setup_slack_ns,0.045942
 dme-strip-eco,synth_cells,25159
+dme-strip-eco,timed_endpoints,28640
 dme-strip-eco,wire_length_um,450349

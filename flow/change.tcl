@@ -347,7 +347,15 @@ source $flow_dir/supply_check.tcl
 write_db $change_dir/final.odb
 write_def $change_dir/final.def
 write_verilog -remove_cells $fill_cells $change_dir/final.v
-file copy -force $layout_dir/scan_chains.txt $change_dir/scan_chains.txt
+# The chains are those of the layout before the change. The listing is
+# written anew, not copied, so that it carries this stage's date and make
+# does not run the stage again for it.
+set source [open $layout_dir/scan_chains.txt r]
+set chains [read $source]
+close $source
+set target [open $change_dir/scan_chains.txt w]
+puts -nonewline $target $chains
+close $target
 set listing [open $change_dir/spares_used.txt w]
 puts $listing "# spare, net that it drives"
 foreach inst $spares {

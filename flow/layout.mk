@@ -260,4 +260,6 @@ layout-all: $(BUILD)/base/layout.png $(BUILD)/strip/layout.png $(BUILD)/strip/pi
 .NOTINTERMEDIATE: $(BUILD)/%/floorplan.odb $(BUILD)/%/gplace.odb $(BUILD)/%/gplace_chains.txt $(BUILD)/%/scan_chains.txt \
 	$(BUILD)/%/placed.odb $(BUILD)/%/placed.def $(BUILD)/%/placed.v $(BUILD)/%/cts.odb \
 	$(BUILD)/%/groute.odb $(BUILD)/%/groute.def $(BUILD)/%/route.odb $(BUILD)/%/final.odb \
-	$(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.gds $(BUILD)/%/handoff/model.sdc
+	$(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.gds $(BUILD)/%/handoff/model.sdc \
+	$(BUILD)/%/eco/final.odb $(BUILD)/%/eco/final.def $(BUILD)/%/eco/final.v $(BUILD)/%/eco/spares_used.txt \
+	$(BUILD)/%/eco/scan_chains.txt

@@ -16,8 +16,8 @@ This guide is for release 1.1, whose layouts carry spare cells and the
 metal-only change that adds ``CTRL.PROT_IRQ_EN``. Nothing that you connect
 changed: the ports, pins, outline, supply straps and clock budgets are
 those of release 1.0. Every figure below names the run that produced it.
-Run 2026-12-20-release-1.1 built the layouts of both outlines, before and
-after the change, from commit ``8919eeb`` and ran the whole sign-off and the
+Run 2026-12-21-release-1.1 built the layouts of both outlines, before and
+after the change, from commit ``4ec1ed5`` and ran the whole sign-off and the
 project's own checks on all four. The figures are those of the layouts
 after the change, which are the ones delivered. Figures that name run
 2026-12-20-outline-closure are of release 1.0 and were not measured again.
@@ -59,8 +59,8 @@ views of the layouts before the change, which are not delivered.
 
 The abstract, the timing models and ``dme.sdc`` of each outline are also
 kept in the repository under ``views/base`` and ``views/strip``. Each file
-names in its header the commit of the layout's inputs, which is ``4377ef7``
-for the current set. In run 2026-12-20-release-1.1 the sign-off run of
+names in its header the commit of the layout's inputs, which is ``b7e0ede``
+for the current set. In run 2026-12-21-release-1.1 the sign-off run of
 each outline found the committed files equal to those it had just built.
 
 ``make checks VARIANT=base`` and ``make checks VARIANT=strip`` run the
@@ -82,7 +82,7 @@ strip   +0.88 to -1.47       +1.15 to -1.86       +0.90 to -1.49       pass
 ======= ==================== ==================== ==================== ======
 
 The table gives the largest differences of the port margins through the
-models from those of the flat block, in run 2026-12-20-release-1.1.
+models from those of the flat block, in run 2026-12-21-release-1.1.
 
 Outlines
 --------
@@ -252,7 +252,7 @@ VDD   1.96% (13.7 mV)        1.96% (13.7 mV)        1.04% (7.3 mV)
 VSS   2.16% (15.1 mV)        2.15% (15.0 mV)        0.84% (5.9 mV)
 ===== ====================== ====================== ===========================
 
-The drops are from run 2026-12-20-release-1.1, static, at TT with
+The drops are from run 2026-12-21-release-1.1, static, at TT with
 0.70 V, with the power of the workload below. What is left for the chip
 counts from the larger drop of the two outlines. In both outlines the worst
 drop of each rail lies at a register file in the lowest staging row.
@@ -269,7 +269,7 @@ TT      strip    163.6        147.2          16.4         2.5
 SS, FF  both     not run
 ======= ======== ============ ============== ============ ============
 
-The figures are from run 2026-12-20-release-1.1, in the ``func`` mode,
+The figures are from run 2026-12-21-release-1.1, in the ``func`` mode,
 over the steady window of the testbench's workload run (1,614 to
 14,414 ns), with the activity of a simulation without cell delays, so
 glitch power is left out. The register files' share is their typical
@@ -290,17 +290,17 @@ the block's mean insertion delay.
 ====== ====== ========================== ==========================
 Clock  Corner Base, mean (range) in ps   Strip, mean (range) in ps
 ====== ====== ========================== ==========================
-clk    SS     194.3 (184.9 to 204.5)     202.9 (190.1 to 220.4)
+clk    SS     194.3 (184.9 to 204.5)     203.0 (190.1 to 220.4)
 clk    TT     142.4 (135.1 to 150.7)     148.7 (139.0 to 164.4)
 clk    FF     113.6 (106.5 to 121.0)     118.5 (108.2 to 133.2)
-fclk   SS     138.2 (136.8 to 145.3)     131.9 (131.2 to 134.5)
+fclk   SS     138.2 (136.8 to 145.2)     131.9 (131.2 to 134.5)
 fclk   TT     103.8 (102.7 to 108.5)     100.6 (99.9 to 102.9)
 fclk   FF     84.6 (83.6 to 87.6)        83.0 (82.2 to 84.8)
 ====== ====== ========================== ==========================
 
 The insertion delays are from the project's clock check in run
-2026-12-20-release-1.1, on the sign-off run's parasitics of the layouts
-before the change. The change leaves the clock tree alone. The check
+2026-12-21-release-1.1, on the sign-off run's parasitics of the layouts
+after the change. The change leaves the clock tree alone. The check
 measures from the pin to each flip-flop's clock pin, midway between the
 early and late arrival, and the range gives the earliest and the latest
 flip-flop. The port registers lie within 6.6 ps of the mean in the base
@@ -498,6 +498,6 @@ base    +29.6               +11.1
 strip   +45.9               +11.8
 ======= =================== ==================
 
-The slacks are from the sign-off runs of run 2026-12-20-release-1.1,
+The slacks are from the sign-off runs of run 2026-12-21-release-1.1,
 timed flat on the extracted parasitics. Paths through the register files
 rest on their typical-only timing views and are estimates.

@@ -449,7 +449,7 @@ Utilization after routing          41.8%        45.8%
 ================================== ============ ============
 
 With the spare cells of release 1.1 the routed utilization is 42.7% in
-the base and 46.2% in the strip (run ``2026-12-20-release-1.1``).
+the base and 46.2% in the strip (run ``2026-12-21-release-1.1``).
 
 The utilization check of the routed design holds it within 2 points of 42%
 in the base outline, and of 45.8% in the strip outline, which is 42% scaled

@@ -28,16 +28,20 @@ The release run is ``make signoff THREADS=8 SIGNOFF_ARGS=--release`` on a
 clean clone of the release commit. It rebuilds from the RTL both outlines
 with their spares, the layouts before the change, then the change on
 each, and judges all four layouts with the whole sign-off run, the release
-bars and the project's own checks. It ran on commit ``8919eeb`` (record
-``runs/2026-12-20-release-1.1.rst``). Three layouts ended with SIGNOFF
-PASS, and every own check and report passed on all four. The strip after
-the change failed only the record check, because four of its figures
+bars and the project's own checks. It ran on commit ``4ec1ed5`` (record
+``runs/2026-12-21-release-1.1.rst``) and took 164 minutes at eight
+threads. All four layouts ended with SIGNOFF PASS, and every own check and
+report passed on all four.
+
+An earlier release run, on commit ``8919eeb`` (record
+``runs/2026-12-20-release-1.1.rst``), gave the same figures, but the strip
+after the change failed the record check there: four of its figures
 (``timed_endpoints``, ``exceptions``, ``excepted_endpoints``,
-``max_delays_ns``) had not been recorded: the ``--record`` run of that
-layout had left out the checks that make them. A further ``--record`` run
-of that layout's exception and constraint checks has written them, and
-the whole sign-off of the strip after the change has still to be run
-again against them, so release 1.1 is not yet signed off in that layout.
+``max_delays_ns``) had not been recorded. The same run showed two make
+faults that ran the change stage a second time after the sign-off, so
+that the clock check of the changed layouts used an extraction of its own.
+The figures were recorded and both faults mended before the run above
+(see What changed).
 
 What changed
 ~~~~~~~~~~~~
@@ -58,6 +62,12 @@ What changed
   power-up value of the generation bit given from the testbench side. All
   pass.
 * The notes on the three SPEF files: they carry the same RC (see below).
+* Two make faults of the change stage are mended. ``flow/change.tcl``
+  writes the chain listing anew instead of copying it with the original's
+  date, and ``flow/layout.mk`` keeps the change stage's database and
+  listings, which make had removed as intermediate files. Either made
+  make run the change stage again after the sign-off, with identical files
+  but new dates.
 
 Closed
 ~~~~~~
@@ -66,7 +76,7 @@ Closed
 Item                             Base         Base,        Strip        Strip,
                                               changed                   changed
 ================================ ============ ============ ============ ============
-Sign-off with the release bars   PASS         PASS         PASS         FAIL, record
+Sign-off with the release bars   PASS         PASS         PASS         PASS
 Setup at SS, ``func``            +29.6 ps     +29.6 ps     +45.9 ps     +45.9 ps
 Hold at FF, ``func``             +11.1 ps     +11.1 ps     +11.8 ps     +11.8 ps
 Static IR drop, VDD and VSS      1.96%, 2.16% 1.96%, 2.16% 1.96%, 2.15% 1.96%, 2.15%
@@ -82,28 +92,14 @@ Nets rerouted by the change      n/a          22           n/a          21
 Own checks and reports           all pass     all pass     all pass     all pass
 ================================ ============ ============ ============ ============
 
-The figures are from the release run. Pins of the strip match the base's
-but for the 83 north pins, by the frozen check and by the pin diff.
+The figures are from release run ``2026-12-21-release-1.1``. Pins of the
+strip match the base's but for the 83 north pins, by the frozen check and
+by the pin diff.
 
 Open
 ~~~~
 
-The release run left two things open:
-
-* The strip after the change failed the record check of the release run
-  for four figures that ``runs/signoff.csv`` lacked (see above). They are
-  recorded now, and the whole sign-off of that layout with the release
-  bars must be run again.
-* ``flow/change.tcl`` copies the chain listing with its old date, so make
-  ran the change stage a second time when the floorplan check asked for
-  the listing. The second run wrote the same files, but left the sign-off's
-  parasitics older than the layout, so the clock check of both changed
-  layouts used an extraction of its own. It passed, with mean insertion
-  delays up to 4.8 ps lower than on the sign-off's parasitics. The clock
-  figures of the integration notes are therefore those of the layouts
-  before the change, whose clock tree the change leaves alone.
-
-These limits of the release are known:
+The release run left nothing open. These limits of the release are known:
 
 * The register files have typical timing views only and an assumed power
   of 2 or 3 mW each, so every path through them and the power and IR-drop
@@ -138,10 +134,10 @@ Views
 
 ``views/base`` and ``views/strip`` hold the text views of the layouts after
 the change, each headed with its generator and the commit of the layout's
-inputs (``4377ef7``). ``make handoff ECO=1`` builds these and the binary
+inputs (``b7e0ede``). ``make handoff ECO=1`` builds these and the binary
 views into ``build/OUTLINE/eco/handoff``. The SHA-256 of the binary views,
-as built at eight threads, are below. The release run built the same
-files, byte for byte.
+as built at eight threads, are below. Release run
+``2026-12-21-release-1.1`` built the same files, byte for byte.
 
 ======= ================ ================================================================
 Outline File             SHA-256
@@ -199,22 +195,8 @@ commit ``02d5ca0``, which the release run rebuilt.
 Open in 1.0
 ~~~~~~~~~~~
 
-The release run left two things open:
-
-* The strip after the change failed the record check of the release run
-  for four figures that ``runs/signoff.csv`` lacked (see above). They are
-  recorded now, and the whole sign-off of that layout with the release
-  bars must be run again.
-* ``flow/change.tcl`` copies the chain listing with its old date, so make
-  ran the change stage a second time when the floorplan check asked for
-  the listing. The second run wrote the same files, but left the sign-off's
-  parasitics older than the layout, so the clock check of both changed
-  layouts used an extraction of its own. It passed, with mean insertion
-  delays up to 4.8 ps lower than on the sign-off's parasitics. The clock
-  figures of the integration notes are therefore those of the layouts
-  before the change, whose clock tree the change leaves alone.
-
-These limits of the release are known:
+Nothing was pending in the sign-off of 1.0. These limits of the release
+are known:
 
 * The register files have typical timing views only and an assumed power
   of 2 or 3 mW each, so every path through them and the power and IR-drop

@@ -40,6 +40,10 @@ Date       Outline Stage              WNS (ps)  TNS   Hold     Overflow  DRC   C
 2026-12-20 base    release 1.1, chg.  +29.6     0     +11.1    0         0     4,674.7    ``2026-12-20-release-1.1.rst``
 2026-12-20 strip   release 1.1        +45.9     0     +11.8    0         0     4,623.0    ``2026-12-20-release-1.1.rst``
 2026-12-20 strip   release 1.1, chg.  +45.9     0     +11.8    0         0     4,623.0    ``2026-12-20-release-1.1.rst``
+2026-12-21 base    release 1.1        +29.6     0     +11.1    0         0     4,674.7    ``2026-12-21-release-1.1.rst``
+2026-12-21 base    release 1.1, chg.  +29.6     0     +11.1    0         0     4,674.7    ``2026-12-21-release-1.1.rst``
+2026-12-21 strip   release 1.1        +45.9     0     +11.8    0         0     4,623.0    ``2026-12-21-release-1.1.rst``
+2026-12-21 strip   release 1.1, chg.  +45.9     0     +11.8    0         0     4,623.0    ``2026-12-21-release-1.1.rst``
 ========== ======= ================== ========= ===== ======== ========= ===== ========== ======================================
 
 Rows of release 1.1 marked "chg." are the layouts after the metal-only

@@ -39,13 +39,14 @@ SHIFT_SDC = constraints/dme_shift.sdc
 SDC_FILES = $(sort $(wildcard constraints/*.sdc))
 SIGNOFF = signoff
 
-# Layout before or after the metal-only change
-# ECO=1 takes the outline's layout after the change, in $(BUILD)/OUTLINE/eco,
-# for the views, the checks, the reports and the sign-off.
-ECO ?= 0
-LAYOUT_NAME = $(VARIANT)$(if $(filter 1,$(ECO)),-eco)
-FINAL_DIR = $(BUILD)/$(VARIANT)$(if $(filter 1,$(ECO)),/eco)
-SIGNOFF_CONFIG = $(if $(filter 1,$(ECO)),signoff/dme-eco.toml,$(if $(filter strip,$(VARIANT)),signoff/dme-strip.toml,signoff/dme.toml))
+# Layout and sign-off
+# Each outline is built once, for the 1.2 GHz grade, and judged by the
+# sign-off of that grade and by the timing of the 1.0 GHz grade.
+LAYOUT_NAME = $(VARIANT)
+FINAL_DIR = $(BUILD)/$(VARIANT)
+SIGNOFF_CONFIG = signoff/dme-fast.toml
+SIGNOFF_NAME = dme-fast-$(VARIANT)
+SLOW_GRADE_CONFIG = signoff/dme.toml
 
 # The layout's scripts read these from the environment
 export THREADS FLOW_HOME PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS
@@ -56,7 +57,7 @@ include tools/tools.mk
 include scripts/checks.mk
 
 
-.PHONY: synth place ci-place eq eq-synth bench eco-bench early early-synth model test signoff signoff-run xcheck fourstate clean FORCE
+.PHONY: synth place ci-place eq eq-synth bench early early-synth model test signoff signoff-run xcheck fourstate clean FORCE
 
 # Checksum stamps
 # A stamp is rewritten only when the contents of its inputs change, so a
@@ -84,47 +85,6 @@ $(SYNTH_DIR)/synth.done: $(SYNTH_DIR)/inputs.sha256
 $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.done ;
 
 synth: $(SYNTH_NETLIST)
-
-# Functional change after the freeze
-# The changed RTL and testbench are a patch in eco/, applied to a copy in
-# $(ECO_SRC), so that rtl/ and tb/ keep the frozen design that the layouts
-# before the change are built from. Files whose contents do not change keep
-# their dates.
-ECO_SRC = $(BUILD)/eco/src
-ECO_PATCH = eco/prot_irq.patch
-ECO_DESIGN = eco/design.json
-ECO_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
-ECO_SYNTH_DIR = $(BUILD)/eco/synth
-ECO_NETLIST = $(ECO_SYNTH_DIR)/dme.v
-
-eco-source: FORCE
-	@rm -rf $(ECO_SRC).new && mkdir -p $(ECO_SRC).new
-	@cp -r rtl tb $(ECO_SRC).new/
-	@patch -p1 -s -d $(ECO_SRC).new < $(ECO_PATCH)
-	@mkdir -p $(ECO_SRC)
-	@cd $(ECO_SRC).new && find . -type f | while read file; do \
-	  cmp -s "$$file" "../src/$$file" || { mkdir -p "../src/$$(dirname "$$file")"; cp "$$file" "../src/$$file"; }; \
-	done
-	@rm -rf $(ECO_SRC).new
-	@echo "eco-source: $(ECO_PATCH) applied in $(ECO_SRC)"
-
-# The change's synthesis follows the choices of the frozen design's, which
-# therefore comes first.
-ECO_CHOICES := $(SYNTH_DIR)/run/choices.txt
-
-$(ECO_SYNTH_DIR)/inputs.sha256: eco-source $(SYNTH_NETLIST)
-	$(call refresh_stamp,$(ECO_DESIGN) $(ECO_RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk $(ECO_CHOICES),$(ENTRIES) $(SLOW_LIBS) $(MACRO_LIBS) $(DONT_USE_CELLS) $(SYNTH_VERSION))
-
-$(ECO_SYNTH_DIR)/synth.done: $(ECO_SYNTH_DIR)/inputs.sha256
-	$(call SYNTH_RECIPE,$(ECO_SYNTH_DIR),$(ECO_RTL_FILES),$(ECO_CHOICES))
-	@cmp -s $(ECO_SYNTH_DIR)/run/dme.v $(ECO_NETLIST) || cp $(ECO_SYNTH_DIR)/run/dme.v $(ECO_NETLIST)
-	@touch $@
-
-$(ECO_NETLIST): $(ECO_SYNTH_DIR)/synth.done ;
-
-eco-synth: $(ECO_NETLIST)
-
-.PHONY: eco-source eco-synth
 
 # Layout
 # The layout's own rules come from flow/layout.mk, and write into
@@ -180,11 +140,6 @@ bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) -D variant=$(VARIANT) --only lock,design,bench,mutants,coverage \
 	  --out $(BUILD)/signoff/bench
 
-# The change's configuration also plants its mutants of the new logic.
-eco-bench: eco-source
-	$(SIGNOFF) run signoff/dme-eco.toml -j $(THREADS) -D variant=$(VARIANT) \
-	  --only lock,design,bench,mutants,coverage,faults --out $(BUILD)/signoff/eco-bench
-
 EARLY_STAGE ?= placed
 early: $(LAYOUT_DIR)/$(EARLY_STAGE).def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) -D variant=$(VARIANT) --early $<
@@ -192,33 +147,49 @@ early: $(LAYOUT_DIR)/$(EARLY_STAGE).def
 early-synth: $(SYNTH_NETLIST)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) -D variant=$(VARIANT) --early $<
 
-# Run the full sign-off on each outline, before and after the metal-only
-# change, after building each layout to GDS, and the project's own checks
-# beside it. The strip outline's configuration adds the comparison of its
-# pins with the final base, and the change's configuration the comparison
-# with the layout before it. SIGNOFF_ARGS=--record renews the figures in
-# runs/signoff.csv.
+# Build both outlines to GDS with their views, then run the full sign-off
+# of the 1.2 GHz grade on each, the timing of the 1.0 GHz grade on the same
+# layout, and the project's own checks beside them. Both layouts come first
+# because the sign-off of each plants faults that read both.
+# SIGNOFF_ARGS=--record renews the figures in runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
 signoff:
 	@status=0; \
 	for variant in $(VARIANTS); do \
-	  for eco in 0 1; do \
-	    echo "== sign-off of $$variant$$(test $$eco = 1 && echo ' after the change')"; \
-	    $(MAKE) --no-print-directory VARIANT=$$variant ECO=$$eco final handoff || status=1; \
-	    $(MAKE) --no-print-directory VARIANT=$$variant ECO=$$eco signoff-run || status=1; \
-	    $(MAKE) --no-print-directory VARIANT=$$variant ECO=$$eco EARLY_STAGE=final check-floorplan || status=1; \
-	    $(MAKE) --no-print-directory VARIANT=$$variant ECO=$$eco checks || status=1; \
-	    $(MAKE) --no-print-directory VARIANT=$$variant ECO=$$eco reports || status=1; \
-	  done; \
+	  echo "== layout of $$variant"; \
+	  $(MAKE) --no-print-directory VARIANT=$$variant final handoff || status=1; \
+	done; \
+	for variant in $(VARIANTS); do \
+	  echo "== sign-off of $$variant"; \
+	  $(MAKE) --no-print-directory VARIANT=$$variant signoff-run || status=1; \
+	  $(MAKE) --no-print-directory VARIANT=$$variant signoff-slow-grade || status=1; \
+	  $(MAKE) --no-print-directory VARIANT=$$variant EARLY_STAGE=final check-floorplan || status=1; \
+	  $(MAKE) --no-print-directory VARIANT=$$variant checks || status=1; \
+	  $(MAKE) --no-print-directory VARIANT=$$variant reports || status=1; \
 	done; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory fourstate || status=1; \
 	exit $$status
 
 # One whole sign-off run of the outline that VARIANT names
-signoff-run: $(if $(filter 1,$(ECO)),eco-synth)
+signoff-run:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) -D variant=$(VARIANT) $(SIGNOFF_ARGS)
+
+# The same layout against the 1.0 GHz grade's timing limits, in a folder
+# of its own. Its design description differs from design.json only in the
+# core clock's period.
+SLOW_GRADE_DESIGN = $(BUILD)/design-1g0.json
+
+$(SLOW_GRADE_DESIGN): design.json scripts/design_grade.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/design_grade.py --design design.json --clock clk --period-ns 1.0 --output $@
+
+signoff-slow-grade: $(SLOW_GRADE_DESIGN)
+	$(SIGNOFF) run $(SLOW_GRADE_CONFIG) -j $(THREADS) -D variant=$(VARIANT) --only timing \
+	  --out $(BUILD)/signoff/dme-$(VARIANT)-1g0-timing
+
+.PHONY: signoff-slow-grade
 
 # Pin tables
 # Writes the pin tables document from the final layouts of both outlines.
@@ -248,7 +219,7 @@ model:
 
 # CI
 # Runs every step even after a failure, and ends with a count of steps.
-TEST_STEPS = bench eco-bench fourstate synth ci-place eq early check-floorplan
+TEST_STEPS = bench fourstate synth ci-place eq early check-floorplan
 
 test:
 	@passed=0; failed=0; \

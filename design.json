@@ -21,8 +21,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 1.0,
-      "target_ns": 1.0
+      "period_ns": 0.833,
+      "target_ns": 0.833
     },
     {
       "port": "fclk",
@@ -60,9 +60,9 @@
       "+test=reset_fabric",
       "+test=ecc",
       "+test=races",
-      "+test=hints",
-      "+test=credits",
+      "+test=hints,credits",
       "+test=registers",
+      "+test=prot_irq +period_ns=1.0",
       "+test=port_reset",
       "+test=random +seed=1",
       "+test=random +seed=2",

@@ -25,7 +25,6 @@ GROUTE_SCRIPTS = $(TIMING_SCRIPTS) flow/groute.tcl flow/congestion.tcl flow/cong
 ROUTE_SCRIPTS = $(TIMING_SCRIPTS) flow/route.tcl flow/pin_access.tcl flow/route_check.tcl
 ECO_SCRIPTS = $(TIMING_SCRIPTS) flow/eco.tcl flow/pin_access.tcl flow/route_check.tcl flow/clock_report.tcl \
 	flow/port_buffers.tcl
-CHANGE_SCRIPTS = $(TIMING_SCRIPTS) flow/change.tcl flow/pin_access.tcl flow/route_check.tcl
 HANDOFF_SCRIPTS = flow/settings.tcl flow/outline.tcl flow/handoff.tcl flow/corners.tcl flow/modes.tcl
 
 # Run one stage script of an outline
@@ -76,20 +75,6 @@ $(BUILD)/%/final.odb $(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.rp
 	$(call LAYOUT_STAGE,eco)
 	@grep -h "^route check\|^timing:.*WNS\|^clocks: worst\|without a buffer" $(BUILD)/$*/eco.log
 
-# Metal-only change on the final layout
-# Only spare cells serve it, and only their wires and those of the nets
-# that they join change. The result stands in $(BUILD)/OUTLINE/eco, where
-# the GDS, the views and the checks find it as they find a final layout.
-$(BUILD)/%/eco/final.odb $(BUILD)/%/eco/final.def $(BUILD)/%/eco/final.v $(BUILD)/%/eco/spares_used.txt \
-		$(BUILD)/%/eco/scan_chains.txt: $(BUILD)/%/final.odb $$(FUNC_SDC) $$(SHIFT_SDC) $(CHANGE_SCRIPTS)
-	@mkdir -p $(BUILD)/$*/eco
-	@echo "layout: change of $*"
-	@start=$$SECONDS; \
-	CHANGE_ROUTE_ARGS="$(CHANGE_ROUTE_ARGS)" $(call layout_env,$*) $(PNR_RUN) flow/change.tcl > $(BUILD)/$*/change.log 2>&1 \
-	  || { tail -20 $(BUILD)/$*/change.log; exit 1; }; \
-	echo "layout: change of $* took $$((SECONDS - start)) s"
-	@grep -h "^change: .*spares used\|^route check\|^timing:.*WNS" $(BUILD)/$*/change.log
-
 # GDS of the final DEF
 # KLayout merges the kit's cell layouts into the routed DEF with the
 # platform's layer map. The register files have no layout and stay black
@@ -117,7 +102,7 @@ HANDOFF_CORNERS = SS TT FF
 # The last commit that changed an input of the layout, so that committing
 # the views leaves their header alone. Uncommitted changes to the inputs
 # are named as well. The stamp is rewritten only when this changes.
-VIEW_INPUTS = rtl eco constraints flow tools design.json Makefile
+VIEW_INPUTS = rtl constraints flow tools design.json Makefile
 VIEW_COMMIT := $(shell git log -1 --abbrev=12 --format=%h -- $(VIEW_INPUTS) 2> /dev/null)$(if \
 	$(shell git status --porcelain -- $(VIEW_INPUTS) 2> /dev/null), with uncommitted changes)
 
@@ -137,8 +122,8 @@ define VIEW_HEADER
 	@view=$(1); case $$view in *.lib) open='/*'; close=' */';; *) open='#'; close='';; esac; \
 	case "$$(head -n 1 $$view)" in "$$open"*"$$close") ;; \
 	  *) echo "handoff: $$view does not start with a comment line"; exit 1;; esac; \
-	{ for line in "Dewberry-DME hand-off view $(notdir $(1)), $(firstword $(subst /, ,$*)) outline$(if $(findstring /eco,$*), after the metal-only change)" \
-	    "Made by make handoff VARIANT=$(firstword $(subst /, ,$*))$(if $(findstring /eco,$*), ECO=1), $(2)" \
+	{ for line in "Dewberry-DME hand-off view $(notdir $(1)), $* outline, 1.2 GHz grade" \
+	    "Made by make handoff VARIANT=$*, $(2)" \
 	    "From the layout's inputs at commit $$(cat $(BUILD)/$*/handoff/commit.txt)" $(3); do \
 	    echo "$$open $$line$$close"; done; tail -n +2 $$view; } > $$view.new && mv $$view.new $$view
 endef
@@ -174,10 +159,6 @@ $(BUILD)/%/handoff/dme.gds: $(BUILD)/%/final.gds
 $(BUILD)/strip/handoff/pin_diff.txt: $(BUILD)/base/final.def $(BUILD)/strip/final.def flow/pin_diff.py
 	@mkdir -p $(@D)
 	python3 flow/pin_diff.py $(BUILD)/base/final.def $(BUILD)/strip/final.def --output $@
-
-$(BUILD)/strip/eco/handoff/pin_diff.txt: $(BUILD)/base/eco/final.def $(BUILD)/strip/eco/final.def flow/pin_diff.py
-	@mkdir -p $(@D)
-	python3 flow/pin_diff.py $(BUILD)/base/eco/final.def $(BUILD)/strip/eco/final.def --output $@
 
 # Picture of the placed design
 # Cells take the colour of their unit, and the log repeats the legend.
@@ -228,7 +209,6 @@ handoff: final $(addprefix $(FINAL_DIR)/handoff/,dme.sdc dme.lef dme_SS.lib dme_
 COMMITTED_VIEWS = dme.lef dme_SS.lib dme_TT.lib dme_FF.lib dme.sdc
 
 views: handoff
-	@test "$(ECO)" = 1 || { echo "views: the release ships the layouts after the change, so run make views ECO=1"; exit 1; }
 	@if grep -q "uncommitted" $(FINAL_DIR)/handoff/commit.txt; then \
 	  echo "views: $(VARIANT) was built from uncommitted inputs, so commit them and run make views again"; \
 	  exit 1; \
@@ -240,15 +220,12 @@ views: handoff
 .PHONY: views
 
 # Small pictures of both routed outlines for the records in runs/
-# With ECO=1 they show the layouts after the metal-only change.
-ECO_SUFFIX = $(if $(filter 1,$(ECO)),/eco)
-
-pictures: $(BUILD)/base$(ECO_SUFFIX)/final.def $(BUILD)/strip$(ECO_SUFFIX)/final.def flow/picture.tcl
+pictures: $(BUILD)/base/final.def $(BUILD)/strip/final.def flow/picture.tcl
 	@for variant in base strip; do \
-	  echo "layout: small picture of the routed $$variant$(ECO_SUFFIX)"; \
-	  $(call layout_env,$$variant$(ECO_SUFFIX)) PICTURE_STAGE=final PICTURE_RESOLUTION=0.25 PICTURE_FILE=runs/dme-$$variant.png \
-	    $(PICTURE_RUN) flow/picture.tcl > $(BUILD)/$$variant$(ECO_SUFFIX)/small_picture.log 2>&1 \
-	    || { tail -20 $(BUILD)/$$variant$(ECO_SUFFIX)/small_picture.log; exit 1; }; \
+	  echo "layout: small picture of the routed $$variant"; \
+	  $(call layout_env,$$variant) PICTURE_STAGE=final PICTURE_RESOLUTION=0.25 PICTURE_FILE=runs/dme-$$variant.png \
+	    $(PICTURE_RUN) flow/picture.tcl > $(BUILD)/$$variant/small_picture.log 2>&1 \
+	    || { tail -20 $(BUILD)/$$variant/small_picture.log; exit 1; }; \
 	done
 
 # The placed layout of one outline, with its picture, and the diff of both
@@ -260,6 +237,4 @@ layout-all: $(BUILD)/base/layout.png $(BUILD)/strip/layout.png $(BUILD)/strip/pi
 .NOTINTERMEDIATE: $(BUILD)/%/floorplan.odb $(BUILD)/%/gplace.odb $(BUILD)/%/gplace_chains.txt $(BUILD)/%/scan_chains.txt \
 	$(BUILD)/%/placed.odb $(BUILD)/%/placed.def $(BUILD)/%/placed.v $(BUILD)/%/cts.odb \
 	$(BUILD)/%/groute.odb $(BUILD)/%/groute.def $(BUILD)/%/route.odb $(BUILD)/%/final.odb \
-	$(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.gds $(BUILD)/%/handoff/model.sdc \
-	$(BUILD)/%/eco/final.odb $(BUILD)/%/eco/final.def $(BUILD)/%/eco/final.v $(BUILD)/%/eco/spares_used.txt \
-	$(BUILD)/%/eco/scan_chains.txt
+	$(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.gds $(BUILD)/%/handoff/model.sdc

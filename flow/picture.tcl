@@ -232,21 +232,6 @@ proc draw_picture {} {
         }
     }
 
-    # Mark the spares that the metal-only change uses
-    set used_file [file join [file dirname $picture] spares_used.txt]
-    if {$with_text && [file exists $used_file]} {
-        set handle [open $used_file]
-        foreach line [split [read $handle] "\n"] {
-            set name [lindex $line 0]
-            if {$name eq "" || [string index $name 0] eq "#"} {
-                continue
-            }
-            set box [[$block findInst $name] getBBox]
-            gui::add_label [expr {[$box xMax] / $microns}] [expr {[$box yMax] / $microns}] "used" "bottom left" white 10
-        }
-        close $handle
-    }
-
     # Write the legend beside the die
     # The frame, a margin around the die and the legend to its east, is the
     # one that the congestion map draws at the same scale.

@@ -13,7 +13,7 @@ VVP ?= vvp
 CHECKS_DIR = $(BUILD)/checks/$(LAYOUT_NAME)
 CHECK_NAMES = scan vt-mix clocks utilization spares views
 CHECK_REPORTS = scan vt_mix clocks utilization spares views/views
-SIGNOFF_PARASITICS = $(BUILD)/signoff/dme-$(LAYOUT_NAME)/parasitics
+SIGNOFF_PARASITICS = $(BUILD)/signoff/$(SIGNOFF_NAME)/parasitics
 
 .PHONY: checks check-scan check-vt-mix check-clocks check-utilization check-spares
 
@@ -72,7 +72,7 @@ check-spares:
 	@mkdir -p $(CHECKS_DIR)
 	@rm -f $(CHECKS_DIR)/spares.rpt
 	@$(PYTHON) scripts/spare_report.py --outline $(LAYOUT_NAME) --def $(FINAL_DIR)/final.def \
-	  $(if $(filter 1,$(ECO)),--used $(FINAL_DIR)/spares_used.txt) --output $(CHECKS_DIR)/spares.rpt
+	  --output $(CHECKS_DIR)/spares.rpt
 
 # Reports
 # Each report reads the final layout of the outline that VARIANT names,
@@ -84,11 +84,11 @@ CLOCK_GATING_REPORT = $(PYTHON) scripts/clock_gating.py --outline $(VARIANT) \
 	--liberty $(TYPICAL_LIBS) $(MACRO_LIBS) --top $(TOP) --sdc $(FUNC_SDC)
 REPAIRS_REPORT = $(OPENROAD) -threads $(THREADS) -no_splash -exit scripts/repair_classes.tcl
 
-.PHONY: reports report-clock-gating report-repairs
+.PHONY: reports report-clock-gating report-repairs report-path-classes
 
 reports:
 	@status=0; \
-	for report in clock-gating repairs; do \
+	for report in clock-gating repairs path-classes; do \
 	  echo "== report $$report of $(VARIANT)"; \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) report-$$report || status=1; \
 	done; \
@@ -105,6 +105,25 @@ report-repairs:
 	@$(call layout_env,$(VARIANT)) REPAIR_LAYOUT=$(FINAL_DIR)/final.def REPAIR_OUTPUT=$(REPORTS_DIR) \
 	  $(REPAIRS_REPORT) > $(REPORTS_DIR)/repair_classes.log 2>&1; \
 	status=$$?; grep "^repair classes" $(REPORTS_DIR)/repair_classes.log; exit $$status
+
+# Setup slack by path class
+# The classes that the 1.2 GHz grade watches: the store match, the tracker's
+# phase, the event counters, the egress turn mask, the ingress correction,
+# the register files and the ports of each edge. CLASS_STAGE names the
+# database: the final layout is timed on the sign-off's parasitics at SS,
+# a global route on its estimated wires, and a placement on estimated
+# wires with ideal clocks.
+CLASS_STAGE ?= final
+CLASS_ENV = $(if $(filter final,$(CLASS_STAGE)),CLASS_SPEF=$(SIGNOFF_PARASITICS)/SS.spef) \
+	$(if $(filter groute,$(CLASS_STAGE)),CLASS_WIRES=global_route) \
+	$(if $(filter placed gplace,$(CLASS_STAGE)),CLASS_CLOCKS=ideal)
+
+report-path-classes:
+	@mkdir -p $(REPORTS_DIR)
+	@$(call layout_env,$(VARIANT)) CLASS_DB=$(FINAL_DIR)/$(CLASS_STAGE).odb $(CLASS_ENV) \
+	  CLASS_OUTPUT=$(REPORTS_DIR)/path_classes_$(CLASS_STAGE).rpt \
+	  $(PNR_RUN) scripts/path_classes.tcl > $(REPORTS_DIR)/path_classes_$(CLASS_STAGE).log 2>&1; \
+	status=$$?; grep "^path classes" $(REPORTS_DIR)/path_classes_$(CLASS_STAGE).log || echo "path classes: FAIL, see $(REPORTS_DIR)/path_classes_$(CLASS_STAGE).log"; exit $$status
 
 # Hand-off views as an integrator uses them
 # Compares the abstract with the final DEF and GDS, and times every port

@@ -1,14 +1,8 @@
-# Dewberry-DME sign-off, parts common to every layout
-# Included by the configuration of each layout, before and after the
-# metal-only change.
-
-[[mode]]
-name = "func"
-sdc = ["constraints/dme_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/dme_shift.sdc"]
+# Dewberry-DME sign-off, parts common to both speed grades
+# Included by the configuration of the 1.2 GHz grade (signoff/dme-fast.toml)
+# and of the 1.0 GHz grade (signoff/dme.toml). The modes and the budget of
+# the scan ports in functional use follow the core clock, so each grade
+# sets its own.
 
 # Clocks and resets, which the port budgets leave out
 [[timing.port]]
@@ -28,17 +22,6 @@ driver = "BUFx4_ASAP7_75t_L"
 name = "frst_n"
 modes = ["func"]
 driver = "BUFx4_ASAP7_75t_L"
-
-# Scan ports in functional use
-# The chains are static there, and their ports get half a period of the
-# chain's clock so that the shift paths stay timed.
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 10
 
 # Functional ports in shift
 # The tester drives and samples every port on the shift clocks with the

@@ -165,7 +165,7 @@ package dme_ref_pkg;
     int          live_min;
     int          live_max;
     int          held;
-    bit [2:0]    ctrl;
+    bit [3:0]    ctrl;
     bit [7:0]    gap;
     bit          ce;
     bit          ue;
@@ -236,7 +236,7 @@ package dme_ref_pkg;
 
     // Registers
     int unsigned counts [COUNTERS];
-    bit [2:0]    ctrl;
+    bit [3:0]    ctrl;
     bit [7:0]    gap;
     bit [7:0]    gap_floor;
     bit [7:0]    gap_before;
@@ -375,7 +375,7 @@ package dme_ref_pkg;
 
     // Take register writes
     function void write_ctrl(bit [31:0] value);
-      ctrl = value[2:0];
+      ctrl = value[3:0];
     endfunction
 
     function void throttle_window(bit [7:0] value);
@@ -402,7 +402,7 @@ package dme_ref_pkg;
     endfunction
 
     function bit irq_expected();
-      return (ue && ctrl[1]) || (ce && ctrl[2]);
+      return (ue && ctrl[1]) || (ce && ctrl[2]) || (prot_err != 2'b00 && ctrl[3]);
     endfunction
 
     // Answer queries of the bench
@@ -1234,7 +1234,7 @@ package dme_ref_pkg;
         snapshot = history[int'(at % HISTORY)];
         if (snapshot.cycle != at) continue;
         case (offset)
-          REG_CTRL: matched |= value == {29'd0, snapshot.ctrl};
+          REG_CTRL: matched |= value == {28'd0, snapshot.ctrl};
           REG_THROTTLE: matched |= value == {24'd0, snapshot.gap};
           REG_STATUS: begin
             matched |= value[5:0] >= snapshot.live_min && value[5:0] <= snapshot.live_max &&

@@ -90,6 +90,8 @@ module dme_tb;
   // Run control
 
   string  test_name = "";
+  string  run_text = "";
+  string  run_tests [$];
   bit     debug = 0;
   int     seed = 1;
   int     error_count = 0;
@@ -1421,7 +1423,7 @@ module dme_tb;
       wait_cycles(4);
     end
     if (offset == REG_THROTTLE) model.throttle_window(value[7:0]);
-    if (offset == REG_CTRL || offset == REG_ECC_STATUS) irq_settling = 1;
+    if (offset == REG_CTRL || offset == REG_ECC_STATUS || offset == REG_PROT_ERR) irq_settling = 1;
     ahb_access(1, offset, 3'd2, HTRANS_NONSEQ, value, ignored, outcome, first, last, served);
     if (served != ACCESS_DROPPED) apply_write(offset, value, last);
     irq_settling = 0;
@@ -1659,7 +1661,7 @@ module dme_tb;
   endtask
 
   task automatic compare_registers();
-    ahb_expect(REG_CTRL, {29'd0, model.ctrl}, "CTRL");
+    ahb_expect(REG_CTRL, {28'd0, model.ctrl}, "CTRL");
     ahb_expect(REG_THROTTLE, {24'd0, model.gap}, "THROTTLE");
     ahb_expect(REG_STATUS, model.status_quiet(), "STATUS");
     check_ecc_status();
@@ -1716,86 +1718,96 @@ module dme_tb;
   // Tests
   // Each test runs in a process of its own. The simulator inlines every
   // task into the process that calls it, and one process holding all the
-  // tests gave a function too large to compile in reasonable time.
-  bit test_started = 0;
-  bit test_ended = 0;
+  // tests gave a function too large to compile in reasonable time. A run
+  // can name several tests, as in +test=registers,prot_irq, which then run
+  // one after the other before the block is drained.
+  event test_go;
+  bit   test_ended = 0;
 
-  initial begin
-    wait (test_started);
+  initial forever begin
+    @(test_go);
     if (test_name == "workload") begin
       test_workload();
       test_ended = 1;
     end
   end
 
-  initial begin
-    wait (test_started);
+  initial forever begin
+    @(test_go);
     if (test_name == "reset_core") begin
       test_reset_core();
       test_ended = 1;
     end
   end
 
-  initial begin
-    wait (test_started);
+  initial forever begin
+    @(test_go);
     if (test_name == "reset_fabric") begin
       test_reset_fabric();
       test_ended = 1;
     end
   end
 
-  initial begin
-    wait (test_started);
+  initial forever begin
+    @(test_go);
     if (test_name == "ecc") begin
       test_ecc();
       test_ended = 1;
     end
   end
 
-  initial begin
-    wait (test_started);
+  initial forever begin
+    @(test_go);
     if (test_name == "races") begin
       test_races();
       test_ended = 1;
     end
   end
 
-  initial begin
-    wait (test_started);
+  initial forever begin
+    @(test_go);
     if (test_name == "hints") begin
       test_hints();
       test_ended = 1;
     end
   end
 
-  initial begin
-    wait (test_started);
+  initial forever begin
+    @(test_go);
     if (test_name == "credits") begin
       test_credits();
       test_ended = 1;
     end
   end
 
-  initial begin
-    wait (test_started);
+  initial forever begin
+    @(test_go);
     if (test_name == "registers") begin
       test_registers();
       test_ended = 1;
     end
   end
 
-  initial begin
-    wait (test_started);
+  initial forever begin
+    @(test_go);
     if (test_name == "port_reset") begin
       test_port_reset();
       test_ended = 1;
     end
   end
 
-  initial begin
-    wait (test_started);
+  initial forever begin
+    @(test_go);
     if (test_name == "random") begin
       test_random();
+      test_ended = 1;
+    end
+  end
+
+  initial forever begin
+    @(test_go);
+    if (test_name == "prot_irq") begin
+      test_prot_irq();
       test_ended = 1;
     end
   end
@@ -1816,14 +1828,25 @@ module dme_tb;
       cancel_log[tag] = -1;
     end
     foreach (snoop_records[id]) snoop_records[id].sent = -1;
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("test=%s", run_text)) run_text = "workload";
+    begin
+      int from;
+      from = 0;
+      for (int index = 0; index <= run_text.len(); index++) begin
+        if (index == run_text.len() || run_text[index] == ",") begin
+          run_tests.push_back(run_text.substr(from, index - 1));
+          from = index + 1;
+        end
+      end
+    end
+    test_name = run_tests[0];
     debug = $test$plusargs("debug");
     model.debug = debug;
     if ($value$plusargs("seed=%d", seed)) begin
       core_random = scramble(core_random ^ 64'(seed) * 64'h1000_0001);
       fabric_random = scramble(fabric_random ^ 64'(seed) * 64'h2000_0003);
     end
-    $display("%s: seed %0d, clk period %0.3f ns", test_name, seed, 2.0 * clk_half);
+    $display("%s: seed %0d, clk period %0.3f ns", run_text, seed, 2.0 * clk_half);
 
     fork
       begin
@@ -1834,18 +1857,22 @@ module dme_tb;
     while (core_state != CORE_RUN) @(cycle_done);
     note("out of reset");
 
-    if (test_name inside {"workload", "reset_core", "reset_fabric", "ecc", "races", "hints", "credits",
-                          "registers", "port_reset", "random"}) begin
-      test_started = 1;
-      wait (test_ended);
-    end else begin
-      fail($sformatf("no test named %s", test_name));
+    foreach (run_tests[index]) begin
+      test_name = run_tests[index];
+      if (test_name inside {"workload", "reset_core", "reset_fabric", "ecc", "races", "hints", "credits",
+                            "registers", "port_reset", "random", "prot_irq"}) begin
+        test_ended = 0;
+        -> test_go;
+        wait (test_ended);
+      end else begin
+        fail($sformatf("no test named %s", test_name));
+      end
     end
 
     drain();
     compare_registers();
     $display("FIGURE cycles %0d", cycle);
-    $display("%s: %0d checks, %0d errors", test_name, model.checks, error_count);
+    $display("%s: %0d checks, %0d errors", run_text, model.checks, error_count);
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;

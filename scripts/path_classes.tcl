@@ -1,0 +1,142 @@
+# Setup slack by path class
+# Reads a layout database of the flow (CLASS_DB), or a DEF with its netlist
+# in it (CLASS_DEF), times it in functional mode at the slow corner and
+# writes, for each class of path that the 1.2 GHz grade watches, the worst
+# setup slack, its end and the number of failing ends. CLASS_SPEF, if set,
+# gives extracted parasitics; otherwise wires are estimated from the global
+# routes with CLASS_WIRES set to "global_route", else from placement. CLASS_CLOCKS
+# set to "ideal" times the clocks as ideal, as before the tree. Writes
+# CLASS_OUTPUT and ends with one summary line; a class whose pattern finds
+# no path fails the run.
+
+set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
+source $flow_dir/settings.tcl
+
+proc env_or {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+set output [required_env CLASS_OUTPUT]
+set spef [env_or CLASS_SPEF ""]
+set clocks [env_or CLASS_CLOCKS propagated]
+
+# Read the design at the slow corner
+foreach lib $slow_libs {
+    read_liberty $lib
+}
+if {[env_or CLASS_DB ""] ne ""} {
+    read_db $::env(CLASS_DB)
+} else {
+    read_lef $tech_lef
+    foreach lef [concat $cell_lefs $macro_lefs] {
+        read_lef $lef
+    }
+    read_def [required_env CLASS_DEF]
+}
+set ::clock_tree_built [expr {$clocks ne "ideal"}]
+read_sdc $func_sdc
+source $flow_dir/parasitics.tcl
+if {$spef ne ""} {
+    read_spef $spef
+    set wires "extracted ($spef)"
+} elseif {[env_or CLASS_WIRES placement] eq "global_route"} {
+    estimate_parasitics -global_routing
+    set wires "estimated from the global routes"
+} else {
+    estimate_parasitics -placement
+    set wires "estimated from placement"
+}
+
+# Classes
+# Each is a name, the start points (or {} for any) and the end points.
+proc registers {pattern} {
+    return [get_pins -quiet $pattern/CLK]
+}
+proc ends {pattern} {
+    return [get_pins -quiet $pattern/D]
+}
+set macros [get_cells -quiet -filter "ref_name =~ fakeregfile_*" *]
+set macro_inputs [get_pins -quiet -of_objects $macros -filter "direction == input"]
+set macro_clocks [get_pins -quiet -of_objects $macros -filter "is_clock"]
+
+proc port_list {patterns direction} {
+    set found {}
+    foreach pattern $patterns {
+        foreach port [get_ports -quiet $pattern] {
+            if {[get_property $port direction] eq $direction} {
+                lappend found $port
+            }
+        }
+    }
+    return $found
+}
+# A class names its start and end points as lists, or as "any"
+set classes [list \
+    [list "store match into the tracker" [registers u_tracker.store_*] [ends u_tracker.*]] \
+    [list "tracker phase, any start" any [ends u_tracker.phase*]] \
+    [list "event counters of u_regs" any [ends u_regs.g_counter*]] \
+    [list "egress turn mask" any [ends u_egress.turn_mask*]] \
+    [list "ingress correction" any [ends u_ingress.*]] \
+    [list "register-file inputs" any $macro_inputs] \
+    [list "register-file outputs" $macro_clocks any] \
+    [list "west inputs, L2 controller" [port_list {l2_*} input] any] \
+    [list "west outputs, L2 controller" any [port_list {l2_*} output]] \
+    [list "west inputs, load-store unit" [port_list {lsu_*} input] any] \
+    [list "west outputs, load-store unit" any [port_list {lsu_*} output]] \
+    [list "east inputs, mesh stop" [port_list {mesh_*} input] any] \
+    [list "east outputs, mesh stop" any [port_list {mesh_*} output]] \
+    [list "all paths" any any]]
+
+# Worst slack and failing ends of one class
+proc class_slacks {from to} {
+    if {![llength $from] || ![llength $to]} {
+        return {}
+    }
+    set arguments [list -path_delay max -format end -digits 1]
+    if {$from ne "any"} {
+        lappend arguments -from $from
+    }
+    if {$to ne "any"} {
+        lappend arguments -to $to
+    }
+    with_output_to_variable text [concat report_checks $arguments -group_path_count 100000 -endpoint_path_count 1]
+    set worst {}
+    set failing 0
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)\s.*\s(-?[0-9.]+) \((MET|VIOLATED)\)$} $line -> end slack]} {
+            if {$worst eq "" || $slack < [lindex $worst 0]} {
+                set worst [list $slack $end]
+            }
+            if {$slack < 0} {
+                incr failing
+            }
+        }
+    }
+    return [list {*}$worst $failing]
+}
+
+set out [open $output w]
+puts $out "Setup slack by path class, $variant outline, slow corner, functional mode"
+puts $out "Wires: $wires. Clocks: $clocks."
+puts $out ""
+puts $out [format "%-32s %9s %6s  %s" "class" "slack ps" "fail" "worst end"]
+set missing {}
+foreach class $classes {
+    lassign $class name from to
+    lassign [class_slacks $from $to] slack end failing
+    if {$slack eq ""} {
+        lappend missing $name
+        puts $out [format "%-32s %9s %6s  %s" $name "none" "-" "no path found"]
+        continue
+    }
+    puts $out [format "%-32s %9.1f %6d  %s" $name $slack $failing $end]
+}
+close $out
+if {[llength $missing]} {
+    puts "path classes: FAIL, no path in [join $missing {, }]"
+    exit 1
+}
+puts "path classes: wrote $output"

@@ -16,6 +16,7 @@ import json, sys
 design = json.load(open(sys.argv[1]))
 bench = design["bench"]
 print(bench["seconds"])
+print(design["clocks"][0]["period_ns"])
 print(bench["top"])
 print(" ".join(path.split("/")[-1] for path in design["files"]))
 print(" ".join(bench["files"]))
@@ -26,6 +27,7 @@ EOF
 ) || { echo "fourstate: FAIL, cannot read $root/design.json"; exit 1; }
 {
   read -r seconds
+  read -r period
   read -r top
   read -r rtl_files
   read -r bench_files
@@ -59,9 +61,10 @@ case $generation in
   none) powerup= ;;
   *) echo "fourstate: FAIL, POWERUP_GENERATION must be 0, 1 or none, not $generation"; exit 1 ;;
 esac
-echo "fourstate: ${#runs[@]} runs of $top, generation at power-up: $generation, logs in $out"
+echo "fourstate: ${#runs[@]} runs of $top at a core clock of $period ns, generation at power-up: $generation, logs in $out"
 
-# Simulate each run in four states.
+# Simulate each run in four states, with the first clock's period added
+# last, as the sign-off's bench adds it.
 passed=0
 failed=0
 for args in "${runs[@]}"; do
@@ -71,7 +74,7 @@ for args in "${runs[@]}"; do
   # shellcheck disable=SC2086
   timeout "$seconds" poppy sim -f "$out/files.f" --top "$top" --top dme_powerup \
     --timescale 1ns/1ps --threads "$threads" --build-threads "$threads" \
-    $args $powerup > "$log" 2>&1
+    $args $powerup +period_ns=$period > "$log" 2>&1
   status=$?
   if [ "$status" -eq 0 ] && grep -q "^BENCH PASS" "$log" && ! grep -q "^BENCH FAIL" "$log"; then
     echo "fourstate: $args passed in $((SECONDS - start)) s"

@@ -31,11 +31,6 @@ define GATE_RECIPE
 	@touch $@
 endef
 
-# Detailed routing of the metal-only change
-# Antennas are cured by metal bridges alone and without timing, because the
-# router would otherwise cure them with repeater cells.
-CHANGE_ROUTE_ARGS = -bridge_antennas -no_timing
-
 # Pictures
 # The router cannot draw, so pictures come from the open tool.
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen $(OPENROAD) -threads $(THREADS) -no_splash -exit

@@ -1,8 +1,5 @@
 # Utilization check
 
-# Within this many points of the target, as in the floorplan check
-set tolerance 2.0
-
 # Read the settings and the final layout
 # Anything that cannot be read is a failed check, never a skipped one.
 if {[catch {
@@ -65,22 +62,23 @@ if {$core_area <= 0} {
 set used [expr {[dict get $areas cells] + [dict get $areas spares] + [dict get $areas taps] + [dict get $areas macros]}]
 set utilization [expr {100.0 * $used / $core_area}]
 
-# Derive the target of this outline
-# The strip outline keeps the cells of the base on a shorter core, so its
-# target is the base target scaled by the loss of core height. A layout
-# whose core is not the outline's own is judged against the wrong target.
-set base_core_height [expr {$base_height - 2 * $core_margin}]
+# Compare with release 1.1
+# The outline, not a utilization target, bounds the 1.2 GHz grade, so the
+# figure is set beside release 1.1's layout of the same outline (run
+# 2026-12-21-release-1.1). A layout whose core is not the outline's own
+# fails.
+set release_1_1 [dict create base 42.7 strip 46.2]
 set planned_width [expr {$core_right - $core_left}]
 set planned_height [expr {$core_top - $core_bottom}]
-set target [expr {$target_utilization * $base_core_height / $planned_height}]
 set misses {}
 if {abs($core_width - $planned_width) > 0.001 || abs($core_height - $planned_height) > 0.001} {
     lappend misses [format "the core is %.3f x %.3f um, the %s outline's is %.3f x %.3f um" \
         $core_width $core_height $variant $planned_width $planned_height]
 }
-if {abs($utilization - $target) > $tolerance} {
-    lappend misses [format "%.1f%% of the core, target %.1f%% within %.1f points" $utilization $target $tolerance]
+if {$utilization >= 100.0} {
+    lappend misses [format "%.1f%% of the core is used" $utilization]
 }
+set before [dict get $release_1_1 $variant]
 set ok [expr {[llength $misses] == 0}]
 
 # Write the report
@@ -98,10 +96,10 @@ foreach kind $kinds {
 }
 puts $out ""
 puts $out [format "Utilization (cells, spares, taps and macros over the core): %.1f%%" $utilization]
-puts $out [format "Target: %.1f%%, within %.1f points" $target $tolerance]
+puts $out [format "Release 1.1, same outline: %.1f%%" $before]
 if {$ok} {
-    set summary [format "utilization %s: PASS, %.1f%% of the core, target %.1f%% within %.1f points" \
-        $variant $utilization $target $tolerance]
+    set summary [format "utilization %s: PASS, %.1f%% of the core, release 1.1 %.1f%%" \
+        $variant $utilization $before]
 } else {
     set summary "utilization $variant: FAIL, [join $misses {; }]"
 }

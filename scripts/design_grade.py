@@ -1,17 +1,5 @@
 #!/usr/bin/env python3
-"""Write the design description of the 1.0 GHz grade from design.json.
-
-design.json describes the block at its 1.2 GHz grade. The sign-off of the
-1.0 GHz grade (signoff/dme.toml) judges the same RTL and layouts with the
-core clock at 1.0 ns, so it reads a copy of design.json in which only that
-clock's period and target differ. make writes the copy into the build
-folder before that sign-off.
-
-    scripts/design_grade.py --design design.json --clock clk --period-ns 1.0 --output OUT.json
-
-Exits 1, writing nothing, if the clock is not the first of design.json,
-since the sign-off's bench takes the first clock's period.
-"""
+"""Design description of another speed grade"""
 
 import argparse
 import json
@@ -35,6 +23,7 @@ def main():
         print(f"design_grade: FAIL, the first clock of {args.design} is {first.get('port')}, not {args.clock}",
               file=sys.stderr)
         return 1
+    # Change only the first clock, whose period the bench takes
     first["period_ns"] = args.period_ns
     first["target_ns"] = args.period_ns
     with open(args.output, "w") as out:

@@ -1,13 +1,4 @@
 # Setup slack by path class
-# Reads a layout database of the flow (CLASS_DB), or a DEF with its netlist
-# in it (CLASS_DEF), times it in functional mode at the slow corner and
-# writes, for each class of path that the 1.2 GHz grade watches, the worst
-# setup slack, its end and the number of failing ends. CLASS_SPEF, if set,
-# gives extracted parasitics; otherwise wires are estimated from the global
-# routes with CLASS_WIRES set to "global_route", else from placement. CLASS_CLOCKS
-# set to "ideal" times the clocks as ideal, as before the tree. Writes
-# CLASS_OUTPUT and ends with one summary line; a class whose pattern finds
-# no path fails the run.
 
 set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
 source $flow_dir/settings.tcl
@@ -19,6 +10,11 @@ proc env_or {name default} {
     return $default
 }
 
+# Take the inputs
+# CLASS_DB is a database, CLASS_DEF a DEF with its netlist. Wires come from
+# CLASS_SPEF, else from the global routes (CLASS_WIRES = global_route), else
+# from placement, and CLASS_CLOCKS = ideal times the clocks as before the
+# tree.
 set output [required_env CLASS_OUTPUT]
 set spef [env_or CLASS_SPEF ""]
 set clocks [env_or CLASS_CLOCKS propagated]
@@ -90,7 +86,9 @@ set classes [list \
     [list "east outputs, mesh stop" any [port_list {mesh_*} output]] \
     [list "all paths" any any]]
 
-# Worst slack and failing ends of one class
+# Find the worst slack and failing ends of one class
+# A class whose start or end list is empty has no path, which fails the
+# run.
 proc class_slacks {from to} {
     if {![llength $from] || ![llength $to]} {
         return {}

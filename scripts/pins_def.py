@@ -1,31 +1,18 @@
 #!/usr/bin/env python3
-"""Write the outline and pins of a routed layout as a short DEF.
-
-The sign-off's frozen check of the 1.2 GHz grade compares each outline's
-die, core and pins with those of release 1.1. This script keeps, from the
-routed DEF of a release, its header, die area, rows, the register-file
-macros and the pins, and drops everything else, so that the reference can
-be committed without the layout. The check reads the start as a design and
-refuses one without cells, so the macros, which every grade places alike,
-stay in. The output starts with comment lines that name this script, the
-source and its SHA-256.
-
-    scripts/pins_def.py --input build/base/final.def --output PINS.def \
-        --source "release 1.1, base outline after the metal-only change"
-
-Exits 1, writing nothing, if the input has no DIEAREA, no ROW, no macro
-or no PINS section, or if the PINS count disagrees with the pins found.
-"""
+"""Outline and pins of a routed layout"""
 
 import argparse
 import hashlib
 import re
 import sys
 
+# The frozen check reads the start as a design and refuses one without
+# cells, so the register files, which every grade places alike, stay in.
 HEADER_KEYS = ("VERSION", "DIVIDERCHAR", "BUSBITCHARS", "DESIGN", "UNITS")
 MACRO = re.compile(r"^\s*- \S+ fakeregfile_\w+ ")
 
 
+# Keep the header, die, rows, register files and pins
 def extract(text):
     header = []
     die = None

@@ -167,6 +167,7 @@ signoff:
 	  $(MAKE) --no-print-directory VARIANT=$$variant EARLY_STAGE=final check-floorplan || status=1; \
 	  $(MAKE) --no-print-directory VARIANT=$$variant checks || status=1; \
 	  $(MAKE) --no-print-directory VARIANT=$$variant reports || status=1; \
+	  $(MAKE) --no-print-directory VARIANT=$$variant spare-map || status=1; \
 	done; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory fourstate || status=1; \

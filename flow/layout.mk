@@ -179,6 +179,29 @@ $(BUILD)/%/final.png: $(BUILD)/%/final.def flow/picture.tcl flow/settings.tcl fl
 	grep -h "^picture: wrote" $(BUILD)/$*/final_picture.log; \
 	echo "layout: picture of the routed $* took $$((SECONDS - start)) s"
 
+# Draw the critical cones over the spare groups
+# Run make report-spare-cones first, because the picture reads its cone
+# list. PICTURE_FILE and PICTURE_RESOLUTION give a second copy (such as the
+# small one kept in the run records), which is redrawn on every call. The
+# logs are placed beside the cone report.
+SPARE_MAP_RESOLUTION = 0.05
+
+$(BUILD)/%/spare_map.png: $(BUILD)/%/final.def $$(wildcard $(BUILD)/reports/$$*/spare_cones.txt) \
+		flow/picture.tcl flow/settings.tcl flow/outline.tcl $(if $(PICTURE_FILE),FORCE)
+	@test -f $(BUILD)/reports/$*/spare_cones.txt \
+	  || { echo "layout: no cone list $(BUILD)/reports/$*/spare_cones.txt, make report-spare-cones VARIANT=$* first"; exit 1; }
+	@echo "layout: spare map of the routed $*"
+	@start=$$SECONDS; log=$(BUILD)/reports/$*/$(if $(PICTURE_FILE),small_)spare_map.log; \
+	$(call layout_env,$*) PICTURE_STAGE=final PICTURE_CONES=$(BUILD)/reports/$*/spare_cones.txt \
+	  PICTURE_FILE=$(or $(PICTURE_FILE),$@) PICTURE_RESOLUTION=$(or $(PICTURE_RESOLUTION),$(SPARE_MAP_RESOLUTION)) \
+	  $(PICTURE_RUN) flow/picture.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	grep -h "^picture: legend\|^picture: wrote" $$log; \
+	echo "layout: spare map of the routed $* took $$((SECONDS - start)) s"
+
+spare-map: $(FINAL_DIR)/spare_map.png
+
+.PHONY: spare-map
+
 # Pin-location diff of the strip outline against the base
 $(BUILD)/strip/pin_diff.txt: $(BUILD)/base/placed.def $(BUILD)/strip/placed.def flow/pin_diff.py
 	python3 flow/pin_diff.py $(BUILD)/base/placed.def $(BUILD)/strip/placed.def --output $@

@@ -30,6 +30,51 @@ if {[info exists ::env(PICTURE_RESOLUTION)]} {
 }
 set with_text [expr {$resolution <= 0.15}]
 
+# Read the critical cones
+# PICTURE_CONES names the cone list of scripts/spare_cones.tcl, one cell a
+# line with the slack and rank of its path. With it, only the cones (red)
+# and the spare groups (lime) are coloured, and the unit colours and signal
+# wires are dropped because they would hide them.
+set cones_file ""
+if {[info exists ::env(PICTURE_CONES)] && $::env(PICTURE_CONES) ne ""} {
+    set cones_file $::env(PICTURE_CONES)
+}
+set cones [dict create]
+set cone_ends [dict create]
+set cone_slacks {}
+set cone_limit ""
+if {$cones_file ne ""} {
+    if {![file readable $cones_file]} {
+        error "cannot read the cone list $cones_file"
+    }
+    set in [open $cones_file]
+    while {[gets $in line] >= 0} {
+        regexp {^#.* below (-?[0-9.]+) ps} $line -> cone_limit
+        if {[string match "#*" $line] || [string trim $line] eq ""} {
+            continue
+        }
+        if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+([0-9]+)$} $line -> name slack rank]} {
+            close $in
+            error "$cones_file: cannot read the line \"$line\""
+        }
+        if {![dict exists $cones $name] || $rank < [dict get $cones $name]} {
+            dict set cones $name $rank
+        }
+        dict set cone_ends $rank $name
+        dict set cone_slacks $rank $slack
+    }
+    close $in
+    if {![dict size $cones]} {
+        error "$cones_file lists no cell"
+    }
+    # Refuse a cone list from another layout
+    set missing [lmap name [dict keys $cones] {expr {[$block findInst $name] eq "NULL" ? $name : [continue]}}]
+    if {[llength $missing]} {
+        error "[llength $missing] cells of $cones_file are not in $layout_dir/$stage.def, such as\
+            [lindex $missing 0]; make report-spare-cones again"
+    }
+}
+
 # Colours
 # Units take the viewer's highlight colours by index, and the legend gives
 # each a text colour that reads on black. Logic of no single unit is drawn
@@ -195,6 +240,7 @@ puts "picture: the unit search reached the flat cells in $steps steps"
 # Highlights need the viewer's window, so the drawing runs inside it.
 proc draw_picture {} {
     global block variant stage picture resolution with_text units colours legend_text group_of macros layout_dir
+    global cones_file cones cone_ends cone_slacks cone_limit
 
     # Collect the groups
     set members [dict create]
@@ -207,7 +253,24 @@ proc draw_picture {} {
     }
 
     # Colour the cells
+    # Colour only the cones and the spares when the cones are drawn
+    set cone_index 4
+    set cone_colour #FF3030
+    if {$cones_file ne "" && ![dict exists $members spares]} {
+        error "no spare cell in $layout_dir/$stage.def"
+    }
+    if {$cones_file ne ""} {
+        foreach name [dict get $members spares] {
+            gui::highlight_inst $name [lindex [dict get $colours spares] 0]
+        }
+        foreach name [dict keys $cones] {
+            gui::highlight_inst $name $cone_index
+        }
+    }
     dict for {group names} $members {
+        if {$cones_file ne ""} {
+            break
+        }
         set index [lindex [dict get $colours $group] 0]
         if {$group eq "shared"} {
             gui::selection_add_insts [lmap name $names {$block findInst $name}]
@@ -232,6 +295,58 @@ proc draw_picture {} {
         }
     }
 
+    # Name the spare groups and number the ends of the 10 worst paths
+    # Put group names east of the cells and ranks west of the ends. Ends
+    # within 3 um of each other share one label to avoid overlapping text.
+    set spare_groups [dict create]
+    if {$cones_file ne ""} {
+        foreach name [dict get $members spares] {
+            if {![regexp {^spare_(g[0-9]+)_} $name -> spare_group]} {
+                continue
+            }
+            set box [[$block findInst $name] getBBox]
+            set cell [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            if {[dict exists $spare_groups $spare_group]} {
+                lassign [dict get $spare_groups $spare_group] x0 y0 x1 y1
+                set cell [list [expr {min($x0, [lindex $cell 0])}] [expr {min($y0, [lindex $cell 1])}] \
+                    [expr {max($x1, [lindex $cell 2])}] [expr {max($y1, [lindex $cell 3])}]]
+            }
+            dict set spare_groups $spare_group $cell
+        }
+    }
+    if {$cones_file ne "" && $with_text} {
+        dict for {spare_group box} $spare_groups {
+            lassign $box x0 y0 x1 y1
+            gui::add_label [expr {$x1 / $microns + 0.4}] [expr {($y0 + $y1) / 2 / $microns}] \
+                [string range $spare_group 1 end] "left center" [lindex [dict get $colours spares] 1] 11
+        }
+        set end_labels {}
+        foreach rank [lsort -integer [dict keys $cone_ends]] {
+            if {$rank > 10} {
+                break
+            }
+            set box [[$block findInst [dict get $cone_ends $rank]] getBBox]
+            set x [expr {[$box xMin] / $microns - 0.3}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2 / $microns}]
+            set joined 0
+            for {set i 0} {$i < [llength $end_labels]} {incr i} {
+                lassign [lindex $end_labels $i] lx ly text
+                if {hypot($x - $lx, $y - $ly) < 3.0} {
+                    lset end_labels $i [list $lx $ly "$text,$rank"]
+                    set joined 1
+                    break
+                }
+            }
+            if {!$joined} {
+                lappend end_labels [list $x $y $rank]
+            }
+        }
+        foreach label $end_labels {
+            lassign $label lx ly text
+            gui::add_label $lx $ly $text "right center" white 12
+        }
+    }
+
     # Write the legend beside the die
     # The frame, a margin around the die and the legend to its east, is the
     # one that the congestion map draws at the same scale.
@@ -251,7 +366,30 @@ proc draw_picture {} {
         gui::add_label $x $y "dme, $variant outline, $state" "top left" white 14
         set y [expr {$y - 2 * $line}]
     }
+    if {$cones_file ne ""} {
+        set slacks [lsort -real [dict values $cone_slacks]]
+        set range [format "slack %.1f ps" [lindex $slacks 0]]
+        append range [expr {$cone_limit ne "" ? " to below $cone_limit ps" : [format " to %.1f ps" [lindex $slacks end]]}]
+        set legend [list \
+            $cone_colour red [list "critical cones ([dict size $cones] cells)" \
+                "   on the [dict size $cone_slacks] worst setup paths," "   $range"] \
+            white white [list "ends of the 10 worst paths, by rank"] \
+            [lindex [dict get $colours spares] 1] lime [list "spare groups ([dict size $spare_groups] groups," \
+                "   [llength [dict get $members spares]] cells), by number"]]
+        foreach {colour word lines} $legend {
+            puts [format "picture: legend %-9s %s" $word [join [lmap text $lines {string trim $text}] " "]]
+            if {$with_text} {
+                foreach text $lines {
+                    gui::add_label $x $y $text "top left" $colour 12
+                    set y [expr {$y - $line}]
+                }
+            }
+        }
+    }
     foreach group [concat $units [dict keys $legend_text]] {
+        if {$cones_file ne ""} {
+            break
+        }
         if {![dict exists $members $group]} {
             continue
         }
@@ -275,11 +413,20 @@ proc draw_picture {} {
 
     # Save the die and the legend
     # Supply straps and fill would hide the cells, so they are not drawn.
+    # With the cones, hide wires, pins and cell obstructions too. The
+    # obstructions fill the register files in a pale green that is hard to
+    # tell from the lime spares.
     set area [list -$margin -$margin [expr {$width + $legend_width + $margin}] [expr {$height + $margin}]]
+    set cone_options {}
+    if {$cones_file ne ""} {
+        foreach control {Nets/Signal Nets/Clock Misc/Instances/Pins Misc/Instances/Blockages} {
+            lappend cone_options -display_option [list $control false]
+        }
+    }
     save_image -area $area -resolution $resolution \
         -display_option {Nets/Power false} -display_option {Nets/Ground false} \
         -display_option {{Instances/Physical/Fill cell} false} \
-        -display_option {Misc/Instances/Names false} $picture
+        -display_option {Misc/Instances/Names false} {*}$cone_options $picture
 }
 
 # Check that the picture was written

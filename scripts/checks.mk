@@ -84,11 +84,11 @@ CLOCK_GATING_REPORT = $(PYTHON) scripts/clock_gating.py --outline $(VARIANT) \
 	--liberty $(TYPICAL_LIBS) $(MACRO_LIBS) --top $(TOP) --sdc $(FUNC_SDC)
 REPAIRS_REPORT = $(OPENROAD) -threads $(THREADS) -no_splash -exit scripts/repair_classes.tcl
 
-.PHONY: reports report-clock-gating report-repairs report-path-classes
+.PHONY: reports report-clock-gating report-repairs report-path-classes report-power-vt
 
 reports:
 	@status=0; \
-	for report in clock-gating repairs path-classes; do \
+	for report in clock-gating repairs path-classes spare-cones power-vt; do \
 	  echo "== report $$report of $(VARIANT)"; \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) report-$$report || status=1; \
 	done; \
@@ -124,6 +124,37 @@ report-path-classes:
 	  CLASS_OUTPUT=$(REPORTS_DIR)/path_classes_$(CLASS_STAGE).rpt \
 	  $(PNR_RUN) scripts/path_classes.tcl > $(REPORTS_DIR)/path_classes_$(CLASS_STAGE).log 2>&1; \
 	status=$$?; grep "^path classes" $(REPORTS_DIR)/path_classes_$(CLASS_STAGE).log || echo "path classes: FAIL, see $(REPORTS_DIR)/path_classes_$(CLASS_STAGE).log"; exit $$status
+
+# Measure the spare groups against the critical cones
+# The cones are the standard cells on the worst setup path of each end
+# below CONES_SLACK_PS at SS, timed on the sign-off's parasitics. The cell
+# list feeds make spare-map.
+CONES_DB ?= $(FINAL_DIR)/final.odb
+CONES_SPEF ?= $(SIGNOFF_PARASITICS)/SS.spef
+CONES_SLACK_PS ?= 60
+CONES_MAX_PATHS ?= 200
+CONES_LIST = $(REPORTS_DIR)/spare_cones.txt
+
+report-spare-cones:
+	@mkdir -p $(REPORTS_DIR)
+	@rm -f $(REPORTS_DIR)/spare_cones.rpt $(CONES_LIST)
+	@$(call layout_env,$(VARIANT)) CONES_DB=$(CONES_DB) CONES_SPEF=$(CONES_SPEF) \
+	  CONES_SLACK_PS=$(CONES_SLACK_PS) CONES_MAX_PATHS=$(CONES_MAX_PATHS) \
+	  CONES_OUTPUT=$(REPORTS_DIR)/spare_cones.rpt CONES_LIST=$(CONES_LIST) \
+	  $(PNR_RUN) scripts/spare_cones.tcl > $(REPORTS_DIR)/spare_cones.log 2>&1; \
+	status=$$?; grep "^spare cones" $(REPORTS_DIR)/spare_cones.log || echo "spare cones $(VARIANT): FAIL, see $(REPORTS_DIR)/spare_cones.log"; \
+	if [ $$status -eq 0 ] && ! grep -q "^spare cones $(VARIANT):" $(REPORTS_DIR)/spare_cones.log; then status=1; fi; \
+	exit $$status
+
+.PHONY: report-spare-cones
+
+# Power of the workload by threshold flavour
+# Sums the sign-off's power of each instance, so that the SLVT cells'
+# share of the leakage shows beside their share of the cells.
+report-power-vt:
+	@mkdir -p $(REPORTS_DIR)
+	@$(PYTHON) scripts/power_by_vt.py --outline $(VARIANT) \
+	  --instances $(BUILD)/signoff/$(SIGNOFF_NAME)/power/instances.tsv --output $(REPORTS_DIR)/power_vt.rpt
 
 # Hand-off views as an integrator uses them
 # Compares the abstract with the final DEF and GDS, and times every port

@@ -11,10 +11,10 @@ proc env_or {name default} {
 }
 
 # Take the inputs
-# CLASS_DB is a database, CLASS_DEF a DEF with its netlist. Wires come from
-# CLASS_SPEF, else from the global routes (CLASS_WIRES = global_route), else
-# from placement, and CLASS_CLOCKS = ideal times the clocks as before the
-# tree.
+# Read CLASS_DB as a database, or else CLASS_DEF as a DEF with its netlist.
+# Wires come from CLASS_SPEF, else from the global routes (CLASS_WIRES set
+# to global_route), else from placement. Set CLASS_CLOCKS to ideal to time
+# the clocks as before the tree is built.
 set output [required_env CLASS_OUTPUT]
 set spef [env_or CLASS_SPEF ""]
 set clocks [env_or CLASS_CLOCKS propagated]
@@ -46,8 +46,7 @@ if {$spef ne ""} {
     set wires "estimated from placement"
 }
 
-# Classes
-# Each is a name, the start points (or {} for any) and the end points.
+# Define the path classes
 proc registers {pattern} {
     return [get_pins -quiet $pattern/CLK]
 }
@@ -69,7 +68,9 @@ proc port_list {patterns direction} {
     }
     return $found
 }
-# A class names its start and end points as lists, or as "any"
+
+# List each class as a name, its start points and its end points
+# Use "any" for an open side. An empty list gives no path and fails the run.
 set classes [list \
     [list "store match into the tracker" [registers u_tracker.store_*] [ends u_tracker.*]] \
     [list "tracker phase, any start" any [ends u_tracker.phase*]] \
@@ -86,21 +87,48 @@ set classes [list \
     [list "east outputs, mesh stop" any [port_list {mesh_*} output]] \
     [list "all paths" any any]]
 
+# Count the data cells and SLVT cells on one path
+# Leave out clock buffers, clock gates and the two registers.
+proc path_cells {path_end} {
+    set cells {}
+    foreach pin [[$path_end path] pins] {
+        set inst [$pin instance]
+        if {$inst eq "NULL"} {
+            continue
+        }
+        set name [get_full_name $inst]
+        if {$name eq "" || [string match clkbuf* $name] || [string match clkload* $name]
+            || [string match *gate.u_cell $name] || $name in $cells} {
+            continue
+        }
+        lappend cells $name
+    }
+    set data {}
+    foreach name $cells {
+        set master [get_property [get_cells $name] ref_name]
+        if {[regexp {^(SDF|DFF|fakeregfile)} $master]} {
+            continue
+        }
+        lappend data $master
+    }
+    set slvt [llength [lsearch -all $data *_SL]]
+    return [list [llength $data] $slvt]
+}
+
 # Find the worst slack and failing ends of one class
-# A class whose start or end list is empty has no path, which fails the
-# run.
 proc class_slacks {from to} {
     if {![llength $from] || ![llength $to]} {
         return {}
     }
-    set arguments [list -path_delay max -format end -digits 1]
+    set selection [list -path_delay max]
     if {$from ne "any"} {
-        lappend arguments -from $from
+        lappend selection -from $from
     }
     if {$to ne "any"} {
-        lappend arguments -to $to
+        lappend selection -to $to
     }
-    with_output_to_variable text [concat report_checks $arguments -group_path_count 100000 -endpoint_path_count 1]
+    with_output_to_variable text [concat report_checks $selection -format end -digits 1 \
+        -group_path_count 100000 -endpoint_path_count 1]
     set worst {}
     set failing 0
     foreach line [split $text "\n"] {
@@ -113,24 +141,32 @@ proc class_slacks {from to} {
             }
         }
     }
-    return [list {*}$worst $failing]
+    set shape {- -}
+    set paths [find_timing_paths {*}$selection -group_path_count 1]
+    if {[llength $paths]} {
+        set shape [path_cells [lindex $paths 0]]
+    }
+    return [list {*}$worst $failing {*}$shape]
 }
 
+# Write the report
 set out [open $output w]
 puts $out "Setup slack by path class, $variant outline, slow corner, functional mode"
 puts $out "Wires: $wires. Clocks: $clocks."
 puts $out ""
-puts $out [format "%-32s %9s %6s  %s" "class" "slack ps" "fail" "worst end"]
+puts $out "Cells and SLVT: data cells of the worst path, and how many of them are SLVT."
+puts $out ""
+puts $out [format "%-32s %9s %6s %6s %5s  %s" "class" "slack ps" "fail" "cells" "SLVT" "worst end"]
 set missing {}
 foreach class $classes {
     lassign $class name from to
-    lassign [class_slacks $from $to] slack end failing
+    lassign [class_slacks $from $to] slack end failing cells slvt
     if {$slack eq ""} {
         lappend missing $name
-        puts $out [format "%-32s %9s %6s  %s" $name "none" "-" "no path found"]
+        puts $out [format "%-32s %9s %6s %6s %5s  %s" $name "none" "-" "-" "-" "no path found"]
         continue
     }
-    puts $out [format "%-32s %9.1f %6d  %s" $name $slack $failing $end]
+    puts $out [format "%-32s %9.1f %6d %6s %5s  %s" $name $slack $failing $cells $slvt $end]
 }
 close $out
 if {[llength $missing]} {

@@ -6,8 +6,8 @@ import hashlib
 import re
 import sys
 
-# The frozen check reads the start as a design and refuses one without
-# cells, so the register files, which every grade places alike, stay in.
+# Keep the register files, because the frozen check refuses a reference
+# layout without cells. Every grade places them alike.
 HEADER_KEYS = ("VERSION", "DIVIDERCHAR", "BUSBITCHARS", "DESIGN", "UNITS")
 MACRO = re.compile(r"^\s*- \S+ fakeregfile_\w+ ")
 

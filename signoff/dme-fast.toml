@@ -313,3 +313,27 @@ command = "rm -f build/strip/handoff/pin_diff.txt && make build/strip/handoff/pi
 says = "has no PINS section"
 release = true
 needs = ["build/base/final.def", "build/strip/final.def"]
+
+# Mutants of the interrupt enable
+# The sign-off's own draw of mutants places none in the logic of
+# CTRL.PROT_IRQ_EN, so these four are planted in it, and the testbench
+# must fail on each.
+[[fault]]
+name = "prot_irq_enable_stuck_low"
+build = '''sed -i 's/assign prot_irq_en = control\[3\];/assign prot_irq_en = 1'"'"'b0;/' rtl/dme_regs.sv && grep -q "prot_irq_en = 1'b0" rtl/dme_regs.sv'''
+fails = "bench"
+
+[[fault]]
+name = "prot_irq_enable_reset_lost"
+build = '''sed -i "s/control <= 4'd0;/control <= {control[3], 3'd0};/" rtl/dme_regs.sv && grep -q "control <= {control\[3\]" rtl/dme_regs.sv'''
+fails = "bench"
+
+[[fault]]
+name = "prot_irq_read_low"
+build = '''sed -i "s/read_value = {28'd0, control};/read_value = {28'd0, 1'b0, control[2:0]};/" rtl/dme_regs.sv && grep -q "1'b0, control\[2:0\]" rtl/dme_regs.sv'''
+fails = "bench"
+
+[[fault]]
+name = "prot_irq_term_or"
+build = '''sed -i 's/(prot_answer | prot_ack) & prot_irq_en)/(prot_answer | prot_ack) | prot_irq_en)/' rtl/dme_regs.sv && grep -q "prot_ack) | prot_irq_en" rtl/dme_regs.sv'''
+fails = "bench"

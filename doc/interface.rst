@@ -39,7 +39,9 @@ Clocks, resets and test
 ================== ===== =====================================================
 Port               Dir   Function
 ================== ===== =====================================================
-``clk``            in    Core clock, 1.0 GHz.
+``clk``            in    Core clock, 1.2 GHz (0.833 ns), or 1.0 GHz in the
+                         1.0 GHz grade. Both grades behave the same cycle
+                         for cycle.
 ``fclk``           in    Fabric clock, 400 MHz, asynchronous to ``clk``.
 ``rst_n``          in    Core reset, active low, asserted asynchronously.
 ``frst_n``         in    Fabric reset, active low, asserted asynchronously.
@@ -49,6 +51,12 @@ Port               Dir   Function
                          chain 16 on ``fclk``.
 ``scan_out[16:0]`` out   Scan chain outputs.
 ================== ===== =====================================================
+
+The outside delay at the ports is the neighbors' share of each cycle, as
+given in the specification's Timing budgets section. At 1.2 GHz it is
+333 ps for ``l2_*``, 458 ps for ``lsu_*`` and 375 ps for ``mesh_*``, in and
+out. The 1.0 GHz grade keeps 400, 550 and 450 ps. ``ahb_*`` and ``irq``
+have 1.1 ns of the ``fclk`` period in both grades.
 
 L2 controller (west)
 ~~~~~~~~~~~~~~~~~~~~
@@ -641,14 +649,15 @@ one core-domain register, which follows the sticky bits and the enables one
 ``clk`` cycle later and is synchronized to ``fclk`` through two flip-flops
 and registered again at the pin. So the ``irq`` pin register follows a
 change of any of these bits within four ``fclk`` cycles of the ``clk`` edge
-that makes the change: one ``clk`` cycle, at most one ``fclk`` cycle to the next ``fclk`` edge and two more,
-which is 3.4 ``fclk`` cycles and leaves 1.5 ns for the crossing, whose
-delay is bounded at 1.0 ns. A first synchronizer stage that goes
-metastable only moves the change to the next ``fclk`` edge, which the
-bound already counts. The pin follows its register by the output delay of
-the AHB-Lite budget. A term that holds for less than one ``fclk`` period
-gives either no change on ``irq`` or a change of exactly one ``fclk``
-cycle.
+that makes the change: one ``clk`` cycle, at most one ``fclk`` cycle to the
+next ``fclk`` edge and two more. That is 3.33 ``fclk`` cycles at 1.2 GHz
+(3.4 in the 1.0 GHz grade) and leaves 1.67 ns (1.5 ns) for the crossing,
+whose delay is bounded at 833 ps in both grades. A first synchronizer
+stage that goes metastable only moves the change to the next ``fclk`` edge,
+which the bound already counts. The pin follows its register by the output
+delay of the AHB-Lite budget. A term that holds for less than one ``fclk``
+period gives either no change on ``irq`` or a change of exactly one
+``fclk`` cycle.
 
 A write carried out in cycle c changes a register from cycle c+1, and a
 read carried out in cycle c returns the values of cycle c. An answer in
@@ -662,8 +671,8 @@ in cycle c alone, and the write clears it. One cycle later, the bit is
 clear for one cycle and then set again. In both cases ``irq`` may or may
 not change for one ``fclk`` cycle.
 
-``CTRL.PROT_IRQ_EN`` and its term of ``irq`` arrive with release 1.1. A
-part built from release 1.0 reads ``CTRL`` bit 3 as zero and ignores writes
+A part built from release 1.0 has no ``CTRL.PROT_IRQ_EN`` and no protocol
+error term of ``irq``. It reads ``CTRL`` bit 3 as zero and ignores writes
 to it.
 
 AHB-Lite behavior

@@ -18,12 +18,21 @@ Adaptivity on Private/Shared Classification for Coherence* (sections 2.1 and
   LLC's count of sharers stays exact.
 * A clean line demoted to shared sends a data-less downgrade notice.
 
-The block is built in ASAP7 at 1.0 GHz and hardened flat, as one level named
-``dme``. It is closed in two outlines of one netlist. The ``base`` outline
-comes first. The ``strip`` outline then gives the top 8% of the height to the
-trace block to the north. The ports, header formats, match rules and
-registers are specified in the *Dewberry-DME interface* document, which you
-need beside this one.
+The block is built in ASAP7 and hardened flat, as one level named ``dme``.
+It is closed in two outlines of one netlist. The ``base`` outline comes
+first. The ``strip`` outline then gives the top 8% of the height to the
+trace block to the north.
+
+Release 2.0 is the 1.2 GHz speed grade, timed at the same slow corner (SS,
+0.63 V, 100 C) as the 1.0 GHz block of release 1.1. It drops into the place
+of that block, because the function is the same cycle for cycle and the
+outlines, die, core, pins and register-file places are unchanged. One
+layout of each outline serves both grades. The sign-off judges it at 1.2 GHz (``signoff/dme-fast.toml``, runs
+``dme-fast-base`` and ``dme-fast-strip``) and again, for timing alone,
+against the 1.0 GHz limits (``signoff/dme.toml``).
+
+The ports, header formats, match rules and registers are specified in the
+*Dewberry-DME interface* document, which you need beside this one.
 
 Units
 -----
@@ -219,14 +228,14 @@ Clocks
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 18 18 52
+   :widths: 12 24 18 46
 
    * - Clock
      - Period
      - Uncertainty (setup, hold)
      - Loads
    * - ``clk``
-     - 1.0 ns (10 ns in shift)
+     - 0.833 ns (1.0 ns in the 1.0 GHz grade, 10 ns in shift)
      - 30 ps, 10 ps
      - About 7,000 flip-flops and the 19 register files
    * - ``fclk``
@@ -248,14 +257,16 @@ acknowledge handshake through two-flop synchronizers, and the held address,
 write data and read data are qualified by it. The core reset state and the
 interrupt cross into ``fclk`` through synchronizers, and the interrupt is
 registered in ``fclk`` before the pin. Every crossing and asynchronous input
-is bounded by ``set_max_delay`` of at most 1.0 ns.
+(the two resets) is bounded by ``set_max_delay`` of 833 ps, one period of the
+faster clock, in both grades. It was 1.0 ns before release 2.0.
 
 Timing budgets
 --------------
 
 Port delays are the specification's and count from the mean clock arrival at
 the registers. The internal budget is what is left of the period after the
-outside delay and the setup uncertainty.
+outside delay and the setup uncertainty. The table gives the budgets of the
+1.2 GHz grade, for which the layouts are built.
 
 .. list-table::
    :header-rows: 1
@@ -267,24 +278,43 @@ outside delay and the setup uncertainty.
      - Inside budget
    * - ``l2_*`` (west)
      - ``clk``
-     - 400 ps
-     - 570 ps
+     - 333 ps
+     - 470 ps
    * - ``lsu_*`` (west)
      - ``clk``
-     - 550 ps
-     - 420 ps
+     - 458 ps
+     - 345 ps
    * - ``mesh_*`` (east)
      - ``clk``
-     - 450 ps
-     - 520 ps
+     - 375 ps
+     - 428 ps
    * - ``ahb_*``, ``irq`` (north)
      - ``fclk``
      - 1.1 ns
      - 1.325 ns
+   * - ``scan_*`` of chains 0 to 15 (south, functional mode)
+     - ``clk``
+     - 416 ps
+     - 387 ps
    * - ``scan_*`` (south, shift)
      - both, 10 ns
      - 4.0 ns
      - 5.97 ns on ``clk``, 5.925 ns on ``fclk``
+
+Each core-clock budget keeps the share of the period that it had at
+1.0 GHz: 40% for the L2 controller, 55% for the load-store unit and 45% for
+the mesh stop, in and out. In functional mode the scan ports of the ``clk``
+chains get half a core period, and those of the ``fclk`` chain half an
+``fclk`` period (1.25 ns). The ``fclk`` budgets and scan shift are the same
+in both grades.
+
+The 1.0 GHz grade keeps the budgets of release 1.1: 400, 550 and 450 ps
+outside, which leave 570, 420 and 520 ps inside, and 500 ps on the scan
+ports of the ``clk`` chains in functional mode. ``constraints/dme_func.sdc``
+takes the grade from the environment variable ``DME_GRADE``. The default is
+``1.2``. With ``1.0``, the sign-off judges the same layouts against the
+1.0 GHz limits (``signoff/dme.toml``, ``make signoff-slow-grade``). Any
+other value stops the constraints with an error.
 
 The inside budget pays for the setup time or clock-to-output of the port
 register, the port buffer and the wire to the edge. The slow corner is SS at
@@ -314,13 +344,18 @@ shift paths through the clock gates are timed and repaired for hold.
 Spare cells
 -----------
 
-Spare cells let a late functional change be made in metal alone. They are
-placed in groups after the first global placement, before the chains are
-stitched, and every later stage leaves them alone: they are fixed in place,
-and all but the flops may not be touched by repair. The flops are freed
-only while the clock tree is built and the chains are ordered, since the
-tree builder stops on a flop that may not be touched, and are held again
-after that.
+Spare cells let a late functional change be made in metal alone. Release
+1.1 made its change, ``CTRL.PROT_IRQ_EN``, on them
+(see `Metal-only change`_). That change is now part of the RTL, so in
+release 2.0 all 47 groups of each outline are unused, and they stay in both
+outlines for the next metal-only change.
+
+The spares are placed in groups after the first global placement, before
+the chains are stitched, and every later stage leaves them alone: they are
+fixed in place, and all but the flops may not be touched by repair. The
+flops are freed only while the clock tree is built and the chains are
+ordered, since the tree builder stops on a flop that may not be touched,
+and are held again after that.
 
 Each group holds 14 spares and one tie cell.
 
@@ -376,11 +411,11 @@ Worst register distance to a spare (um)     15.1         15.0
 The spares count in the utilization. ``make check-spares`` lists every
 spare with its place and state, and fails if a spare drives a net (for a
 flop, a net beyond its scan chain), has an input off its tie cell or is no
-longer fixed, unless the change's own list names it. Both equivalence
-checks pass with the spares in the netlist. An unused spare reaches no
-output or register in functional mode, since a spare flop feeds only the
-next scan input, which ``scan_en`` at 0 deselects, so the proofs have
-nothing in it to compare. A spare flop that ends a chain drives that
+longer fixed, so with no change on the layouts no spare may be in use.
+Both equivalence checks pass with the spares in the netlist. An unused
+spare reaches no output or register in functional mode, since a spare flop
+feeds only the next scan input, which ``scan_en`` at 0 deselects, so the
+proofs have nothing in it to compare. A spare flop that ends a chain drives that
 chain's ``scan_out`` buffer instead, as ``spare_g43_flop0`` does for the
 ``fclk`` chain of the strip. The scan outputs are not compared in
 functional mode, so equivalence holds, but a change that uses such a flop
@@ -624,11 +659,14 @@ fed through M5, M6 and M7 from the top M8 pair.
 
 The static IR drop may take 3% of the supply on each rail. Because the drops
 of the levels add, the budget is shared between the block, from its M8 pins
-to the cells, and the chip's M9 grid and bumps above it. At the assumed 2 mW
-for each 32x46 macro and 3 mW for each 128x64 macro, and about 11 mW for the
-logic (an estimate at the typical corner with 10% activity before the clock
-tree), each rail carries about 76 mA. The sign-off run measures the block's
-drop from the feed points where the chip's M9 grid crosses the M8 straps.
+to the cells, and the chip's M9 grid and bumps above it. The register
+files' assumed power scales with the clock, because it is mostly switching.
+It is 2.4 mW for each 32x46 macro and 3.6 mW for each 128x64 macro at
+1.2 GHz, against 2 and 3 mW at 1.0 GHz. At the 1.0 GHz figures and about 11 mW for
+the logic (an estimate at the typical corner with 10% activity before the
+clock tree), each rail carries about 76 mA. The sign-off run measures the
+block's drop from the feed points where the chip's M9 grid crosses the M8
+straps.
 
 Strip outline
 -------------
@@ -642,8 +680,12 @@ same 48 rows. Cells, scan chains, the tree and the routes are made again.
 When you compare the pins of the final strip outline with those of the
 final base, the diff lists 83 moved pins, all on the north edge, each
 straight down by 12.96 um, and no change on the west, east or south edges
-or to the supply pins. The sign-off run of the strip judges the same with
-its frozen check against the final base (``signoff/dme-strip.toml``).
+or to the supply pins. ``make handoff`` of the strip writes this diff
+(``build/strip/handoff/pin_diff.txt``). Since release 2.0, the sign-off run
+of each outline (``dme-fast-base``, ``dme-fast-strip``) holds its outline,
+pins and pin order with its frozen check to release 1.1's layout of the same
+outline (``signoff/pins/dme-base-1.1.def`` and
+``signoff/pins/dme-strip-1.1.def``).
 
 Protocol models
 ---------------
@@ -781,11 +823,44 @@ has a watchdog and ends with ``BENCH PASS`` or ``BENCH FAIL``.
        ``irq`` and a write of 1 clearing it, a write of 1 that meets a new
        error of that bit in the same core cycle or one cycle after it, and
        the ECC terms left off by bit 3. Each edge of ``irq`` is timed in
-       ``fclk`` cycles from the ``clk`` edge that caused it. The sign-off
-       runs it after ``registers`` in one run (``+test=registers,prot_irq``),
-       since the bench may have twelve runs at most.
+       ``fclk`` cycles from the ``clk`` edge that caused it. It runs only
+       with a core period of 1.0 ns (see below).
    * - ``random`` (three seeds)
      - Mixed traffic of every kind against the reference model.
+
+The testbench is release 1.1's with that release's change applied, and it
+is locked: it may not change. The sign-off's bench runs it twelve times, the
+most that the sign-off allows, with the tests and arguments that
+``design.json`` lists.
+
+=== ============================================ ===========
+Run Arguments in ``design.json``                 Core period
+=== ============================================ ===========
+1   ``+test=workload``                           0.833 ns
+2   ``+test=reset_core``                         0.833 ns
+3   ``+test=reset_fabric``                       0.833 ns
+4   ``+test=ecc``                                0.833 ns
+5   ``+test=races``                              0.833 ns
+6   ``+test=hints,credits``                      0.833 ns
+7   ``+test=registers``                          0.833 ns
+8   ``+test=prot_irq +period_ns=1.0``            1.0 ns
+9   ``+test=port_reset``                         0.833 ns
+10  ``+test=random +seed=1``                     0.833 ns
+11  ``+test=random +seed=2``                     0.833 ns
+12  ``+test=random +seed=3``                     0.833 ns
+=== ============================================ ===========
+
+The sign-off adds ``+period_ns=0.833``, the period of ``clk`` in
+``design.json``, to every run, and ``make fourstate`` adds the same period
+last to each of its runs. The bench takes the first ``+period_ns`` that it
+finds. The ``prot_irq`` test aligns the edges of ``clk`` and ``fclk`` at 1.0
+and 2.5 ns to hit its W1C windows, and refuses any other core period, so its
+run names 1.0 ns ahead of the sign-off's argument and runs at 1.0 ns, while
+every other run runs at 0.833 ns. Release 1.1 ran ``registers`` and
+``prot_irq`` in one run, and ``hints`` and ``credits`` in two. Sharing the
+run of ``prot_irq`` would now run ``registers`` at 1.0 ns too. To avoid
+this, ``registers`` runs alone at 0.833 ns, and ``hints`` and ``credits``
+share a run instead, which keeps the count at twelve.
 
 An assertion in every run checks that each write-back leaves the east pins
 at most four cycles after it reached the west pins, and the reference model
@@ -840,17 +915,22 @@ The testbench is weak in these places, so do not rely on it there.
   cycle, which the interface document does not state. The bench's clocks
   give only two such phases, so ``irq`` is timed only there, where its
   edges come 2.45 to 2.85 ``fclk`` cycles after the change, against the
-  bound of four.
+  bound of four. The run needs a core period of 1.0 ns, so these edges are
+  not timed at 0.833 ns, the period of the 1.2 GHz grade.
 * A write of 1 to a ``PROT_ERR`` bit that meets a new error of that bit
   one or two ``clk`` cycles apart leaves the bit, and so the enabled term,
   set or clear for only one or two ``clk`` cycles. The interface document
   gives the outcome (no change on ``irq``, or one ``fclk`` cycle of it),
-  but the ``prot_irq`` run tests neither window.
-* The sign-off's draw of mutants places none in the logic of the release
-  1.1 change. Four mutants of that logic are planted as faults of the
-  change's sign-off configuration instead (the enable stuck at 0, the
-  enable's reset lost, the read of bit 3 stuck at 0, and the AND of the
-  interrupt term made an OR), and the testbench must fail on each.
+  but the ``prot_irq`` run tests neither window, and since the testbench is
+  locked, no test of them can be added without changing it.
+* In release 1.1 the sign-off's draw of mutants ran on the RTL without
+  the change, so it placed none in the change's logic, and four mutants of
+  that logic were planted as faults of the change's sign-off configuration
+  instead (the enable stuck at 0, the enable's reset lost, the read of bit 3
+  stuck at 0, and the AND of the interrupt term made an OR). That
+  configuration stays in release 1.1's commit. The logic is now in
+  ``rtl/``, where the draw may reach it, but no fault plants those four
+  mutants any longer.
 * Two mutants survive that no functional input reaches, by the arguments
   below. They were made by hand and not proved by a tool.
 
@@ -892,7 +972,7 @@ and the second review of the plan. A later change to ``rtl/`` needs a reason
 from a sign-off report, a review finding or a failing test, and the commit
 that makes it names that reason.
 
-One change has been made since. The ``port_reset`` run, which restarts the
+Two changes have been made since. The ``port_reset`` run, which restarts the
 credit count of the L2 or the mesh stop alone, failed on the frozen RTL in
 all seven cases: the block went on counting the write-back credits that it
 had granted before the fall, so the L2 got none again and the flit credits
@@ -904,12 +984,15 @@ the snoop unit counts the credits that it has given and not seen used and
 adds them back to those owed while ``mesh_stop_ready`` is seen low. All
 twelve runs then pass.
 
-A second change, for release 1.1, adds ``CTRL.PROT_IRQ_EN`` (bit 3) and
+The second change, of release 1.1, adds ``CTRL.PROT_IRQ_EN`` (bit 3) and
 its term of ``irq``, so that a protocol error of a neighbor that sets
 ``PROT_ERR`` reaches software without polling (see the Registers section of
 the interface document). A part built from release 1.0 reads ``CTRL`` bit 3
-as zero and ignores writes to it. The ``prot_irq`` run covers the change,
-which is made in metal alone (see `Metal-only change`_).
+as zero and ignores writes to it. The ``prot_irq`` run covers the change.
+Release 1.1 kept it out of ``rtl/`` as a patch and made it on the layouts
+in metal alone (see `Metal-only change`_). Since release 2.0 it is part of
+``rtl/dme_regs.sv`` and ``tb/`` (commit ``07940df``), and ``make`` builds it
+from the RTL like any other logic.
 
 The outline was frozen with the RTL at 110.268 by 154.440 um, sized from the
 synthesized netlist, and routed to 46.2% against 42%. It was then sized
@@ -920,23 +1003,31 @@ sign-off configuration holds the base die to 18,651.47 um2
 Metal-only change
 -----------------
 
-Release 1.1 adds ``CTRL.PROT_IRQ_EN`` and its term of ``irq`` (see
-*Dewberry-DME interface*, Registers) as a metal-only change. ``rtl/`` and
-``tb/`` keep the frozen design, from which ``make`` builds both outlines
-with their spare cells, the layouts before the change. The change of RTL
-and testbench is ``eco/prot_irq.patch``. ``make eco-source`` applies it to
-a copy in ``build/eco/src``, which ``eco/design.json`` names, and
-``make eco-synth`` synthesizes that copy, following the frozen netlist's
-choice of structure for each operator, so that logic outside the change
-keeps its form and the two can be proved equal.
+This section describes release 1.1, which made ``CTRL.PROT_IRQ_EN`` and
+its term of ``irq`` (see *Dewberry-DME interface*, Registers) as a
+metal-only change on the spare cells. Since release 2.0 the change is part
+of ``rtl/`` and ``tb/`` (see `RTL freeze`_), and the main line has no change
+stage. The ``eco/`` directory, ``flow/change.tcl``, the ``ECO=1`` paths of
+``make`` and the change's sign-off configuration have been removed from it. Release 1.1's commit,
+``4ec1ed5``, keeps them and still builds release 1.1. The spares stay in
+both outlines, all unused, for the next metal-only change.
 
-``flow/change.tcl`` then edits each routed layout (``make ECO=1 final``).
-It finds the nets that it needs by tracing from named registers: the
+In release 1.1, ``rtl/`` and ``tb/`` kept the frozen design, from which
+``make`` built both outlines with their spare cells, the layouts before the
+change. The change of RTL and testbench was ``eco/prot_irq.patch``.
+``make eco-source`` applied it to a copy in ``build/eco/src``, which
+``eco/design.json`` named, and ``make eco-synth`` synthesized that copy,
+following the frozen netlist's choice of structure for each operator, so
+that logic outside the change kept its form and the two could be proved
+equal.
+
+``flow/change.tcl`` then edited each routed layout (``make ECO=1 final``).
+It found the nets that it needed by tracing from named registers: the
 synchronized reset, the write enable of ``CTRL`` in both polarities and the
 decode of its address at the data gate of ``CTRL`` bit 2, the read value of
 bit 3 at the data gate of ``read_data[3]``, and the inverted outputs of the
-two ``PROT_ERR`` bits. It stops if the logic there does not have the form
-that it expects. It takes the nearest free spare of each kind and wires
+two ``PROT_ERR`` bits. It stopped if the logic there did not have the form
+that it expected. It took the nearest free spare of each kind and wired
 this logic.
 
 ============================= =================== =============================
@@ -956,16 +1047,16 @@ next ``irq_core``             ``AO21x1``          reset and enabled error, or
                                                   the old term
 ============================= =================== =============================
 
-Nine spares and their wires serve the change, and the change stage routes
-21 nets again. The sign-off's frozen check counts 22 nets rerouted in the
+Nine spares and their wires served the change, and the change stage routed
+21 nets again. The sign-off's frozen check counted 22 nets rerouted in the
 base, where the router also moved one net that the change did not touch,
-and 21 in the strip.
-No cell is added, removed or moved, fill included, and the sign-off's
-frozen check holds the changed layout to the base layers, placement and
-pins of the layout before it. The strip outline's pins are judged against
-the base before the change, and its change against the strip before the
-change, so the two comparisons form a chain. The spare flop stays in its
-scan chain, and ``make check-spares`` with ``ECO=1`` accepts exactly the
-spares that the change lists in ``build/OUTLINE/eco/spares_used.txt``. Every
-new path has hundreds of picoseconds of setup slack at SS and over 30 ps of
-hold slack at FF, so no buffer was needed.
+and 21 in the strip. No cell was added, removed or moved, fill included,
+and the sign-off's frozen check held the changed layout to the base layers,
+placement and pins of the layout before it. The strip outline's pins were
+judged against the base before the change, and its change against the
+strip before the change, so the two comparisons formed a chain. The spare
+flop stayed in its scan chain, and ``make check-spares`` with ``ECO=1``
+accepted exactly the spares that the change listed in
+``build/OUTLINE/eco/spares_used.txt``. Every new path had hundreds of
+picoseconds of setup slack at SS and over 30 ps of hold slack at FF, so no
+buffer was needed.

@@ -150,9 +150,12 @@ early-synth: $(SYNTH_NETLIST)
 # Build both outlines to GDS with their views, then run the full sign-off
 # of the 1.2 GHz grade on each, the timing of the 1.0 GHz grade on the same
 # layout, and the project's own checks beside them. Both layouts come first
-# because the sign-off of each plants faults that read both.
+# because the sign-off of each plants faults that read both. The timing of
+# the 1.0 GHz grade runs beside the whole sign-off run of the same outline,
+# at half the threads, because its clock check alone takes half an hour.
 # SIGNOFF_ARGS=--record renews the figures in runs/signoff.csv.
 SIGNOFF_ARGS ?=
+SLOW_GRADE_THREADS = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
 
 signoff:
 	@status=0; \
@@ -162,8 +165,12 @@ signoff:
 	done; \
 	for variant in $(VARIANTS); do \
 	  echo "== sign-off of $$variant"; \
+	  $(MAKE) --no-print-directory VARIANT=$$variant THREADS=$(SLOW_GRADE_THREADS) signoff-slow-grade \
+	    > $(BUILD)/signoff-slow-grade-$$variant.log 2>&1 & slow=$$!; \
 	  $(MAKE) --no-print-directory VARIANT=$$variant signoff-run || status=1; \
-	  $(MAKE) --no-print-directory VARIANT=$$variant signoff-slow-grade || status=1; \
+	  wait $$slow || status=1; \
+	  echo "== timing of $$variant at 1.0 GHz"; \
+	  cat $(BUILD)/signoff-slow-grade-$$variant.log; \
 	  $(MAKE) --no-print-directory VARIANT=$$variant EARLY_STAGE=final check-floorplan || status=1; \
 	  $(MAKE) --no-print-directory VARIANT=$$variant checks || status=1; \
 	  $(MAKE) --no-print-directory VARIANT=$$variant reports || status=1; \

@@ -10,7 +10,10 @@ The spare cells and the interrupt enable of release 1.1 were reviewed the
 same way, from the requirements, the specification and the interface
 document, and gave DR-18 to DR-23. They were found after the layouts of
 the release had been built, so their fixes are to the documents. The last column names the
-test or run that covers the finding. Test names are runs of the top-level
+test or run that covers the finding. Release 2.0 takes the interrupt enable
+into the RTL and keeps the testbench of release 1.1 as it stands, so the
+findings of release 1.1 keep their fixes, and the last column says where
+release 2.0 changed what covers them. Test names are runs of the top-level
 testbench (``+test=NAME``) unless another check is named.
 
 .. list-table::
@@ -190,7 +193,9 @@ testbench (``+test=NAME``) unless another check is named.
      - medium
      - The interface document states both outcomes as allowed, as for the
        ECC terms.
-     - Not covered. Listed in the specification's Known gaps.
+     - Not covered. Listed in the specification's Known gaps. The
+       testbench of release 2.0 is that of release 1.1, unchanged, so no
+       test of these windows could be added.
    * - DR-19
      - The four-cycle bound on ``irq`` left out the path from the pin
        register to the pin, and claimed a fifth cycle for a metastable
@@ -208,14 +213,17 @@ testbench (``+test=NAME``) unless another check is named.
      - The specification says so, and that a change that used that flop
        would show it on ``scan_out[16]`` in functional mode. The scan
        outputs are not compared in functional mode.
-     - Scan shift simulation and equivalence in the release run.
+     - Scan shift simulation and equivalence in the release run. In the
+       layouts of release 2.0 neither ``fclk`` chain ends on a spare flop
+       (the strip's ends on ``u_regs.u_irq_sync.q``).
    * - DR-21
      - The 20 um reach of the spares is a straight line to a spare of any
        kind, while each group has one gate of each AND-OR and OR-AND kind.
      - low
      - The specification says so and gives the farthest spare that the
        change took (13.4 um).
-     - Change stage logs of both outlines.
+     - Change stage logs of both outlines, in release 1.1. Release 2.0
+       has no change on its spares.
    * - DR-22
      - The timing budget gave 5.97 ns inside the block to both scan chains,
        where the ``fclk`` chain gets 5.925 ns for its larger uncertainty.

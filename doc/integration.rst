@@ -12,24 +12,56 @@ in the chip. The ports and their protocol are in the *Dewberry-DME
 interface* document, and the floorplan in the *Dewberry-DME
 specification*.
 
-This guide is for release 1.1, whose layouts carry spare cells and the
-metal-only change that adds ``CTRL.PROT_IRQ_EN``. Nothing that you connect
-changed: the ports, pins, outline, supply straps and clock budgets are
-those of release 1.0. Every figure below names the run that produced it.
-Run 2026-12-21-release-1.1 built the layouts of both outlines, before and
-after the change, from commit ``4ec1ed5`` and ran the whole sign-off and the
-project's own checks on all four. The figures are those of the layouts
-after the change, which are the ones delivered. Figures that name run
+This guide is for release 2.0, the 1.2 GHz grade. Its layouts drop into
+the place of release 1.1: the ports, pins, outlines, register-file places
+and supply straps are those of release 1.1, and the sign-off's frozen check
+holds each outline's pins, pin order, die and core to release 1.1's layout
+of the same outline. What you must change is listed in `Changes from
+release 1.1`_. Every figure below names the run that produced it. Run
+2026-12-21-fast-closure built the layouts of both outlines from the inputs
+of commit ``10e0be1`` and ran the whole sign-off, the timing of the 1.0 GHz
+grade and the project's own checks on both. Figures that name run
 2026-12-20-outline-closure are of release 1.0 and were not measured again.
+
+Changes from release 1.1
+------------------------
+
+=============================== ======================= =======================
+Item                            Release 1.1             Release 2.0
+=============================== ======================= =======================
+``clk`` period                  1.0 ns                  833 ps
+Outside delay, ``l2_*``         400 ps                  333 ps
+Outside delay, ``lsu_*``        550 ps                  458 ps
+Outside delay, ``mesh_*``       450 ps                  375 ps
+Crossings and reset nets        1.0 ns                  833 ps
+Mean ``clk`` insertion at SS    194.3 ps (base),        270.9 ps (base),
+                                203.0 ps (strip)        203.0 ps (strip)
+Register files' assumed power   2 and 3 mW              2.4 and 3.6 mW
+Power of the workload at TT     163.6 mW                196.0 mW
+=============================== ======================= =======================
+
+* Give your neighbours of ``clk`` the budgets of the new period. The
+  ``fclk`` budgets, scan shift and the scan budgets are unchanged.
+* Bound the reset nets and any path that crosses between ``clk`` and
+  ``fclk`` at the chip by 833 ps (see `Timing at the chip`_).
+* Balance your clock tree to the new insertion delays (see `Clocks`_). The
+  base outline's grew by 76.6 ps at SS, and the strip's is unchanged.
+* Take the new views, whose headers name commit ``10e0be1``. The abstract
+  equals release 1.1's but for its header.
+* ``CTRL.PROT_IRQ_EN`` behaves as in release 1.1. Nothing in the register
+  map changed.
+
+The same layouts meet the 1.0 GHz grade's timing as well (`Timing at the
+chip`_), so a chip that keeps ``clk`` at 1.0 GHz can take release 2.0 with
+the budgets of release 1.1.
 
 Views
 -----
 
-``make VARIANT=base ECO=1 handoff`` and ``make VARIANT=strip ECO=1 handoff``
-build the views of each outline after the change from its routed database
-into ``build/base/eco/handoff`` and ``build/strip/eco/handoff``, and
-``make signoff`` builds them. Without ``ECO=1`` the same targets build the
-views of the layouts before the change, which are not delivered.
+``make VARIANT=base handoff`` and ``make VARIANT=strip handoff`` build
+the views of each outline from its routed database into
+``build/base/handoff`` and ``build/strip/handoff``, and ``make signoff``
+builds them.
 
 .. list-table::
    :header-rows: 1
@@ -59,8 +91,8 @@ views of the layouts before the change, which are not delivered.
 
 The abstract, the timing models and ``dme.sdc`` of each outline are also
 kept in the repository under ``views/base`` and ``views/strip``. Each file
-names in its header the commit of the layout's inputs, which is ``b7e0ede``
-for the current set. In run 2026-12-21-release-1.1 the sign-off run of
+names in its header the commit of the layout's inputs, which is ``10e0be1``
+for the current set. In run 2026-12-21-fast-closure the sign-off run of
 each outline found the committed files equal to those it had just built.
 
 ``make checks VARIANT=base`` and ``make checks VARIANT=strip`` run the
@@ -77,12 +109,12 @@ were compared, 18 of which neither side times. The clocks, the resets,
 ======= ==================== ==================== ==================== ======
 Outline SS setup (ps)        SS hold (ps)         FF hold (ps)         Result
 ======= ==================== ==================== ==================== ======
-base    +1.19 to -1.99       +1.16 to -1.56       +1.34 to -1.80       pass
-strip   +0.88 to -1.47       +1.15 to -1.86       +0.90 to -1.49       pass
+base    +1.08 to -1.27       +1.33 to -5.74       +1.30 to -3.00       pass
+strip   +1.13 to -1.83       +1.13 to -1.40       +1.28 to -1.56       pass
 ======= ==================== ==================== ==================== ======
 
 The table gives the largest differences of the port margins through the
-models from those of the flat block, in run 2026-12-21-release-1.1.
+models from those of the flat block, in run 2026-12-21-fast-closure.
 
 Outlines
 --------
@@ -248,14 +280,15 @@ within what the block leaves.
 ===== ====================== ====================== ===========================
 Rail  Base                   Strip                  Left for the chip
 ===== ====================== ====================== ===========================
-VDD   1.96% (13.7 mV)        1.96% (13.7 mV)        1.04% (7.3 mV)
-VSS   2.16% (15.1 mV)        2.15% (15.0 mV)        0.84% (5.9 mV)
+VDD   2.34% (16.4 mV)        2.35% (16.4 mV)        0.65% (4.6 mV)
+VSS   2.58% (18.0 mV)        2.58% (18.1 mV)        0.42% (2.9 mV)
 ===== ====================== ====================== ===========================
 
-The drops are from run 2026-12-21-release-1.1, static, at TT with
+The drops are from run 2026-12-21-fast-closure, static, at TT with
 0.70 V, with the power of the workload below. What is left for the chip
 counts from the larger drop of the two outlines. In both outlines the worst
-drop of each rail lies at a register file in the lowest staging row.
+drop of each rail lies at a register file in the lowest staging row. The
+drops grew from release 1.1's 1.96% and 2.16% with the power.
 
 The sign-off command reports power at one corner, the typical one. SS and
 FF power were not run.
@@ -264,49 +297,55 @@ FF power were not run.
 Corner  Outline  Total (mW)   Register files Other cells  Of which
                               (mW)           (mW)         leakage (mW)
 ======= ======== ============ ============== ============ ============
-TT      base     163.6        147.1          16.4         2.5
-TT      strip    163.6        147.2          16.4         2.5
+TT      base     196.0        176.0          20.0         2.5
+TT      strip    196.0        176.0          20.0         2.5
 SS, FF  both     not run
 ======= ======== ============ ============== ============ ============
 
-The figures are from run 2026-12-21-release-1.1, in the ``func`` mode,
-over the steady window of the testbench's workload run (1,614 to
-14,414 ns), with the activity of a simulation without cell delays, so
+The figures are from run 2026-12-21-fast-closure, in the ``func`` mode at
+1.2 GHz, over the steady window of the testbench's workload run (1,355 to
+12,018 ns), with the activity of a simulation without cell delays, so
 glitch power is left out. The register files' share is their typical
-Liberty power plus the specification's assumed 2 mW for each 32x46 and
-3 mW for each 128x64 macro. Their Liberty views are typical only, so every
-power, IR-drop and timing figure that rests on them is an estimate.
+Liberty power plus the specification's assumed 2.4 mW for each 32x46 and
+3.6 mW for each 128x64 macro at 1.2 GHz. Their Liberty views are typical
+only, so every power, IR-drop and timing figure that rests on them is an
+estimate. Release 1.1 drew 163.6 mW at 1.0 GHz.
 
 Clocks
 ------
 
-``clk`` runs at 1.0 GHz and ``fclk`` at 400 MHz, with no phase relation
-between them. In scan shift both run at 100 MHz. Both enter at the south
-centre. The port delays of the specification's timing budgets count from
-the mean arrival of the clock at the block's flip-flops, so the chip's tree
-must reach the block's clock pin earlier than the neighbours' registers by
-the block's mean insertion delay.
+``clk`` runs at 1.2 GHz (833 ps) and ``fclk`` at 400 MHz, with no phase
+relation between them. In scan shift both run at 100 MHz. Both enter at the
+south centre. The port delays of the specification's timing budgets count
+from the mean arrival of the clock at the block's flip-flops, so the chip's
+tree must reach the block's clock pin earlier than the neighbours'
+registers by the block's mean insertion delay.
 
 ====== ====== ========================== ==========================
 Clock  Corner Base, mean (range) in ps   Strip, mean (range) in ps
 ====== ====== ========================== ==========================
-clk    SS     194.3 (184.9 to 204.5)     203.0 (190.1 to 220.4)
-clk    TT     142.4 (135.1 to 150.7)     148.7 (139.0 to 164.4)
-clk    FF     113.6 (106.5 to 121.0)     118.5 (108.2 to 133.2)
-fclk   SS     138.2 (136.8 to 145.2)     131.9 (131.2 to 134.5)
-fclk   TT     103.8 (102.7 to 108.5)     100.6 (99.9 to 102.9)
-fclk   FF     84.6 (83.6 to 87.6)        83.0 (82.2 to 84.8)
+clk    SS     270.9 (260.2 to 281.6)     203.0 (195.1 to 213.2)
+clk    TT     199.1 (188.3 to 207.8)     149.0 (142.3 to 156.8)
+clk    FF     157.9 (146.8 to 165.8)     118.7 (111.7 to 126.6)
+fclk   SS     156.9 (155.8 to 162.3)     133.5 (132.7 to 136.4)
+fclk   TT     117.1 (115.9 to 121.5)     103.3 (102.6 to 104.1)
+fclk   FF     94.3 (92.9 to 97.8)        85.9 (84.8 to 86.6)
 ====== ====== ========================== ==========================
 
 The insertion delays are from the project's clock check in run
-2026-12-21-release-1.1, on the sign-off run's parasitics of the layouts
-after the change. The change leaves the clock tree alone. The check
+2026-12-21-fast-closure, on the sign-off run's parasitics. The check
 measures from the pin to each flip-flop's clock pin, midway between the
 early and late arrival, and the range gives the earliest and the latest
-flip-flop. The port registers lie within 6.6 ps of the mean in the base
-outline and 12.8 ps in the strip outline, at every corner. The timing
+flip-flop. The port registers lie within 11.0 ps of the mean in the base
+outline and 8.8 ps in the strip outline, at every corner. The timing
 models carry their own minimum and maximum clock tree paths against the
 slew at the clock pin.
+
+The base outline's ``clk`` tree is deeper than in release 1.1 (eight levels
+instead of six), so its insertion delay at SS grew from 194.3 to 270.9 ps,
+while the strip's stayed at 203.0 ps. The two outlines therefore need
+different clock arrivals at the chip. The closure record
+``runs/2026-12-21-fast-closure.rst`` gives the cause.
 
 Reset and start-up
 ------------------
@@ -482,22 +521,25 @@ chip's derates to the clock-to-output arcs as to the chip's own paths.
 The models carry no delay arc from ``rst_n`` or ``frst_n``. Each reset has
 only a setup check of its rising edge against its own clock. The block's
 own constraints treat both resets as asynchronous. They bound each path
-from the reset pin with a maximum delay of 1.0 ns that ignores clock
+from the reset pin with a maximum delay of 833 ps that ignores clock
 latency, and drop its hold check, because the synchronizers retime the
 release. Time the reset nets of the chip the same way, with a maximum delay
 and no hold check.
 
 Every setup, hold, recovery, removal, pulse-width and period check of both
-modes passed at SS, TT and FF in both outlines. The worst slacks in the
-``func`` mode were these:
+modes passed at SS, TT and FF in both outlines, at 1.2 GHz and again with
+the 1.0 GHz grade's period and budgets. The worst slacks in the ``func``
+mode were these:
 
-======= =================== ==================
-Outline Setup at SS (ps)    Hold at FF (ps)
-======= =================== ==================
-base    +29.6               +11.1
-strip   +45.9               +11.8
-======= =================== ==================
+======= ============ ============ ============ ============
+Outline Setup at SS  Hold at FF   Setup at SS  Hold at FF
+        1.2 GHz (ps) 1.2 GHz (ps) 1.0 GHz (ps) 1.0 GHz (ps)
+======= ============ ============ ============ ============
+base    +32.9        +11.5        +190.7       +11.5
+strip   +23.2        +9.8         +187.9       +9.8
+======= ============ ============ ============ ============
 
-The slacks are from the sign-off runs of run 2026-12-21-release-1.1,
+The slacks are from the sign-off runs of run 2026-12-21-fast-closure
+(``signoff/dme-fast.toml``, and ``signoff/dme.toml`` with timing alone),
 timed flat on the extracted parasitics. Paths through the register files
 rest on their typical-only timing views and are estimates.

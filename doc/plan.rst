@@ -484,15 +484,19 @@ Utilization after routing          41.8%        45.8%
 ================================== ============ ============
 
 With the spare cells of release 1.1 the routed utilization is 42.7% in
-the base and 46.2% in the strip (run ``2026-12-21-release-1.1``).
+the base and 46.2% in the strip (run ``2026-12-21-release-1.1``). The
+table's figures are from ``make final`` at eight threads on commit
+``2d9e9a6`` (``runs/2026-12-20-outline-closure.rst``).
 
-The utilization check of the routed design holds it within 2 points of 42%
-in the base outline, and of 45.8% in the strip outline, which is 42% scaled
-by the loss of core height. The floorplan check in CI judges the placed
-design against the same target less the 525 um2 that layout adds after
-global placement (39.0% and 42.5%). The figures are from ``make final`` at
-eight threads on commit ``2d9e9a6``, the layouts that the views in
-``views/`` come from (``runs/2026-12-20-outline-closure.rst``).
+The 1.2 GHz grade keeps these outlines, so the outline, not a utilization
+target, bounds it. Its routed utilization is 43.4% in the base and 46.9% in
+the strip (``runs/2026-12-21-fast-closure.rst``). The utilization check of
+the routed design reports each outline's figure beside release 1.1's and
+fails only on a core that is not the outline's own or is full. The
+floorplan check in CI still judges the placed design against the target of
+42% in the base and 45.8% in the strip (42% scaled by the loss of core
+height), less the 525 um2 that layout adds after global placement (39.0%
+and 42.5%), within 2 points.
 
 Pin plan
 ~~~~~~~~
@@ -662,11 +666,13 @@ of the levels add, the budget is shared between the block, from its M8 pins
 to the cells, and the chip's M9 grid and bumps above it. The register
 files' assumed power scales with the clock, because it is mostly switching.
 It is 2.4 mW for each 32x46 macro and 3.6 mW for each 128x64 macro at
-1.2 GHz, against 2 and 3 mW at 1.0 GHz. At the 1.0 GHz figures and about 11 mW for
-the logic (an estimate at the typical corner with 10% activity before the
-clock tree), each rail carries about 76 mA. The sign-off run measures the
-block's drop from the feed points where the chip's M9 grid crosses the M8
-straps.
+1.2 GHz, against 2 and 3 mW at 1.0 GHz. The plan of release 1.0 took the
+1.0 GHz figures and about 11 mW for the logic (an estimate at the typical
+corner with 10% activity before the clock tree), which gave each rail
+about 76 mA. The sign-off run measures the block's drop from the feed
+points where the chip's M9 grid crosses the M8 straps. At 1.2 GHz the
+workload draws 196.0 mW at TT in either outline, and the worst drop is
+2.58% on VSS (``runs/2026-12-21-fast-closure.rst``).
 
 Strip outline
 -------------
@@ -929,8 +935,12 @@ The testbench is weak in these places, so do not rely on it there.
   instead (the enable stuck at 0, the enable's reset lost, the read of bit 3
   stuck at 0, and the AND of the interrupt term made an OR). That
   configuration stays in release 1.1's commit. The logic is now in
-  ``rtl/``, where the draw may reach it, but no fault plants those four
-  mutants any longer.
+  ``rtl/``, but the draw of the 1.2 GHz grade's sign-off still places none
+  of its 50 mutants there, so ``signoff/dme-fast.toml`` plants the same
+  four in ``rtl/dme_regs.sv``, and the testbench catches each. The
+  ``registers`` run catches the read of bit 3 and the OR, and only the
+  ``prot_irq`` run, at 1.0 ns, catches the enable stuck at 0 and its lost
+  reset.
 * Two mutants survive that no functional input reaches, by the arguments
   below. They were made by hand and not proved by a tool.
 

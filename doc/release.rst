@@ -1,6 +1,157 @@
 Release notes
 =============
 
+Release 2.0
+-----------
+
+Release 2.0 is the 1.2 GHz grade of Dewberry-DME. ``clk`` runs at 833 ps
+at the same slow corner (SS, 0.63 V, 100 C), and the block drops into the
+place of release 1.1. Its function is the same cycle for cycle, and each
+outline keeps release 1.1's die, core, pins and register-file places,
+which the sign-off's frozen check holds against release 1.1's layout of the
+same outline. One layout of each outline serves both speed grades. It
+passes the whole sign-off at 1.2 GHz and the timing of the 1.0 GHz grade.
+Release 1.1 stays buildable from its release commit, ``4ec1ed5``.
+
+The release run is ``make signoff THREADS=8 SIGNOFF_ARGS=--release`` on a
+clean clone of the release commit. It rebuilds both outlines from the RTL
+and judges each with the whole sign-off run at 1.2 GHz, the release bars,
+the timing of the 1.0 GHz grade and the project's own checks. It has not
+been completed for this release, so release 2.0 is not signed off yet.
+The figures below are those of the closure runs on the working tree.
+
+What changed
+~~~~~~~~~~~~
+
+* ``CTRL.PROT_IRQ_EN`` is part of ``rtl/`` and ``tb/``. Release 1.1 made it
+  as a metal-only change with a patch, and its change stage
+  (``flow/change.tcl``, ``make ECO=1``, ``signoff/dme-eco.toml``) stays in
+  release 1.1's commit. The testbench is that of release 1.1 with the
+  change, unchanged.
+* The constraints take the speed grade from ``DME_GRADE`` (1.2 by default,
+  or 1.0). At 1.2 GHz the core-clock port budgets keep their share of the
+  period (333, 458 and 375 ps), and every crossing and asynchronous reset
+  is bounded by 833 ps in both grades (see the specification's Clocks and
+  Timing budgets sections).
+* Synthesis maps the RTL for 833 ps, and the layout's repair sizes it and
+  swaps cells to SLVT within the budget of 32%. No RTL was retimed, and no
+  placement bound, useful skew or timing exception was added. The trial
+  record ``runs/2026-12-21-fast-trial.rst`` gives each path class's slack
+  before and after.
+* ``signoff/dme-fast.toml`` judges each outline at 1.2 GHz, with the pins,
+  pin order and outline frozen against release 1.1's layout of the same
+  outline (``signoff/pins``, written by ``scripts/pins_def.py``).
+  ``make signoff-slow-grade`` judges the same layout's timing against the
+  1.0 GHz limits (``signoff/dme.toml``).
+* The testbench's ``prot_irq`` test runs only at a 1.0 ns core clock, so
+  its run carries ``+period_ns=1.0``. Every other run is at 833 ps.
+* The rule that sizes the spare cells gave 48 groups in each outline, one
+  more than in release 1.1, because the netlist mapped for 833 ps has more
+  cells. All are unused.
+* The utilization check sets each outline's figure beside release 1.1's,
+  because the outline, not a utilization target, bounds this grade. New
+  reports give the slack of each path class, the spare groups against the
+  critical cones (with a picture) and the power by threshold flavour.
+
+Closed
+~~~~~~
+
+====================================== ============== ==============
+Item                                   Base           Strip
+====================================== ============== ==============
+Sign-off at 1.2 GHz                    PASS           PASS
+Setup at SS, ``func``, 1.2 GHz         +32.9 ps       +23.2 ps
+Hold at FF, ``func``                   +11.5 ps       +9.8 ps
+Setup at SS, ``func``, 1.0 GHz         +190.7 ps      +187.9 ps
+Static IR drop, VDD and VSS            2.34%, 2.58%   2.35%, 2.58%
+Power of the workload at TT            196.0 mW       196.0 mW
+Utilization after routing              43.4%          46.9%
+SLVT share of the cells                14.9%          3.9%
+Cells, no taps or fill                 36,053         34,955
+Hold repair cells                      3,541          3,215
+Pins, pin order, die and core          as in 1.1      as in 1.1
+DRC and LVS                            clean          clean
+Own checks and reports                 all pass       all pass
+====================================== ============== ==============
+
+The spare maps ``runs/dme-base-spares.png`` and
+``runs/dme-strip-spares.png`` show where the 48 spare groups of each
+outline sit against the critical cones, the cells on every path with less
+than 60 ps of setup slack.
+
+The figures are from run ``2026-12-21-fast-closure``
+(``runs/2026-12-21-fast-closure.rst``), the whole sign-off run of each
+outline with ``--record``, the timing of the 1.0 GHz grade and the
+project's own checks on the layouts of commit ``10e0be1``. Release 1.1's
+figures are below, under Release 1.1.
+
+Open
+~~~~
+
+* The release run has not been completed, so the faults that show each
+  own check failing were not planted at this release, and the layouts
+  were not rebuilt from a clean clone.
+
+These limits of the release are known:
+
+* The register files have typical timing views only and an assumed power
+  of 2.4 or 3.6 mW each at 1.2 GHz, so every path through them and the
+  power and IR-drop figures are estimates.
+* The three SPEF files of each outline carry the same parasitics, because
+  the kit has one set of extraction rules. There are no RC corners.
+* The W1C windows one or two cycles from an error (DR-18) are specified but
+  untested, and the testbench of release 1.1, which this release keeps
+  unchanged, cannot be given a test of them.
+* The testbench's ``prot_irq`` test runs only at a 1.0 ns core clock,
+  because it aligns ``clk`` and ``fclk`` edges at 1.0 and 2.5 ns. Of the
+  four planted mutants of the interrupt enable, the ``registers`` run at
+  833 ps catches two (the read-back and the OR in place of the AND), and
+  only the ``prot_irq`` run at 1.0 ns catches the other two (the enable
+  stuck low and its lost reset). The enable's term of ``irq`` is therefore
+  simulated at 1.2 GHz only where ``registers`` reaches it.
+* The sign-off's draw of mutants still places none in the interrupt
+  enable's logic, so the four planted mutants of release 1.1 stay, and all
+  are caught.
+* The base outline's ``clk`` tree is deeper than in release 1.1 (mean
+  insertion 270.9 ps at SS against 194.3 ps), so the two outlines need
+  different clock arrivals at the chip. A tree built without timing cut it
+  to about 220 ps but cost 12.5 ps of setup slack, and was not taken.
+* The timing models carry no arc from ``rst_n`` or ``frst_n``, and their
+  clock-to-output arcs no derate for on-chip variation. The abstract
+  declares no ``SYMMETRY``.
+* Scan capture is timed in the ``shift`` mode but not simulated.
+* In four states the testbench passes only with a power-up value of the
+  generation bit, which has no reset by design.
+
+The testbench's other known gaps are listed in the specification's Known
+gaps section.
+
+Views
+~~~~~
+
+``views/base`` and ``views/strip`` hold the text views of both outlines,
+each headed with its generator and the commit of the layout's inputs
+(``10e0be1``). ``make handoff`` builds these and the binary views into
+``build/OUTLINE/handoff``. The SHA-256 of the binary views, as built by
+``make handoff`` at four threads in run ``2026-12-21-fast-closure``, are
+below.
+
+======= ================ ================================================================
+Outline File             SHA-256
+======= ================ ================================================================
+base    ``dme.gds``      444d3bb46a081af352a59440a23510e7fc385e32457562a524be966fce92fc75
+base    ``dme.v``        de120964d70030d8aa425b8d9a6d5dac97f7e4bcfbf2a1ca8f91d86bf9d72af0
+base    ``dme_SS.spef``  61305fbc0cae039d6f849c66d5f8656e313d30854326d55c994d71c2265e9a02
+base    ``dme_TT.spef``  f0bd220f61da8e29d735860bd33163149e8c5bc297aff2462b07467e70e8169d
+base    ``dme_FF.spef``  17f5fca6af8038e2b2d2a1bdccf9bda5e58a07f88cf2ab3098925c8a1296fbc9
+strip   ``dme.gds``      a6a80cb6c5837fab41ed51b22fcd50286491c277a5892ed29177ae594b92fbbe
+strip   ``dme.v``        5837eb62a29ababdee4ee6c9dddc0368ef1f88e5c6092003681b026564a230c6
+strip   ``dme_SS.spef``  5b908e49b73b3c508bb74942bcb913bf6663cd30b01fb1ade00de8512ca72925
+strip   ``dme_TT.spef``  2b80a4f350e1e24023f0db61285f10a8b6fb4fd98064736327122e0be4ea9409
+strip   ``dme_FF.spef``  c9f40dc5189e2d9417757526ae29956c82c624b7f062acd9637e2914515f2a57
+======= ================ ================================================================
+
+
 Release 1.1
 -----------
 

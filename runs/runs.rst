@@ -44,6 +44,13 @@ Date       Outline Stage              WNS (ps)  TNS   Hold     Overflow  DRC   C
 2026-12-21 base    release 1.1, chg.  +29.6     0     +11.1    0         0     4,674.7    ``2026-12-21-release-1.1.rst``
 2026-12-21 strip   release 1.1        +45.9     0     +11.8    0         0     4,623.0    ``2026-12-21-release-1.1.rst``
 2026-12-21 strip   release 1.1, chg.  +45.9     0     +11.8    0         0     4,623.0    ``2026-12-21-release-1.1.rst``
+2026-12-21 base    1.1 layout, 833 ps -137.5    n/a   n/a      n/a       n/a   4,674.7    ``2026-12-21-fast-trial.rst``
+2026-12-21 base    1.0 map, placement -21.0     -143  n/a      n/a       n/a   n/a        ``2026-12-21-fast-trial.rst``
+2026-12-21 base    1.0 map, gl. route +14.8     0     +7.3     1         n/a   4,686.7    ``2026-12-21-fast-trial.rst``
+2026-12-21 base    1.2 map, placement +5.0      0     n/a      n/a       n/a   n/a        ``2026-12-21-fast-trial.rst``
+2026-12-21 base    1.2 map, gl. route +12.6     0     +2.7     0         n/a   4,761.3    ``2026-12-21-fast-trial.rst``
+2026-12-21 base    1.2 GHz, whole     +32.9     0     +11.5    0         0     4,807.0    ``2026-12-21-fast-closure.rst``
+2026-12-21 strip   1.2 GHz, whole     +23.2     0     +9.8     1         0     4,736.8    ``2026-12-21-fast-closure.rst``
 ========== ======= ================== ========= ===== ======== ========= ===== ========== ======================================
 
 Rows of release 1.1 marked "chg." are the layouts after the metal-only

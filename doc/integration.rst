@@ -20,7 +20,9 @@ of the same outline. What you must change is listed in `Changes from
 release 1.1`_. Every figure below names the run that produced it. Run
 2026-12-21-fast-closure built the layouts of both outlines from the inputs
 of commit ``10e0be1`` and ran the whole sign-off, the timing of the 1.0 GHz
-grade and the project's own checks on both. Figures that name run
+grade and the project's own checks on both. Release run
+2026-12-21-release-2.0 rebuilt both from a clean clone of commit
+``d6c9205`` and gave the same layouts and views, byte for byte. Figures that name run
 2026-12-20-outline-closure are of release 1.0 and were not measured again.
 
 Changes from release 1.1

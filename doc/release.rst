@@ -16,9 +16,13 @@ Release 1.1 stays buildable from its release commit, ``4ec1ed5``.
 The release run is ``make signoff THREADS=8 SIGNOFF_ARGS=--release`` on a
 clean clone of the release commit. It rebuilds both outlines from the RTL
 and judges each with the whole sign-off run at 1.2 GHz, the release bars,
-the timing of the 1.0 GHz grade and the project's own checks. It has not
-been completed for this release, so release 2.0 is not signed off yet.
-The figures below are those of the closure runs on the working tree.
+the timing of the 1.0 GHz grade and the project's own checks. It ran on
+commit ``d6c9205`` (record ``runs/2026-12-21-release-2.0.rst``) and took
+123 minutes at eight threads. Both outlines ended with SIGNOFF PASS,
+with all 31 faults caught in each, the timing of the 1.0 GHz grade passed
+on both, and every own check and report passed. Its layouts and views
+equal those of the closure runs byte for byte, so the figures below are
+the release's.
 
 What changed
 ~~~~~~~~~~~~
@@ -88,11 +92,7 @@ figures are below, under Release 1.1.
 Open
 ~~~~
 
-* The release run has not been completed, so the faults that show each
-  own check failing were not planted at this release, and the layouts
-  were not rebuilt from a clean clone.
-
-These limits of the release are known:
+The release run left nothing open. These limits of the release are known:
 
 * The register files have typical timing views only and an assumed power
   of 2.4 or 3.6 mW each at 1.2 GHz, so every path through them and the
@@ -134,7 +134,8 @@ each headed with its generator and the commit of the layout's inputs
 (``10e0be1``). ``make handoff`` builds these and the binary views into
 ``build/OUTLINE/handoff``. The SHA-256 of the binary views, as built by
 ``make handoff`` at four threads in run ``2026-12-21-fast-closure``, are
-below.
+below. Release run ``2026-12-21-release-2.0`` built the same files at
+eight threads, byte for byte.
 
 ======= ================ ================================================================
 Outline File             SHA-256

@@ -10,7 +10,9 @@ and netlist, byte for byte. Each layout was judged by the whole sign-off
 run with ``--record`` (``signoff/dme-fast.toml``), by the timing of the
 1.0 GHz grade (``make signoff-slow-grade``) and by the project's own checks
 and reports. The trial that came first is ``2026-12-21-fast-trial.rst``.
-No release run of this grade has been completed yet.
+The release run that rebuilt both layouts from a clean clone is
+``2026-12-21-release-2.0.rst``. Its layouts and views equal these byte for
+byte.
 
 The flow and its settings are those of release 1.1. Synthesis now maps for
 833 ps, and each stage's repair works to that period. The first pass of

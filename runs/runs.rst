@@ -51,6 +51,8 @@ Date       Outline Stage              WNS (ps)  TNS   Hold     Overflow  DRC   C
 2026-12-21 base    1.2 map, gl. route +12.6     0     +2.7     0         n/a   4,761.3    ``2026-12-21-fast-trial.rst``
 2026-12-21 base    1.2 GHz, whole     +32.9     0     +11.5    0         0     4,807.0    ``2026-12-21-fast-closure.rst``
 2026-12-21 strip   1.2 GHz, whole     +23.2     0     +9.8     1         0     4,736.8    ``2026-12-21-fast-closure.rst``
+2026-12-21 base    release 2.0        +32.9     0     +11.5    0         0     4,807.0    ``2026-12-21-release-2.0.rst``
+2026-12-21 strip   release 2.0        +23.2     0     +9.8     1         0     4,736.8    ``2026-12-21-release-2.0.rst``
 ========== ======= ================== ========= ===== ======== ========= ===== ========== ======================================
 
 Rows of release 1.1 marked "chg." are the layouts after the metal-only

@@ -84,11 +84,11 @@ CLOCK_GATING_REPORT = $(PYTHON) scripts/clock_gating.py --outline $(VARIANT) \
 	--liberty $(TYPICAL_LIBS) $(MACRO_LIBS) --top $(TOP) --sdc $(FUNC_SDC)
 REPAIRS_REPORT = $(OPENROAD) -threads $(THREADS) -no_splash -exit scripts/repair_classes.tcl
 
-.PHONY: reports report-clock-gating report-repairs report-path-classes report-power-vt
+.PHONY: reports report-clock-gating report-repairs report-path-classes report-power-vt report-power-classes
 
 reports:
 	@status=0; \
-	for report in clock-gating repairs path-classes spare-cones power-vt; do \
+	for report in clock-gating repairs path-classes spare-cones power-vt power-classes; do \
 	  echo "== report $$report of $(VARIANT)"; \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) report-$$report || status=1; \
 	done; \
@@ -155,6 +155,29 @@ report-power-vt:
 	@mkdir -p $(REPORTS_DIR)
 	@$(PYTHON) scripts/power_by_vt.py --outline $(VARIANT) \
 	  --instances $(BUILD)/signoff/$(SIGNOFF_NAME)/power/instances.tsv --output $(REPORTS_DIR)/power_vt.rpt
+
+# Power of the workload by cell class at SS, TT and FF
+# Each corner runs in a process of its own, on its own Liberty files and
+# parasitics, with the sign-off's activity of the workload. POWER_DB and
+# POWER_SIGNOFF can name a saved layout and its sign-off run, and
+# POWER_OUTPUT the folder of their report. POWER_VCD takes the activity
+# from a dump instead, with POWER_VCD_SCOPE the design's scope in it, and
+# writes power_classes_idle.rpt.
+POWER_DB ?= $(FINAL_DIR)/final.odb
+POWER_SIGNOFF ?= $(BUILD)/signoff/$(SIGNOFF_NAME)
+POWER_OUTPUT ?= $(REPORTS_DIR)
+POWER_GRADE ?= 1.2
+POWER_VCD ?=
+POWER_VCD_SCOPE ?=
+
+report-power-classes:
+	@mkdir -p $(POWER_OUTPUT)
+	@$(call layout_env,$(VARIANT)) DME_GRADE=$(POWER_GRADE) $(PYTHON) scripts/power_classes.py \
+	  --outline $(VARIANT) --layout $(POWER_DB) --signoff $(POWER_SIGNOFF) --output $(POWER_OUTPUT) \
+	  $(if $(POWER_VCD),--vcd $(POWER_VCD) --vcd-scope "$(POWER_VCD_SCOPE)") \
+	  --script scripts/power_classes.tcl --run "$(PNR_RUN)"
+
+.PHONY: report-power-classes
 
 # Hand-off views as an integrator uses them
 # Compares the abstract with the final DEF and GDS, and times every port

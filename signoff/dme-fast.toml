@@ -259,6 +259,32 @@ says = "unclassified"
 release = true
 needs = ["build/$variant/final.def"]
 
+# Power classes report
+# Without the workload's activity the report cannot run, and a cell whose
+# name fits no class of inserted or synthesized cells is not guessed at.
+[[fault]]
+name = "power_classes_no_activity"
+build = "mkdir -p build/power-fault/signoff"
+command = "make report-power-classes VARIANT=$variant POWER_SIGNOFF=build/power-fault/signoff POWER_OUTPUT=build/power-fault/reports"
+says = "no activity: build/power-fault/signoff/activity/activity.tcl is missing or empty"
+release = true
+needs = ["build/$variant/final.odb"]
+
+[[fault]]
+name = "power_classes_unknown_cell"
+build = '''
+name=$(grep -m 1 -o " rebuffer[0-9]* " build/$variant/final.def | tr -d " ")
+test -n "$name"
+mkdir -p build/power-fault
+sed "s/ $name / resize_$name /" build/$variant/final.def > build/power-fault/final.def
+'''
+command = "make report-power-classes VARIANT=$variant POWER_DB=build/power-fault/final.def POWER_OUTPUT=build/power-fault/reports"
+says = "no class for its name"
+release = true
+needs = ["build/$variant/final.def", "build/signoff/dme-fast-$variant/activity/activity.tcl",
+    "build/signoff/dme-fast-$variant/parasitics/SS.spef", "build/signoff/dme-fast-$variant/parasitics/TT.spef",
+    "build/signoff/dme-fast-$variant/parasitics/FF.spef", "build/signoff/dme-fast-$variant/power/instances.tsv"]
+
 # A slow model arc
 # The late clock-to-output arc of l2_req_valid in the SS model is made 50 ps
 # slower, which the views check must see in that port's setup margin.

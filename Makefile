@@ -55,6 +55,7 @@ export SLOW_LIBS TYPICAL_LIBS FAST_LIBS MACRO_LIBS DONT_USE_CELLS FUNC_SDC SHIFT
 include tools/tools.mk
 -include flow/layout.mk
 include scripts/checks.mk
+include scripts/power_idle.mk
 
 
 .PHONY: synth place ci-place eq eq-synth bench early early-synth model test signoff signoff-run xcheck fourstate clean FORCE

@@ -88,7 +88,7 @@ REPAIRS_REPORT = $(OPENROAD) -threads $(THREADS) -no_splash -exit scripts/repair
 
 reports:
 	@status=0; \
-	for report in clock-gating repairs path-classes spare-cones power-vt power-classes; do \
+	for report in clock-gating repairs path-classes spare-cones power-vt power-classes power-idle; do \
 	  echo "== report $$report of $(VARIANT)"; \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) report-$$report || status=1; \
 	done; \

@@ -285,6 +285,15 @@ needs = ["build/$variant/final.def", "build/signoff/dme-fast-$variant/activity/a
     "build/signoff/dme-fast-$variant/parasitics/SS.spef", "build/signoff/dme-fast-$variant/parasitics/TT.spef",
     "build/signoff/dme-fast-$variant/parasitics/FF.spef", "build/signoff/dme-fast-$variant/power/instances.tsv"]
 
+# Idle window
+# A window that reaches the test's first hints is not idle.
+[[fault]]
+name = "power_idle_busy_window"
+command = "make power-idle-activity VARIANT=$variant IDLE_FROM=2900 IDLE_CYCLES=1000"
+says = "core-side transfers in the window"
+release = true
+needs = ["build/$variant/final.v"]
+
 # A slow model arc
 # The late clock-to-output arc of l2_req_valid in the SS model is made 50 ps
 # slower, which the views check must see in that port's setup margin.

@@ -56,6 +56,7 @@ include tools/tools.mk
 -include flow/layout.mk
 include scripts/checks.mk
 include scripts/power_idle.mk
+include scripts/dropin.mk
 
 
 .PHONY: synth place ci-place eq eq-synth bench early early-synth model test signoff signoff-run xcheck fourstate clean FORCE

@@ -183,6 +183,7 @@ module dme #(
   dme_intake u_intake (
     .clk            (clk),
     .rst_n_sync     (rst_n_sync),
+    .scan_en        (scan_en),
     .lsu_hint_valid (lsu_hint_valid),
     .lsu_hint       (lsu_hint),
     .lsu_hint_ready (lsu_hint_ready),

@@ -3,6 +3,7 @@
 module dme_intake (
   input  logic        clk,
   input  logic        rst_n_sync,
+  input  logic        scan_en,
   input  logic        lsu_hint_valid,
   input  logic [47:0] lsu_hint,
   output logic        lsu_hint_ready,
@@ -29,6 +30,8 @@ module dme_intake (
 
   logic                 capture_valid;
   logic [HINT_BITS-1:0] capture_hint;
+  logic                 capture_enable;
+  logic                 capture_clk;
   logic [4:0]           unused_reserved;
   logic                 write;
   logic [9:0]           write_pointer;
@@ -66,7 +69,19 @@ module dme_intake (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Clock the hint bits only for a valid hint. The queue writes them only
+  // in the cycle after one, and they switched its write data in every
+  // cycle before (make report-power-classes).
+  assign capture_enable = lsu_hint_valid | !rst_n_sync;
+
+  dme_icg u_capture_gate (
+    .clk     (clk),
+    .en      (capture_enable),
+    .test_en (scan_en),
+    .gclk    (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
     capture_hint <= lsu_hint[42:0];
   end
 

@@ -88,6 +88,10 @@ module dme_regs (
   logic [31:0] read_value;
   logic [31:0] read_data;
   logic [3:0]  control;
+  logic        setting_enable;
+  logic        setting_clk;
+  logic        position_enable;
+  logic        position_clk;
   logic        ue_irq_en;
   logic        ce_irq_en;
   logic        prot_irq_en;
@@ -267,7 +271,18 @@ module dme_regs (
   assign write_strobe = access_valid & access_write;
 
   // control and throttle
-  always_ff @(posedge clk) begin
+  // Both load only on a register write, so one gate stops their clock in
+  // every other cycle (make report-power-classes).
+  assign setting_enable = write_strobe | !rst_n_sync;
+
+  dme_icg u_setting_gate (
+    .clk     (clk),
+    .en      (setting_enable),
+    .test_en (scan_en),
+    .gclk    (setting_clk)
+  );
+
+  always_ff @(posedge setting_clk) begin
     if (!rst_n_sync) begin
       control <= 4'd0;
     end else if (write_strobe & (access_address == OFFSET_CTRL)) begin
@@ -280,7 +295,7 @@ module dme_regs (
   assign ce_irq_en = control[2];
   assign prot_irq_en = control[3];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge setting_clk) begin
     if (!rst_n_sync) begin
       throttle_gap <= 8'd0;
     end else if (write_strobe & (access_address == OFFSET_THROTTLE)) begin
@@ -301,7 +316,17 @@ module dme_regs (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // gate the error position on a reported error
+  assign position_enable = err_valid | !rst_n_sync;
+
+  dme_icg u_position_gate (
+    .clk     (clk),
+    .en      (position_enable),
+    .test_en (scan_en),
+    .gclk    (position_clk)
+  );
+
+  always_ff @(posedge position_clk) begin
     if (!rst_n_sync) begin
       ecc_granule <= 3'd0;
       ecc_syndrome <= 8'd0;

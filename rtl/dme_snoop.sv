@@ -46,6 +46,8 @@ module dme_snoop #(
   logic [2:0]  given;
   logic        stop_ready;
   logic        give;
+  logic        address_enable;
+  logic        address_clk;
 
   // capture snoops at the pins
   always_ff @(posedge clk) begin
@@ -56,8 +58,22 @@ module dme_snoop #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Clock the snoop address only for a valid snoop, for the same reason as
+  // the store address. Every use of it is qualified by snoop_valid.
+  assign address_enable = mesh_snp_valid | !rst_n_sync;
+
+  dme_icg u_address_gate (
+    .clk     (clk),
+    .en      (address_enable),
+    .test_en (scan_en),
+    .gclk    (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
     snoop_addr <= mesh_snp_addr;
+  end
+
+  always_ff @(posedge clk) begin
     snoop_id <= mesh_snp_id;
   end
 

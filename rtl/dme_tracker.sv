@@ -80,6 +80,10 @@ module dme_tracker #(
   logic [ENTRIES-1:0] sent;
   logic               fill_valid;
   logic [41:0]        fill_addr;
+  logic               store_enable;
+  logic               store_clk;
+  logic               fill_enable;
+  logic               fill_clk;
   logic [ENTRIES-1:0] store_match;
   logic [ENTRIES-1:0] fill_match;
   logic [ENTRIES-1:0] snoop_match;
@@ -115,8 +119,32 @@ module dme_tracker #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Clock the address registers only for a valid store or fill. The
+  // load-store unit may drive a new address in every cycle, and the match
+  // logic of every entry then switched with it (make report-power-classes).
+  // Every use of the addresses is qualified by its valid bit.
+  assign store_enable = lsu_st_valid | !rst_n_sync;
+  assign fill_enable = lsu_fill_valid | !rst_n_sync;
+
+  dme_icg u_store_gate (
+    .clk     (clk),
+    .en      (store_enable),
+    .test_en (scan_en),
+    .gclk    (store_clk)
+  );
+
+  dme_icg u_fill_gate (
+    .clk     (clk),
+    .en      (fill_enable),
+    .test_en (scan_en),
+    .gclk    (fill_clk)
+  );
+
+  always_ff @(posedge store_clk) begin
     store_addr <= lsu_st_addr;
+  end
+
+  always_ff @(posedge fill_clk) begin
     fill_addr <= lsu_fill_addr;
   end
 

@@ -26,9 +26,6 @@ KINDS = ("flop", "scan flop", "RF clock pin")
 # Synchronizer stages must lie in their own modules.
 REASONS = [
     # pin registers, one cycle from the port
-    ("u_tracker.store_addr", "pin register", "store address, compared with every entry in the next cycle"),
-    ("u_tracker.fill_addr", "pin register", "fill address, compared with every entry in the next cycle"),
-    ("u_snoop.snoop_addr", "pin register", "snoop address, matched in the cycle after capture"),
     ("u_snoop.snoop_id", "pin register", "snoop id, sampled by the L2 output and the queue"),
     ("u_snoop.mesh_snp_credit", "pin register", "credit pulse to the mesh"),
     ("u_egress.ack_tag", "pin register", "acknowledgment tag, qualified by ack_captured"),
@@ -36,7 +33,6 @@ REASONS = [
     ("u_egress.mesh_tx_valid", "pin register", "qualifies the flit"),
     ("u_egress.mesh_credit_ready", "pin register", "constant one after reset"),
     ("u_egress.l2_wb_credit", "pin register", "write-back credit pulse"),
-    ("u_intake.capture_hint", "pin register", "hint bits, written to the queue in the next cycle"),
     ("u_intake.lsu_hint_ready", "pin register", "ready, from the queue count"),
     ("u_l2_if.l2_req_*", "pin register", "request port, loaded with the head every cycle"),
     ("u_l2_if.l2_snp_*", "pin register", "snoop result port"),
@@ -112,10 +108,6 @@ REASONS = [
      "held read data, kept off a gate by the RTL like the held request data"),
     ("u_regs.access_*", "load enable without a gate", "39 bits, loaded once per access, candidate for a gate"),
     ("u_regs.ahb_hrdata", "load enable without a gate", "AHB read data pins on fclk, loaded once per read"),
-    ("u_regs.control", "load enable without a gate", "3 bits, written by software"),
-    ("u_regs.throttle_gap", "load enable without a gate", "8 bits, written by software"),
-    ("u_regs.ecc_granule", "load enable without a gate", "3 bits of error position"),
-    ("u_regs.ecc_syndrome", "load enable without a gate", "8 bits of error syndrome"),
 
     # synchronizers
     ("u_regs.u_*_sync.first_stage", "synchronizer", "first stage, samples the other clock's data"),

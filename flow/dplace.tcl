@@ -16,12 +16,15 @@ source $flow_dir/routing.tcl
 
 # Buffer the inputs
 # The buffer tool leaves out inputs under case analysis, such as scan_en
-# in the functional mode, so those get theirs by hand.
+# in the functional mode, so those get theirs by hand. Their names leave
+# out the brackets of a bus port, which the extracted parasitics write
+# escaped, so that the power analysis no longer found the instance.
 source $flow_dir/port_buffers.tcl
 buffer_ports -inputs -buffer_cell $port_buffer
 foreach port [unbuffered_inputs] {
+    set name [string map {[ _ ] _} $port]
     insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects [get_ports $port]] \
-        -buffer_name ${port}_input -net_name ${port}_input
+        -buffer_name ${name}_input -net_name ${name}_input
     puts "dplace: buffered input $port by hand"
 }
 puts "dplace: [keep_input_buffers] input buffers kept from later repairs"

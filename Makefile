@@ -150,8 +150,9 @@ early-synth: $(SYNTH_NETLIST)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) -D variant=$(VARIANT) --early $<
 
 # Build both outlines to GDS with their views, then run the full sign-off
-# of the 1.2 GHz grade on each, the timing of the 1.0 GHz grade on the same
-# layout, and the project's own checks beside them. Both layouts come first
+# of the 1.2 GHz grade on each, the timing of the 1.0 GHz grade and the
+# power at the other corners on the same layout, and the project's own
+# checks beside them. Both layouts come first
 # because the sign-off of each plants faults that read both. The timing of
 # the 1.0 GHz grade runs beside the whole sign-off run of the same outline,
 # at half the threads, because its clock check alone takes half an hour.
@@ -169,10 +170,14 @@ signoff:
 	  echo "== sign-off of $$variant"; \
 	  $(MAKE) --no-print-directory VARIANT=$$variant THREADS=$(SLOW_GRADE_THREADS) signoff-slow-grade \
 	    > $(BUILD)/signoff-slow-grade-$$variant.log 2>&1 & slow=$$!; \
+	  $(MAKE) --no-print-directory VARIANT=$$variant THREADS=$(SLOW_GRADE_THREADS) signoff-power-corners \
+	    > $(BUILD)/signoff-power-corners-$$variant.log 2>&1 & corners=$$!; \
 	  $(MAKE) --no-print-directory VARIANT=$$variant signoff-run || status=1; \
 	  wait $$slow || status=1; \
+	  wait $$corners || status=1; \
 	  echo "== timing of $$variant at 1.0 GHz"; \
 	  cat $(BUILD)/signoff-slow-grade-$$variant.log; \
+	  cat $(BUILD)/signoff-power-corners-$$variant.log; \
 	  $(MAKE) --no-print-directory VARIANT=$$variant EARLY_STAGE=final check-floorplan || status=1; \
 	  $(MAKE) --no-print-directory VARIANT=$$variant checks || status=1; \
 	  $(MAKE) --no-print-directory VARIANT=$$variant reports || status=1; \
@@ -200,6 +205,27 @@ signoff-slow-grade: $(SLOW_GRADE_DESIGN)
 	  --out $(BUILD)/signoff/dme-$(VARIANT)-1g0-timing
 
 .PHONY: signoff-slow-grade
+
+# Power and IR drop at the slow and fast corners
+# The whole sign-off judges them at the typical corner. Each other corner
+# runs in a folder of its own, both at once, and its figures are reported
+# beside the sign-off's. Their verdicts are printed and not judged, since
+# the limit on IR drop holds at the typical corner, so only a run that
+# gives no figures fails this.
+POWER_CORNERS = SS FF
+CORNER_CONFIG = signoff/dme-fast-corner.toml
+
+signoff-power-corners:
+	@pids=""; \
+	for corner in $(POWER_CORNERS); do \
+	  $(SIGNOFF) run $(CORNER_CONFIG) -j $(SLOW_GRADE_THREADS) -D variant=$(VARIANT) -D corner=$$corner --only power,ir \
+	    --out $(BUILD)/signoff/$(SIGNOFF_NAME)-$$corner > $(BUILD)/signoff-power-$(VARIANT)-$$corner.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid; done; \
+	$(PYTHON) scripts/corner_figures.py --outline $(VARIANT) \
+	  $(foreach corner,$(POWER_CORNERS),--run $(corner)=$(BUILD)/signoff/$(SIGNOFF_NAME)-$(corner)/report.json)
+
+.PHONY: signoff-power-corners
 
 # Pin tables
 # Writes the pin tables document from the final layouts of both outlines.

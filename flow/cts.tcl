@@ -23,9 +23,15 @@ set_max_transition -clock_path $clock_net_max_slew [all_clocks]
 # tree builder gives them leaf buffers of their own on the register
 # branches and balances them with the flops, whereas hanging the pins on
 # finished leaves afterwards overloads those leaves with 50 fF each.
+# The tree is built without regard to the data paths. Built for timing,
+# it gave registers on late paths leaves of their own, which halved the
+# leaves' size and added two levels in the base outline. Clock gates are
+# copied where their registers lie apart, as those of a tracker entry do,
+# so that each copy drives a leaf of its own rather than a subtree.
 estimate_parasitics -placement
 hold_spare_flops 0
-clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew
+clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew -no_timing -clone_clock_gates \
+    -root_buf $clock_tree_root
 
 # Give a clock a buffer where the builder left it without a tree
 source $flow_dir/clock_nets.tcl

@@ -44,25 +44,12 @@ global_connect
 check_placement -verbose
 source $flow_dir/supply_check.tcl
 
-# Count what is left
-set drc_file $layout_dir/final_drc.rpt
-source $flow_dir/route_check.tcl
-source $flow_dir/port_buffers.tcl
-set unbuffered [unbuffered_inputs]
-puts "eco: [llength $unbuffered] inputs without a buffer of their own: [lrange $unbuffered 0 9]"
+# Write the repaired database for the recovery stage
+write_db $layout_dir/repaired.odb
+puts "eco: wrote $layout_dir/repaired.odb"
 
-# Write the final database, DEF and netlist
-# The DEF and the netlist are written before extraction, which drops the
-# router's patches.
-write_db $layout_dir/final.odb
-write_def $layout_dir/final.def
-write_verilog -remove_cells $fill_cells $layout_dir/final.v
-puts "eco: wrote final.odb, final.def and final.v in $layout_dir"
-
-# Report the final timing and clock tree
+# Report the timing of the repaired design
 extract_parasitics {*}$extract_options -for_timing
-set report_file $layout_dir/final.rpt
+set report_file $layout_dir/repaired.rpt
 file delete $report_file
 source $flow_dir/timing_report.tcl
-set report_file $layout_dir/final_clocks.rpt
-source $flow_dir/clock_report.tcl

@@ -23,8 +23,9 @@ TIMING_SCRIPTS = flow/settings.tcl flow/outline.tcl flow/corners.tcl flow/modes.
 CTS_SCRIPTS = $(TIMING_SCRIPTS) flow/cts.tcl flow/clock_nets.tcl flow/scan_order.tcl flow/clock_report.tcl
 GROUTE_SCRIPTS = $(TIMING_SCRIPTS) flow/groute.tcl flow/congestion.tcl flow/congestion_map.tcl
 ROUTE_SCRIPTS = $(TIMING_SCRIPTS) flow/route.tcl flow/pin_access.tcl flow/route_check.tcl
-ECO_SCRIPTS = $(TIMING_SCRIPTS) flow/eco.tcl flow/pin_access.tcl flow/route_check.tcl flow/clock_report.tcl \
-	flow/port_buffers.tcl
+ECO_SCRIPTS = $(TIMING_SCRIPTS) flow/eco.tcl flow/pin_access.tcl
+RECOVER_SCRIPTS = $(TIMING_SCRIPTS) flow/recover.tcl
+FINAL_SCRIPTS = $(TIMING_SCRIPTS) flow/final.tcl flow/route_check.tcl flow/clock_report.tcl flow/port_buffers.tcl
 HANDOFF_SCRIPTS = flow/settings.tcl flow/outline.tcl flow/handoff.tcl flow/corners.tcl flow/modes.tcl
 
 # Run one stage script of an outline
@@ -69,11 +70,21 @@ $(BUILD)/%/route.odb $(BUILD)/%/route.rpt: $(BUILD)/%/groute.odb $$(FUNC_SDC) $$
 	$(call LAYOUT_STAGE,route)
 	@grep -h "^route check\|^timing:.*WNS" $(BUILD)/$*/route.log
 
-# Repair on the routed design, fill and the final views
-$(BUILD)/%/final.odb $(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.rpt: \
-		$(BUILD)/%/route.odb $$(FUNC_SDC) $$(SHIFT_SDC) $(ECO_SCRIPTS)
+# Repair on the routed design and fill
+$(BUILD)/%/repaired.odb $(BUILD)/%/repaired.rpt: $(BUILD)/%/route.odb $$(FUNC_SDC) $$(SHIFT_SDC) $(ECO_SCRIPTS)
 	$(call LAYOUT_STAGE,eco)
-	@grep -h "^route check\|^timing:.*WNS\|^clocks: worst\|without a buffer" $(BUILD)/$*/eco.log
+	@grep -h "^timing:.*WNS" $(BUILD)/$*/eco.log
+
+# Leakage recovery on the repaired design
+$(BUILD)/%/recover_swaps.txt: $(BUILD)/%/repaired.odb $$(FUNC_SDC) $$(SHIFT_SDC) $(RECOVER_SCRIPTS)
+	$(call LAYOUT_STAGE,recover)
+	@grep -h "^recover: \(before\|after\|wrote\)" $(BUILD)/$*/recover.log
+
+# The final layout with the swaps, and its reports
+$(BUILD)/%/final.odb $(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.rpt: \
+		$(BUILD)/%/recover_swaps.txt $$(FUNC_SDC) $$(SHIFT_SDC) $(FINAL_SCRIPTS)
+	$(call LAYOUT_STAGE,final)
+	@grep -h "^route check\|^timing:.*WNS\|^clocks: worst\|without a buffer" $(BUILD)/$*/final.log
 
 # GDS of the final DEF
 # KLayout merges the kit's cell layouts into the routed DEF with the
@@ -259,5 +270,6 @@ layout-all: $(BUILD)/base/layout.png $(BUILD)/strip/layout.png $(BUILD)/strip/pi
 .PHONY: check-floorplan layout layout-all final handoff pictures
 .NOTINTERMEDIATE: $(BUILD)/%/floorplan.odb $(BUILD)/%/gplace.odb $(BUILD)/%/gplace_chains.txt $(BUILD)/%/scan_chains.txt \
 	$(BUILD)/%/placed.odb $(BUILD)/%/placed.def $(BUILD)/%/placed.v $(BUILD)/%/cts.odb \
-	$(BUILD)/%/groute.odb $(BUILD)/%/groute.def $(BUILD)/%/route.odb $(BUILD)/%/final.odb \
+	$(BUILD)/%/groute.odb $(BUILD)/%/groute.def $(BUILD)/%/route.odb $(BUILD)/%/repaired.odb \
+	$(BUILD)/%/recover_swaps.txt $(BUILD)/%/final.odb \
 	$(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.gds $(BUILD)/%/handoff/model.sdc

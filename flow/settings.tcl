@@ -201,16 +201,28 @@ proc hold_spare_flops {state} {
 # pins may see at most 60 ps of slew at the typical corner. The tree aims
 # 50 ps at the register pins and holds every clock net to 60 ps, both at
 # the slow corner. Times in ps.
+# Each leaf takes as many registers as its buffer drives within the 50 ps
+# aim, at most 64. At 0.25 to 0.29 registers per um2 (100 to 115 in a
+# 20 um square) that is about 16 registers over some 40 um, in both
+# outlines. A fixed leaf size or span given to the tree builder split the
+# leaves further, into four to nine registers, and added buffers (run
+# 2026-12-21-power-recovery). The root is a BUFx16f in both outlines,
+# where the builder had picked an x8 for the strip, 55 ps slow.
 set port_register_limit 30
 set clock_max_skew 25
 set clock_max_slew 50
 set clock_net_max_slew 60
 set clock_root_buffer BUFx4_ASAP7_75t_L
+set clock_tree_root BUFx16f_ASAP7_75t_L
 
 # Repair after the tree
-# The hold margin covers the change from estimated to extracted wires.
+# The hold margin covers part of the change from estimated to extracted
+# wires. The repair on the routed design holds the full margin, so the
+# earlier stages pad less: at 10 ps here and 8 ps on the global routes
+# they added about 340 hold cells in the base that extraction showed
+# were not needed (run 2026-12-21-power-recovery).
 set cts_setup_margin 0
-set cts_hold_margin 10
+set cts_hold_margin 4
 
 # Hold repair may use the kit's delay cells, which the synthesis list bars
 # with the other weak cells. About 1,600 inputs with no minimum delay and
@@ -223,7 +235,7 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 # gain little.
 set congestion_iterations 50
 set groute_setup_margin 0
-set groute_hold_margin 8
+set groute_hold_margin 4
 
 # Detailed route and fill
 # M5 keep-outs reach this far to either side of the register files' pin
@@ -242,3 +254,13 @@ set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FIL
 set eco_rounds 3
 set eco_setup_margin 10
 set eco_hold_margin 10
+
+# Leakage recovery
+# An SLVT cell goes back to LVT when every path through it keeps more than
+# the floor in every mode and corner after the swap. The passes start with
+# the cells of most slack, so that a path of many SLVT cells gives them up
+# a few at a time. Where the design starts below the floor, the floor is
+# its slack less the tolerance, since a swap changes its neighbours' loads.
+set recover_slack 20
+set recover_tolerance 0.5
+set recover_bounds {150 100 70 45 20}

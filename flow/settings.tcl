@@ -184,6 +184,11 @@ set spare_tie TIELOx1_ASAP7_75t_L
 set spare_reach 18.0
 set spare_share 0.024
 
+# Keep the groups of the release that this one replaces, 48 in each
+# outline, so that a change planned on that release finds as many. The
+# share alone gave the strip 47 once the gated netlist had fewer cells.
+set spare_min_groups 48
+
 # Hold the spare flops against repair, or free them
 # The tree builder stops on a flop that may not be touched, and the chains
 # are stitched and ordered through the flops' pins, so those steps free them.

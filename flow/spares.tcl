@@ -54,7 +54,7 @@ set group_size $spare_flops_per_group
 foreach {master kind count} $spare_gates {
     incr group_size $count
 }
-set groups [expr {int(ceil($spare_share * $cells / $group_size))}]
+set groups [expr {max($spare_min_groups, int(ceil($spare_share * $cells / $group_size)))}]
 puts "spares: $cells cells and $register_count registers, at least $groups groups of $group_size spares"
 
 # Cluster the registers

@@ -31,7 +31,7 @@ set_max_transition -clock_path $clock_net_max_slew [all_clocks]
 estimate_parasitics -placement
 hold_spare_flops 0
 clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew -no_timing -clone_clock_gates \
-    -root_buf $clock_tree_root
+    -root_buf $clock_tree_root -buf_list $clock_tree_cells
 
 # Give a clock a buffer where the builder left it without a tree
 source $flow_dir/clock_nets.tcl

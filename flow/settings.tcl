@@ -212,13 +212,18 @@ proc hold_spare_flops {state} {
 # outlines. A fixed leaf size or span given to the tree builder split the
 # leaves further, into four to nine registers, and added buffers (run
 # 2026-12-21-power-recovery). The root is a BUFx16f in both outlines,
-# where the builder had picked an x8 for the strip, 55 ps slow.
+# where the builder had picked an x8 for the strip, 55 ps slow. The tree
+# takes LVT buffers only. Left to choose, the builder built the base's
+# tree of SLVT buffers and the strip's of LVT, which put the outlines
+# 22 ps apart and gave the base 7 uW more leakage.
 set port_register_limit 30
 set clock_max_skew 25
 set clock_max_slew 50
 set clock_net_max_slew 60
 set clock_root_buffer BUFx4_ASAP7_75t_L
 set clock_tree_root BUFx16f_ASAP7_75t_L
+set clock_tree_cells {BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
+    BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 
 # Repair after the tree
 # The hold margin covers part of the change from estimated to extracted

@@ -149,13 +149,14 @@ early: $(LAYOUT_DIR)/$(EARLY_STAGE).def
 early-synth: $(SYNTH_NETLIST)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) -D variant=$(VARIANT) --early $<
 
-# Build both outlines to GDS with their views, then run the full sign-off
-# of the 1.2 GHz grade on each, the timing of the 1.0 GHz grade and the
-# power at the other corners on the same layout, and the project's own
-# checks beside them. Both layouts come first
-# because the sign-off of each plants faults that read both. The timing of
-# the 1.0 GHz grade runs beside the whole sign-off run of the same outline,
-# at half the threads, because its clock check alone takes half an hour.
+# Build both outlines to GDS with their views, then judge both side by
+# side, each with half the threads: the full sign-off of the 1.2 GHz grade,
+# and beside it the timing of the 1.0 GHz grade and the power at the other
+# corners on the same layout, then the project's own checks and reports.
+# Both layouts come first because the sign-off of each plants faults that
+# read both. The timing of the 1.0 GHz grade runs beside the whole sign-off
+# run because its clock check alone takes half an hour. Each outline's
+# output goes to its own log, which is shown once both have ended.
 # SIGNOFF_ARGS=--record renews the figures in runs/signoff.csv.
 SIGNOFF_ARGS ?=
 SLOW_GRADE_THREADS = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
@@ -166,26 +167,44 @@ signoff:
 	  echo "== layout of $$variant"; \
 	  $(MAKE) --no-print-directory VARIANT=$$variant final handoff || status=1; \
 	done; \
+	pids=""; \
 	for variant in $(VARIANTS); do \
-	  echo "== sign-off of $$variant"; \
-	  $(MAKE) --no-print-directory VARIANT=$$variant THREADS=$(SLOW_GRADE_THREADS) signoff-slow-grade \
-	    > $(BUILD)/signoff-slow-grade-$$variant.log 2>&1 & slow=$$!; \
-	  $(MAKE) --no-print-directory VARIANT=$$variant THREADS=$(SLOW_GRADE_THREADS) signoff-power-corners \
-	    > $(BUILD)/signoff-power-corners-$$variant.log 2>&1 & corners=$$!; \
-	  $(MAKE) --no-print-directory VARIANT=$$variant signoff-run || status=1; \
-	  wait $$slow || status=1; \
-	  wait $$corners || status=1; \
-	  echo "== timing of $$variant at 1.0 GHz"; \
-	  cat $(BUILD)/signoff-slow-grade-$$variant.log; \
-	  cat $(BUILD)/signoff-power-corners-$$variant.log; \
-	  $(MAKE) --no-print-directory VARIANT=$$variant EARLY_STAGE=final check-floorplan || status=1; \
-	  $(MAKE) --no-print-directory VARIANT=$$variant checks || status=1; \
-	  $(MAKE) --no-print-directory VARIANT=$$variant reports || status=1; \
-	  $(MAKE) --no-print-directory VARIANT=$$variant spare-map || status=1; \
+	  echo "== sign-off of $$variant, log in $(BUILD)/signoff-$$variant.log"; \
+	  $(MAKE) --no-print-directory VARIANT=$$variant THREADS=$(SLOW_GRADE_THREADS) signoff-outline \
+	    > $(BUILD)/signoff-$$variant.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for variant in $(VARIANTS); do \
+	  cat $(BUILD)/signoff-$$variant.log; \
 	done; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory fourstate || status=1; \
 	exit $$status
+
+# Judge one built outline
+# The whole sign-off run, with the timing of the 1.0 GHz grade and the
+# power at SS and FF beside it, then the project's own checks, reports and
+# spare map.
+signoff-outline:
+	@status=0; \
+	echo "== sign-off of $(VARIANT)"; \
+	$(MAKE) --no-print-directory THREADS=$(SLOW_GRADE_THREADS) signoff-slow-grade \
+	  > $(BUILD)/signoff-slow-grade-$(VARIANT).log 2>&1 & slow=$$!; \
+	$(MAKE) --no-print-directory THREADS=$(SLOW_GRADE_THREADS) signoff-power-corners \
+	  > $(BUILD)/signoff-power-corners-$(VARIANT).log 2>&1 & corners=$$!; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
+	wait $$slow || status=1; \
+	wait $$corners || status=1; \
+	echo "== timing of $(VARIANT) at 1.0 GHz"; \
+	cat $(BUILD)/signoff-slow-grade-$(VARIANT).log; \
+	cat $(BUILD)/signoff-power-corners-$(VARIANT).log; \
+	$(MAKE) --no-print-directory EARLY_STAGE=final check-floorplan || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory reports || status=1; \
+	$(MAKE) --no-print-directory spare-map || status=1; \
+	exit $$status
+
+.PHONY: signoff-outline
 
 # One whole sign-off run of the outline that VARIANT names
 signoff-run:

@@ -224,7 +224,9 @@ foreach clock {clk fclk} {
 # The trace decides the clock trees, the master the register files, gates,
 # ties and flops, and the name the cells that the layout steps inserted.
 # Every other cell must carry a name from synthesis (_123_) or the RTL
-# hierarchy (u_unit.name), or the report fails.
+# hierarchy (u_unit.name), or the report fails. The buffers that the tree
+# builder puts on the enables of the clock gates that it copies count with
+# the clock gates.
 set prefixes {
     hold "hold repair"
     rebuffer "setup repair" split "setup repair" clone "setup repair" remap "setup repair"
@@ -232,10 +234,15 @@ set prefixes {
     fanout "slew and load repair" max_cap "slew and load repair"
     input "port buffers" output "port buffers"
     scan_out_buffer "scan output buffers"
+    clkgate_enable "clock gates"
 }
+
+# Ports by name, and as the layout names the buffers of bus ports, with
+# underscores for the brackets
 set ports [dict create]
 foreach bterm [$block getBTerms] {
     dict set ports [$bterm getName] 1
+    dict set ports [string map {[ _ ] _} [$bterm getName]] 1
 }
 
 proc cell_class {inst db_name name master} {

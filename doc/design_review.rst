@@ -9,7 +9,10 @@ specification or the RTL already covered a case, the fix column says so.
 The spare cells and the interrupt enable of release 1.1 were reviewed the
 same way, from the requirements, the specification and the interface
 document, and gave DR-18 to DR-23. They were found after the layouts of
-the release had been built, so their fixes are to the documents. The last column names the
+the release had been built, so their fixes are to the documents. The clock
+gates that release 2.1 adds were reviewed the same way, from the
+specification, the interface document and the RTL change, and gave DR-24.
+The last column names the
 test or run that covers the finding. Release 2.0 takes the interrupt enable
 into the RTL and keeps the testbench of release 1.1 as it stands, so the
 findings of release 1.1 keep their fixes, and the last column says where
@@ -236,3 +239,18 @@ testbench (``+test=NAME``) unless another check is named.
      - low
      - The specification gives each outline's count and why they differ.
      - Frozen check of both changed layouts.
+   * - DR-24
+     - The valid pins of stores, fills, hints and snoops now end at the
+       enables of clock gates, whose clock comes up to 148 ps before the
+       mean arrival at the registers. The rule that registers on port
+       paths lie within 30 ps of the mean does not cover them, and the
+       clock check judges only flip-flops. The store gate of the base
+       keeps 70.8 ps of setup at SS, the least of these enables.
+     - low
+     - The specification names the gates behind valid pins (the ingress
+       capture's since release 1.0, and the four new ones) and says that
+       the sign-off times their enables as clock gating checks. The clock
+       check is not extended, which the specification lists as a known
+       gap.
+     - Sign-off slack in ``func`` at SS and FF (gating checks) on both
+       outlines, and ``make dropin``.

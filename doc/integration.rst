@@ -12,21 +12,54 @@ in the chip. The ports and their protocol are in the *Dewberry-DME
 interface* document, and the floorplan in the *Dewberry-DME
 specification*.
 
-This guide is for release 2.0, the 1.2 GHz grade. Its layouts drop into
-the place of release 1.1: the ports, pins, outlines, register-file places
-and supply straps are those of release 1.1, and the sign-off's frozen check
-holds each outline's pins, pin order, die and core to release 1.1's layout
-of the same outline. What you must change is listed in `Changes from
-release 1.1`_. Every figure below names the run that produced it. Run
-2026-12-21-fast-closure built the layouts of both outlines from the inputs
-of commit ``10e0be1`` and ran the whole sign-off, the timing of the 1.0 GHz
-grade and the project's own checks on both. Release run
-2026-12-21-release-2.0 rebuilt both from a clean clone of commit
-``d6c9205`` and gave the same layouts and views, byte for byte. Figures that name run
-2026-12-20-outline-closure are of release 1.0 and were not measured again.
+This guide is for release 2.1, the power recovery of the 1.2 GHz grade.
+Its layouts drop into the place of release 2.0: the ports behave the same
+cycle for cycle, and the pins, outlines, register-file places and supply
+straps are those of releases 1.1 and 2.0, which the sign-off's frozen check
+holds against release 1.1's layout of each outline. What you must change is
+listed in `Changes from release 2.0`_. Every figure below names the run
+that produced it. Run 2026-12-21-power-closure built the layouts of both
+outlines from a clean clone of commit ``0348bf2`` and ran the whole
+sign-off, the timing of the 1.0 GHz grade, the power and IR drop at SS and
+FF and the project's own checks on both. Figures that name run
+2026-12-20-outline-closure are of release 1.0 and were not measured
+again.
+
+Changes from release 2.0
+------------------------
+
+Nothing at the block's edge changed. The ports, their protocol and their
+timing budgets are those of release 2.0, and so are the pins, the
+outlines, the register-file places and the supply straps. Swap in the new
+views and then check these figures, all from run
+2026-12-21-power-closure.
+
+* The ``clk`` insertion delay at SS fell from 270.9 to 214.2 ps in the
+  base and from 203.0 to 194.8 ps in the strip (see `Clocks`_). The two
+  outlines are now within 20 ps of each other, but they still differ, so
+  balance each instance to its own figure.
+* The power of the workload at TT fell from 196.0 to 192.6 mW (base) and
+  192.9 mW (strip). The standard cells draw 16.6 and 16.9 mW of it, against
+  20.0 mW, and their leakage at TT is 49.3 and 54.0 uW, against 96.0 and
+  54.6 uW. The figures at SS and FF are in `Power`_.
+* The worst setup slack at SS fell from +32.9 to +16.6 ps (base) and from
+  +23.2 to +19.0 ps (strip). The port budgets are unchanged, and the views
+  check passes against them.
+* The valid pins of stores, fills, hints and snoops
+  (``lsu_st_valid``, ``lsu_fill_valid``, ``lsu_hint_valid``,
+  ``mesh_snp_valid``) now drive the enables of clock gates, as
+  ``l2_in_valid`` has since release 1.0. Their budgets are unchanged.
+
+The new clock gates hold the address and hint registers while their valid
+pin is low, so a neighbour that drives a new address in every cycle no
+longer makes the block's match logic switch. The ports behave exactly as
+in release 2.0.
 
 Changes from release 1.1
 ------------------------
+
+These are the changes of release 2.0. A chip that still holds release 1.1
+takes these and the changes from release 2.0 above.
 
 =============================== ======================= =======================
 Item                            Release 1.1             Release 2.0
@@ -93,9 +126,9 @@ builds them.
 
 The abstract, the timing models and ``dme.sdc`` of each outline are also
 kept in the repository under ``views/base`` and ``views/strip``. Each file
-names in its header the commit of the layout's inputs, which is ``10e0be1``
-for the current set. In run 2026-12-21-fast-closure the sign-off run of
-each outline found the committed files equal to those it had just built.
+names in its header the commit of the layout's inputs, which is ``a99b79f``
+for the current set. Run 2026-12-21-power-closure built the same files,
+byte for byte.
 
 ``make checks VARIANT=base`` and ``make checks VARIANT=strip`` run the
 project's check of the views as you would use them
@@ -111,12 +144,12 @@ were compared, 18 of which neither side times. The clocks, the resets,
 ======= ==================== ==================== ==================== ======
 Outline SS setup (ps)        SS hold (ps)         FF hold (ps)         Result
 ======= ==================== ==================== ==================== ======
-base    +1.08 to -1.27       +1.33 to -5.74       +1.30 to -3.00       pass
-strip   +1.13 to -1.83       +1.13 to -1.40       +1.28 to -1.56       pass
+base    +2.11 to -2.78       +2.14 to -5.62       +2.26 to -2.84       pass
+strip   +1.14 to -1.88       +1.13 to -5.73       +1.23 to -3.02       pass
 ======= ==================== ==================== ==================== ======
 
 The table gives the largest differences of the port margins through the
-models from those of the flat block, in run 2026-12-21-fast-closure.
+models from those of the flat block, in run 2026-12-21-power-closure.
 
 Outlines
 --------
@@ -282,36 +315,49 @@ within what the block leaves.
 ===== ====================== ====================== ===========================
 Rail  Base                   Strip                  Left for the chip
 ===== ====================== ====================== ===========================
-VDD   2.34% (16.4 mV)        2.35% (16.4 mV)        0.65% (4.6 mV)
-VSS   2.58% (18.0 mV)        2.58% (18.1 mV)        0.42% (2.9 mV)
+VDD   2.34% (16.4 mV)        2.34% (16.4 mV)        0.66% (4.6 mV)
+VSS   2.58% (18.1 mV)        2.57% (18.0 mV)        0.42% (2.9 mV)
 ===== ====================== ====================== ===========================
 
-The drops are from run 2026-12-21-fast-closure, static, at TT with
+The drops are from run 2026-12-21-power-closure, static, at TT with
 0.70 V, with the power of the workload below. What is left for the chip
 counts from the larger drop of the two outlines. In both outlines the worst
-drop of each rail lies at a register file in the lowest staging row. The
-drops grew from release 1.1's 1.96% and 2.16% with the power.
+drop of each rail lies at a register file in the lowest staging row, and
+the drops are release 2.0's within 0.01 points, because the register
+files' assumed power sets them.
 
-The sign-off command reports power at one corner, the typical one. SS and
-FF power were not run.
+The sign-off judges power and IR drop at TT. ``make signoff-power-corners``
+runs the same checks at SS (0.63 V, 100 C) and FF, where the drops are
+2.89% on VDD and 3.18% on VSS (base, 3.17% in the strip) at SS and 1.94%
+and 2.14% (strip 2.13%) at FF. At SS the block alone thus takes more than
+the 3% that the specification allows at TT, and a chip that budgets drop
+at SS must allow for it.
 
 ======= ======== ============ ============== ============ ============
 Corner  Outline  Total (mW)   Register files Other cells  Of which
-                              (mW)           (mW)         leakage (mW)
+                              (mW)           (mW)         leakage (uW)
 ======= ======== ============ ============== ============ ============
-TT      base     196.0        176.0          20.0         2.5
-TT      strip    196.0        176.0          20.0         2.5
-SS, FF  both     not run
+SS      base     189.9        176.0          14.0         452
+SS      strip    190.2        176.0          14.2         474
+TT      base     192.6        176.0          16.6         49
+TT      strip    192.9        176.0          16.9         54
+FF      base     197.3        176.0          21.4         28
+FF      strip    197.7        176.0          21.7         31
 ======= ======== ============ ============== ============ ============
 
-The figures are from run 2026-12-21-fast-closure, in the ``func`` mode at
+The totals are the sign-off's. The other cells and their leakage come
+from ``make report-power-classes``, which came within 0.03% of the
+sign-off's table at TT and was not compared at SS and FF, and the register
+files' share is the rest. Of that share, 2.45 mW is their Liberty leakage.
+The figures are from run 2026-12-21-power-closure, in the ``func`` mode at
 1.2 GHz, over the steady window of the testbench's workload run (1,355 to
 12,018 ns), with the activity of a simulation without cell delays, so
 glitch power is left out. The register files' share is their typical
 Liberty power plus the specification's assumed 2.4 mW for each 32x46 and
 3.6 mW for each 128x64 macro at 1.2 GHz. Their Liberty views are typical
 only, so every power, IR-drop and timing figure that rests on them is an
-estimate. Release 1.1 drew 163.6 mW at 1.0 GHz.
+estimate. Release 2.0 drew 196.0 mW at TT, and release 1.1 163.6 mW at
+1.0 GHz.
 
 Clocks
 ------
@@ -326,28 +372,30 @@ registers by the block's mean insertion delay.
 ====== ====== ========================== ==========================
 Clock  Corner Base, mean (range) in ps   Strip, mean (range) in ps
 ====== ====== ========================== ==========================
-clk    SS     270.9 (260.2 to 281.6)     203.0 (195.1 to 213.2)
-clk    TT     199.1 (188.3 to 207.8)     149.0 (142.3 to 156.8)
-clk    FF     157.9 (146.8 to 165.8)     118.7 (111.7 to 126.6)
-fclk   SS     156.9 (155.8 to 162.3)     133.5 (132.7 to 136.4)
-fclk   TT     117.1 (115.9 to 121.5)     103.3 (102.6 to 104.1)
-fclk   FF     94.3 (92.9 to 97.8)        85.9 (84.8 to 86.6)
+clk    SS     214.2 (203.8 to 222.5)     194.8 (185.7 to 205.2)
+clk    TT     158.1 (148.8 to 165.9)     143.5 (137.5 to 152.7)
+clk    FF     126.7 (118.1 to 134.3)     115.2 (109.6 to 123.6)
+fclk   SS     134.9 (133.9 to 140.8)     136.7 (136.1 to 137.4)
+fclk   TT     104.6 (103.7 to 108.7)     106.6 (105.9 to 107.4)
+fclk   FF     87.1 (86.2 to 90.0)        89.5 (88.8 to 90.4)
 ====== ====== ========================== ==========================
 
 The insertion delays are from the project's clock check in run
-2026-12-21-fast-closure, on the sign-off run's parasitics. The check
+2026-12-21-power-closure, on the sign-off run's parasitics. The check
 measures from the pin to each flip-flop's clock pin, midway between the
 early and late arrival, and the range gives the earliest and the latest
-flip-flop. The port registers lie within 11.0 ps of the mean in the base
-outline and 8.8 ps in the strip outline, at every corner. The timing
+flip-flop. The port registers lie within 8.8 ps of the mean in the base
+outline and 8.9 ps in the strip outline, at every corner. The timing
 models carry their own minimum and maximum clock tree paths against the
 slew at the clock pin.
 
-The base outline's ``clk`` tree is deeper than in release 1.1 (eight levels
-instead of six), so its insertion delay at SS grew from 194.3 to 270.9 ps,
-while the strip's stayed at 203.0 ps. The two outlines therefore need
-different clock arrivals at the chip. The closure record
-``runs/2026-12-21-fast-closure.rst`` gives the cause.
+Both outlines build the ``clk`` tree the same way, without regard to the
+data paths, so their insertion delays at SS lie 19.4 ps apart, against
+67.9 ps in release 2.0. They still differ, so give each instance its own
+arrival. The clock gates whose enables come from the valid pins get the
+clock 32 to 148 ps before the mean. Their enables are timed against the
+same budgets as the rest of their ports, as clock gating checks, and kept
+at least 70.8 ps of setup at SS in that run.
 
 Reset and start-up
 ------------------
@@ -537,11 +585,11 @@ mode were these:
 Outline Setup at SS  Hold at FF   Setup at SS  Hold at FF
         1.2 GHz (ps) 1.2 GHz (ps) 1.0 GHz (ps) 1.0 GHz (ps)
 ======= ============ ============ ============ ============
-base    +32.9        +11.5        +190.7       +11.5
-strip   +23.2        +9.8         +187.9       +9.8
+base    +16.6        +11.6        +148.2       +11.6
+strip   +19.0        +11.1        +175.2       +11.1
 ======= ============ ============ ============ ============
 
-The slacks are from the sign-off runs of run 2026-12-21-fast-closure
+The slacks are from the sign-off runs of run 2026-12-21-power-closure
 (``signoff/dme-fast.toml``, and ``signoff/dme.toml`` with timing alone),
 timed flat on the extracted parasitics. Paths through the register files
 rest on their typical-only timing views and are estimates.

@@ -27,9 +27,14 @@ Release 2.0 is the 1.2 GHz speed grade, timed at the same slow corner (SS,
 0.63 V, 100 C) as the 1.0 GHz block of release 1.1. It drops into the place
 of that block, because the function is the same cycle for cycle and the
 outlines, die, core, pins and register-file places are unchanged. One
-layout of each outline serves both grades. The sign-off judges it at 1.2 GHz (``signoff/dme-fast.toml``, runs
-``dme-fast-base`` and ``dme-fast-strip``) and again, for timing alone,
-against the 1.0 GHz limits (``signoff/dme.toml``).
+layout of each outline serves both grades. The sign-off judges it at
+1.2 GHz (``signoff/dme-fast.toml``, runs ``dme-fast-base`` and
+``dme-fast-strip``) and again, for timing alone, against the 1.0 GHz limits
+(``signoff/dme.toml``). Release 2.1 recovers power in the 1.2 GHz grade
+and drops into the place of release 2.0 in the same way. It adds clock
+gates on the address and hint registers at the pins (see Clocks), builds
+the clock tree without regard to timing (see Clock tree) and swaps SLVT
+cells back to LVT after routing (see Timing budgets).
 
 The ports, header formats, match rules and registers are specified in the
 *Dewberry-DME interface* document, which you need beside this one.
@@ -252,6 +257,41 @@ of every wide register group: the ingress line, the corrected line, the flit
 register, each tracker entry, the snoop queue and the counters. ``fclk``
 drives a small tree for the AHB slave.
 
+Since release 2.1, clock gates also hold the store, fill and snoop address
+registers and the hint capture register, which load only in a cycle with
+their valid pin high, and the control, throttle and error position
+registers, which load only on a register write or a reported error. The
+neighbours may change an address or hint in every cycle whether it is valid
+or not, and before the gates those registers, and the match logic of every
+entry behind them, switched with it. Every reader of these registers is
+qualified by the valid bit, so the ports are the same cycle for cycle. Each
+gate's enable also takes the synchronized core reset, as every gate's does.
+
+The enables of the gates behind valid pins (``l2_in_valid`` since release
+1.0, and ``lsu_st_valid``, ``lsu_fill_valid``, ``lsu_hint_valid`` and
+``mesh_snp_valid``) come straight from the pins, so those port paths end at
+a clock gate and not at a register. A gate's clock comes 31 to 148 ps
+before the mean arrival at the registers, and the rule that registers on
+port paths lie within 30 ps of the mean does not cover it. The sign-off
+times these enables as clock gating checks. In release 2.1 they keep at
+least 70.8 ps of setup at SS (``runs/2026-12-21-power-closure.rst``).
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built the same way in both outlines, without regard to the data
+paths, from a BUFx16f root at the south centre. Each leaf takes as many
+registers as its buffer drives within the 50 ps slew aim at SS, at most 64.
+At 0.25 to 0.29 registers per um2 (100 to 115 in a 20 um square) that is
+about 16 registers over some 40 um. Built for timing, the tree gave the
+registers of late paths leaves of their own so that it could spend skew on
+them, which in release 2.0 halved the base's leaves and added two levels
+(see ``runs/2026-12-21-power-baseline.rst``). The tree builder copies a
+clock gate where its registers lie apart, as those of a tracker entry do, so
+that each copy drives one leaf near its registers rather than a subtree of
+its own. A fixed leaf size or span given to the builder split the leaves
+into four to nine registers and added buffers, so none is given.
+
 The two clocks are asynchronous. Each crossing is a four-phase request and
 acknowledge handshake through two-flop synchronizers, and the held address,
 write data and read data are qualified by it. The core reset state and the
@@ -323,6 +363,18 @@ on-chip variation on cells and nets, early and late, and 10% on the register
 files. Cells are LVT, with SLVT where timing needs it, and SLVT stays at or
 below 32% of cells.
 
+Repair swaps cells to SLVT while their paths are short and does not swap
+them back once the period is met. The recovery stage of the layout, on the
+routed and repaired design, swaps each SLVT cell back to LVT when every
+path through it keeps more than 20 ps of setup slack in every mode and
+corner after the swap, or the design's own worst slack less 0.5 ps where
+that is lower. It takes the cells of most slack first, in passes above 150,
+100, 70, 45 and 20 ps, times the design after each pass, and takes back the
+swaps on paths that fell below the floor. The clock tree, the clock gates,
+the spares and fixed cells are left alone. A swap keeps the cell's outline
+and pins, so the wires stay as they are. Hold can only gain, and a swap
+whose net breaks a slew or load limit is taken back.
+
 Scan
 ----
 
@@ -346,9 +398,9 @@ Spare cells
 
 Spare cells let a late functional change be made in metal alone. Release
 1.1 made its change, ``CTRL.PROT_IRQ_EN``, on them
-(see `Metal-only change`_). That change is now part of the RTL, so in
-release 2.0 all 47 groups of each outline are unused, and they stay in both
-outlines for the next metal-only change.
+(see `Metal-only change`_). That change is now part of the RTL, so since
+release 2.0 all groups of each outline are unused, and they stay in both
+outlines for the next metal-only change. Each outline has 48 groups.
 
 The spares are placed in groups after the first global placement, before
 the chains are stitched, and every later stage leaves them alone: they are
@@ -386,7 +438,8 @@ are dense, so the tracker and the ingress get more groups than the north
 band. The count is the larger of two figures: the groups needed to keep
 every register within 18 um of a centre, and the groups needed for spares
 of 2.4% of the cells at global placement, which is about 2% of the final
-cells once repair and the clock tree have added theirs. 18 um to the
+cells once repair and the clock tree have added theirs, and at least the
+48 groups of release 2.0, so that a change planned on it finds as many. 18 um to the
 centre leaves every register within about 20 um of the nearest spare, as
 a straight line to a spare of any kind. Each group has one gate of each
 AND-OR and OR-AND kind, so a change that needs two of a kind takes the
@@ -489,8 +542,9 @@ table's figures are from ``make final`` at eight threads on commit
 ``2d9e9a6`` (``runs/2026-12-20-outline-closure.rst``).
 
 The 1.2 GHz grade keeps these outlines, so the outline, not a utilization
-target, bounds it. Its routed utilization is 43.4% in the base and 46.9% in
-the strip (``runs/2026-12-21-fast-closure.rst``). The utilization check of
+target, bounds it. Its routed utilization is 43.6% in the base and 47.1% in
+the strip in release 2.1 (run ``2026-12-21-power-closure``), against 43.4%
+and 46.9% in release 2.0. The utilization check of
 the routed design reports each outline's figure beside release 1.1's and
 fails only on a core that is not the outline's own or is full. The
 floorplan check in CI still judges the placed design against the target of
@@ -670,9 +724,10 @@ It is 2.4 mW for each 32x46 macro and 3.6 mW for each 128x64 macro at
 1.0 GHz figures and about 11 mW for the logic (an estimate at the typical
 corner with 10% activity before the clock tree), which gave each rail
 about 76 mA. The sign-off run measures the block's drop from the feed
-points where the chip's M9 grid crosses the M8 straps. At 1.2 GHz the
-workload draws 196.0 mW at TT in either outline, and the worst drop is
-2.58% on VSS (``runs/2026-12-21-fast-closure.rst``).
+points where the chip's M9 grid crosses the M8 straps. At 1.2 GHz in
+release 2.1 the workload draws 192.6 mW at TT in the base and 192.9 mW in
+the strip, and the worst drop is 2.58% on VSS (run
+``2026-12-21-power-closure``).
 
 Strip outline
 -------------
@@ -875,6 +930,13 @@ checks the exact three. The four-state reset check
 and checks that no valid, ready, hit, credit, response or interrupt output
 is unknown after the reset.
 
+Release 2.1 changes the RTL without changing the ports, and ``make
+dropin`` shows that. It renames the modules of release 2.0's RTL (commit
+``2b4bce4``), runs both copies side by side on the same random inputs with
+the valid bits mostly low and the data changing while they are low, through
+core, fabric and joint resets, and compares every output bit at every
+``clk`` and ``fclk`` edge. Both copies start with every register at zero.
+
 Coverage counts every run together: 100% of lines and branches. The only
 point left out is the default arm of the AHB slave's state, which no input
 reaches, since its six states take six of eight codes. Mutation catches 29
@@ -968,6 +1030,15 @@ The testbench is weak in these places, so do not rely on it there.
     after the reset. In test mode the pin bypasses the synchronizer, so a
     reset over one edge could count the strobe, but functional use holds
     ``test_mode`` at 0.
+
+* ``make check-clocks`` measures the offset from the mean arrival of the
+  flip-flops on port paths only. The clock gates behind the valid pins
+  (see Clocks) are timed by the sign-off's clock gating checks alone, so a
+  longer outside delay on those pins shows there and not in the clock
+  check.
+* ``make dropin`` compares every port with release 2.0's RTL in
+  functional mode, from a start of zeros in both copies. It does not
+  cover scan mode, and the four-state runs cover unknown values instead.
 
 Every run asserts the interface document's rule that the flit register
 holds while the egress is idle, which catches the mutant that loads the

@@ -1,6 +1,137 @@
 Release notes
 =============
 
+Release 2.1
+-----------
+
+Release 2.1 recovers power in the 1.2 GHz grade of Dewberry-DME and drops
+into the place of release 2.0. The ports behave the same cycle for cycle,
+and each outline keeps release 1.1's die, core, pins and pin order, which
+the sign-off's frozen check holds, the register files' places and 48
+unused spare groups. The testbench is the locked one of release 2.0,
+unchanged. Release 2.0 stays buildable from its release commit,
+``d6c9205``.
+
+The release run is ``make signoff THREADS=8 SIGNOFF_ARGS=--release`` on a
+clean clone of the release commit. It rebuilds both outlines from the RTL
+and judges each with the whole sign-off run at 1.2 GHz, the release bars,
+the timing of the 1.0 GHz grade, the power and IR drop at SS and FF, and
+the project's own checks and reports. The sign-off takes ``--record`` in a
+run of its own, so run ``2026-12-21-power-closure`` renewed
+``runs/signoff.csv`` first, on commit ``0348bf2``.
+
+What changed
+~~~~~~~~~~~~
+
+Each item gives the class of the power report (``make
+report-power-classes``) that it moved. The breakdown of release 2.0 is in
+``runs/2026-12-21-power-baseline.rst`` and the trials in
+``runs/2026-12-21-power-recovery.rst``.
+
+* Clock gates in the RTL (combinational logic, setup repair, flop clock
+  pins). The store, fill and snoop address registers and the hint capture
+  register load only in a cycle with their valid pin high, and the
+  control, throttle and error position registers only on a write or an
+  error. Their neighbours may drive a new value in every cycle, valid or
+  not, and the match logic of every entry switched with it. Every reader
+  is qualified by the valid bit. ``make dropin`` compares every port with
+  release 2.0's RTL in every cycle and finds no difference, and the locked
+  testbench, coverage, mutants and equivalence pass.
+* The clock tree (``clk`` tree and its nets). It is built without regard to
+  the data paths, from a BUFx16f root, and the tree builder copies a clock
+  gate where its registers lie apart, as a tracker entry's do. The
+  specification's Clock tree section gives the plan. Release 2.0's
+  timing-driven tree gave the registers of late paths leaves of their own.
+* Leakage recovery (leakage by flavour). A stage on the routed design swaps
+  SLVT cells back to LVT where every path through them keeps 20 ps of
+  setup in every mode and corner (the specification's Timing budgets
+  section).
+* Hold repair before routing pads 4 ps instead of 10 and 8, because the
+  repair on the routed design holds the full 10 ps (hold repair cells).
+* The spare rule keeps at least release 2.0's 48 groups, which the strip
+  would otherwise have lost with the smaller netlist.
+* Hand-inserted input buffers take no brackets in their names, since the
+  sign-off's power analysis could not find ``scan_in[16]_input`` through
+  the escaped names of the parasitics.
+* New reports: ``make report-power-classes`` (power by cell class at SS, TT
+  and FF), ``make report-power-idle`` (the same over an idle window of the
+  ``registers`` run), ``make signoff-power-corners`` (the sign-off's power
+  and IR drop at SS and FF) and ``make dropin``.
+
+Closed
+~~~~~~
+
+Each outline, against release 2.0, from run ``2026-12-21-power-closure``:
+
+================================== ============ ============ ============ ============
+Figure                             Base 2.0     Base 2.1     Strip 2.0    Strip 2.1
+================================== ============ ============ ============ ============
+Standard-cell power at TT          20.02 mW     16.62 mW     19.98 mW     16.87 mW
+Standard-cell leakage at TT        96.0 uW      49.3 uW      54.6 uW      54.0 uW
+SLVT share of cells                14.9%        0.9%         3.9%         1.9%
+``clk`` mean insertion at SS       270.9 ps     214.2 ps     203.0 ps     194.8 ps
+``clk`` tree buffers               669          348          453          283
+Setup repair cells                 4,271        4,832        4,084        3,962
+Hold cells                         3,541        3,283        3,215        3,127
+Worst setup at SS                  +32.9 ps     +16.6 ps     +23.2 ps     +19.0 ps
+Worst hold at FF                   +11.5 ps     +11.6 ps     +9.8 ps      +11.1 ps
+Worst setup at SS, 1.0 GHz         +190.7 ps    +148.2 ps    +187.9 ps    +175.2 ps
+================================== ============ ============ ============ ============
+
+The limits of release 2.1 were 19.5 mW, 60 uW, 6% SLVT, 215 ps of
+insertion with the outlines within 20 ps of each other (19.4 ps apart),
+480 buffers, fewer setup repair cells and no more hold cells in any class
+than release 2.0, and +10 ps of setup. Power, leakage and IR drop at SS,
+TT and FF are in the integration notes and in the record of run
+``2026-12-21-power-closure``, which also gives the saving of each class.
+
+Open
+~~~~
+
+* Setup repair cells in the base: 4,832 against release 2.0's 4,271.
+  The tree of LVT buffers, which the leakage limit needed, costs the base
+  about 1,080 of them against a tree of SLVT buffers. Removing repair
+  buffers on paths with slack and the router's power recovery of repair
+  were tried and not taken (``runs/2026-12-21-power-recovery.rst``).
+* Hold cells by class. The totals fell, but the register files' write data
+  take 1,050 cells in the base and 1,425 in the strip (release 2.0: 940
+  and 996), register-to-register hold in the base 247 (65), and a few small
+  classes up to 23 more. The register files' clock pins now lie near the
+  mean arrival, so their 50 ps of hold gains less from an early clock. No
+  attempt moved their clock pins.
+* IR drop at SS is 3.18% on VSS in the base and 3.17% in the strip, as in
+  release 2.0. The sign-off judges 3% at TT, where the drop is 2.58% and
+  2.57%. The worst drop lies at a register file in the lowest staging row,
+  whose power is assumed.
+* ``make check-clocks`` does not judge the clock gates behind the valid
+  pins, whose enables the sign-off times as clock gating checks (DR-24).
+* Carried over from release 2.0: the W1C windows of DR-18, ``prot_irq``
+  only at 1.0 ns, the register files' typical-only timing and assumed
+  power, and one RC model for every corner.
+
+Views
+~~~~~
+
+``views/base`` and ``views/strip`` hold the text views of both outlines,
+each headed with its generator and the commit of the layout's inputs
+(``a99b79f``). The SHA-256 of the binary views, as built by ``make
+signoff`` at eight threads in run ``2026-12-21-power-closure``, are below.
+
+======= ================ ================================================================
+Outline File             SHA-256
+======= ================ ================================================================
+base    ``dme.gds``      759edb4aa6a21111903c4587d95a7ca876f5826ca446f3805c53714c009b3c52
+base    ``dme.v``        d538def492e6ff5d032b44d6dbbc2fbde50b73746087995cdc07279aef4da825
+base    ``dme_SS.spef``  d97b23325355a5ec890fa22c9805b679aad247789a136fd0cd10a87672763444
+base    ``dme_TT.spef``  666fb328f6a17e04562f3abc483aa0d5aad9c3e42de324af29503bdaed071f1f
+base    ``dme_FF.spef``  2710560727b9ea12768a7b929d77eeb1ff9ce8a070acf6d30efdcfcd3db68ac9
+strip   ``dme.gds``      b20636bb7f426e4a638bce36ef22852e08e12fca22a57c0a3236d1790878359b
+strip   ``dme.v``        1154f704e99eb0e736c09189716f79b482438b3dbced9519fd40d139308a7327
+strip   ``dme_SS.spef``  1ebe436ae6386e20a675294c0c8eb1d1e06c597b414cc35325e8fa00927d085b
+strip   ``dme_TT.spef``  bf5c4d924b064e9afefdfa15e1d58cac976be82d813e8fa335995f4ed0c02948
+strip   ``dme_FF.spef``  962b74e3995673fc3df960345ad20aa6dfc2029e3becd45717e7e404a1bdc4c5
+======= ================ ================================================================
+
 Release 2.0
 -----------
 

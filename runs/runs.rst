@@ -53,6 +53,12 @@ Date       Outline Stage              WNS (ps)  TNS   Hold     Overflow  DRC   C
 2026-12-21 strip   1.2 GHz, whole     +23.2     0     +9.8     1         0     4,736.8    ``2026-12-21-fast-closure.rst``
 2026-12-21 base    release 2.0        +32.9     0     +11.5    0         0     4,807.0    ``2026-12-21-release-2.0.rst``
 2026-12-21 strip   release 2.0        +23.2     0     +9.8     1         0     4,736.8    ``2026-12-21-release-2.0.rst``
+2026-12-21 base    2.0, power classes +32.9     0     +11.5    0         0     4,807.0    ``2026-12-21-power-baseline.rst``
+2026-12-21 strip   2.0, power classes +23.2     0     +9.8     1         0     4,736.8    ``2026-12-21-power-baseline.rst``
+2026-12-21 base    LVT tree, routed   +12.9     0     +12.1    n/a       n/a   4,840.1    ``2026-12-21-power-recovery.rst``
+2026-12-21 strip   LVT tree, routed   +12.5     0     +11.7    n/a       n/a   4,773.1    ``2026-12-21-power-recovery.rst``
+2026-12-21 base    2.1, record        +16.6     0     +11.6    1         0     4,840.1    ``2026-12-21-power-closure.rst``
+2026-12-21 strip   2.1, record        +19.0     0     +11.1    1         0     4,773.1    ``2026-12-21-power-closure.rst``
 ========== ======= ================== ========= ===== ======== ========= ===== ========== ======================================
 
 Rows of release 1.1 marked "chg." are the layouts after the metal-only
@@ -61,3 +67,7 @@ change.
 Placement slack is at SS with ideal clocks, scan flops, clock gates,
 derates and uncertainty. Routed slack is from the sign-off command's own
 extraction.
+
+Rows "LVT tree, routed" give the flow's own timing of the layout that
+release 2.1 adopted, the last of the trials in
+``runs/2026-12-21-power-recovery.rst``.

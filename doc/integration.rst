@@ -31,17 +31,35 @@ Changes from release 2.0
 Nothing at the block's edge changed. The ports, their protocol and their
 timing budgets are those of release 2.0, and so are the pins, the
 outlines, the register-file places and the supply straps. Swap in the new
-views and then check these figures, all from run
-2026-12-21-power-closure.
+views and then check these figures.
 
-* The ``clk`` insertion delay at SS fell from 270.9 to 214.2 ps in the
-  base and from 203.0 to 194.8 ps in the strip (see `Clocks`_). The two
-  outlines are now within 20 ps of each other, but they still differ, so
-  balance each instance to its own figure.
-* The power of the workload at TT fell from 196.0 to 192.6 mW (base) and
-  192.9 mW (strip). The standard cells draw 16.6 and 16.9 mW of it, against
-  20.0 mW, and their leakage at TT is 49.3 and 54.0 uW, against 96.0 and
-  54.6 uW. The figures at SS and FF are in `Power`_.
+============================= ========= ========= ========= =========
+Figure                        Base 2.0  Base 2.1  Strip 2.0 Strip 2.1
+============================= ========= ========= ========= =========
+``clk`` insertion, SS (ps)    270.9     214.2     203.0     194.8
+``clk`` insertion, TT (ps)    199.1     158.1     149.0     143.5
+``clk`` insertion, FF (ps)    157.9     126.7     118.7     115.2
+Power, SS (mW)                193.1     189.9     192.8     190.2
+Power, TT (mW)                196.0     192.6     196.0     192.9
+Power, FF (mW)                201.8     197.3     201.8     197.7
+Leakage, SS (uW)              707       452       465       474
+Leakage, TT (uW)              96        49        55        54
+Leakage, FF (uW)              58        28        32        31
+============================= ========= ========= ========= =========
+
+The figures of release 2.1 are from run 2026-12-21-power-closure. Leakage
+counts the standard cells.
+
+* Balance your clock tree to the new insertion delays (see `Clocks`_). The
+  two outlines are now within 20 ps of each other at SS, but they still
+  differ, so give each instance its own figure.
+* The power of the workload fell by 2.6 to 4.5 mW, all of it in the
+  standard cells. The power at SS and FF of release 2.0 was measured after
+  its release (``runs/2026-12-21-power-baseline.rst``). Leakage at TT fell
+  by half in the base. At SS the strip leaks 2% more than in release 2.0.
+  An LVT cell leaks 9.5 times its TT figure at SS, against 6.2 times for
+  an SLVT cell, so the strip's shift from SLVT to LVT saved leakage at TT
+  but not at SS.
 * The worst setup slack at SS fell from +32.9 to +16.6 ps (base) and from
   +23.2 to +19.0 ps (strip). The port budgets are unchanged, and the views
   check passes against them.
@@ -393,9 +411,9 @@ Both outlines build the ``clk`` tree the same way, without regard to the
 data paths, so their insertion delays at SS lie 19.4 ps apart, against
 67.9 ps in release 2.0. They still differ, so give each instance its own
 arrival. The clock gates whose enables come from the valid pins get the
-clock 32 to 148 ps before the mean. Their enables are timed against the
-same budgets as the rest of their ports, as clock gating checks, and kept
-at least 70.8 ps of setup at SS in that run.
+clock 27 to 148 ps before the flip-flops' mean latest arrival. Their
+enables are timed against the same budgets as the rest of their ports, as
+clock gating checks, and kept at least 70.8 ps of setup at SS in that run.
 
 Reset and start-up
 ------------------

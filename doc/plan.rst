@@ -270,7 +270,7 @@ gate's enable also takes the synchronized core reset, as every gate's does.
 The enables of the gates behind valid pins (``l2_in_valid`` since release
 1.0, and ``lsu_st_valid``, ``lsu_fill_valid``, ``lsu_hint_valid`` and
 ``mesh_snp_valid``) come straight from the pins, so those port paths end at
-a clock gate and not at a register. A gate's clock comes 31 to 148 ps
+a clock gate and not at a register. A gate's clock comes 27 to 148 ps
 before the mean arrival at the registers, and the rule that registers on
 port paths lie within 30 ps of the mean does not cover it. The sign-off
 times these enables as clock gating checks. In release 2.1 they keep at
@@ -280,7 +280,10 @@ Clock tree
 ~~~~~~~~~~
 
 The tree is built the same way in both outlines, without regard to the data
-paths, from a BUFx16f root at the south centre. Each leaf takes as many
+paths, from a BUFx16f root at the south centre, and of LVT buffers only.
+Left to choose, the builder took SLVT buffers in the base and LVT buffers
+in the strip, which put the outlines' insertion delays 22 ps apart and the
+base's leakage over 60 uW at TT. Each leaf takes as many
 registers as its buffer drives within the 50 ps slew aim at SS, at most 64.
 At 0.25 to 0.29 registers per um2 (100 to 115 in a 20 um square) that is
 about 16 registers over some 40 um. Built for timing, the tree gave the
@@ -291,6 +294,12 @@ clock gate where its registers lie apart, as those of a tracker entry do, so
 that each copy drives one leaf near its registers rather than a subtree of
 its own. A fixed leaf size or span given to the builder split the leaves
 into four to nine registers and added buffers, so none is given.
+
+The plan keeps none of the skew that the timing-driven tree spent on late
+paths. With all of release 2.1's changes, the base's worst setup slack at
+SS fell from +32.9 to +16.6 ps and the strip's from +23.2 to +19.0 ps,
+both above the +10 ps that the release keeps (run
+``2026-12-21-power-closure``).
 
 The two clocks are asynchronous. Each crossing is a four-phase request and
 acknowledge handshake through two-flop synchronizers, and the held address,

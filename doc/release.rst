@@ -103,6 +103,10 @@ Open
   release 2.0. The sign-off judges 3% at TT, where the drop is 2.58% and
   2.57%. The worst drop lies at a register file in the lowest staging row,
   whose power is assumed.
+* The strip's standard cells leak 474 uW at SS, 2% more than in release
+  2.0, while they leak less at TT. An LVT cell leaks 9.5 times its TT
+  figure at SS and an SLVT cell 6.2 times, so the swaps to LVT save less
+  there. Release 2.1 set its leakage limit at TT.
 * ``make check-clocks`` does not judge the clock gates behind the valid
   pins, whose enables the sign-off times as clock gating checks (DR-24).
 * Carried over from release 2.0: the W1C windows of DR-18, ``prot_irq``

@@ -128,7 +128,13 @@ strip, and the recovery stage swapped 994 and 882 of them back::
   recover: after, setup 12.9 ps, hold 12.1 ps, leakage 380.3 uW at the slow corner, 304 SLVT cells
 
 These are the flow's own figures (base), with the flow's extraction. The
-stage cost no setup slack.
+stage cost 0.1 ps of setup slack.
+
+At SS the strip's standard cells leak 474 uW, 2% more than release 2.0's
+465 uW, although they leak less at TT. In this run an LVT cell leaks 9.5
+times its TT figure at SS (399.8 against 41.9 uW in the strip) and an SLVT
+cell 6.2 times (74.5 against 12.1 uW), so moving leakage from SLVT to LVT
+cells saves less at SS than at TT.
 
 What was missed
 ---------------
@@ -139,9 +145,9 @@ buffers on paths with slack (setup fell to -35 ns, so not taken),
 ``repair_timing -recover_power`` after the repair on the global routes
 (no change, and 779 more hold cells), and the gated RTL with a tree of
 SLVT buffers, which gave 3,645 rebuffer and remap cells (about 3,750
-with the gate copies of repair) but leaked 60.8 uW. The LVT tree that the leakage target needed costs the base
-about 1,080 setup repair cells, and the base's figure stays open. The
-strip met the target.
+with the gate copies of repair) but leaked 60.8 uW. The LVT tree that the
+leakage target needed costs the base about 1,080 setup repair cells, and
+the base's figure stays open. The strip met the target.
 
 Hold cells by class. The totals fell in both outlines, but the register
 files' write data rose from 940 to 1,050 (base) and from 996 to 1,425
@@ -158,11 +164,12 @@ so this target stays open with fewer than three attempts.
 Clock gates behind valid pins
 -----------------------------
 
-The enables of the gates behind the valid pins come from the pins. With
-the sign-off's SS parasitics, timed with the router's own timer on the
-final databases, their clocks arrive 32 to 111 ps before the flip-flops'
-mean in the base (230.0 ps, latest arrival) and 31 to 148 ps before it in
-the strip (209.8 ps), and the worst enable keeps +70.8 ps of setup at SS
+The enables of the gates behind the valid pins come from the pins. They
+were timed once by hand with the router's own timer on the final
+databases and the sign-off's SS parasitics, outside the project's checks.
+Their clocks arrive 27 to 111 ps before the flip-flops' mean in the base
+(230.0 ps, latest arrival) and 30 to 148 ps before it in the strip
+(209.8 ps), and the worst enable keeps +70.8 ps of setup at SS
 in the base (``lsu_st_valid`` to ``u_tracker.u_store_gate``) and +80.2 ps
 in the strip (``mesh_snp_valid`` to a copy of ``u_snoop.u_address_gate``).
 The sign-off's slack check times them as clock gating checks.

@@ -264,21 +264,22 @@ needs = ["build/$variant/final.def"]
 # name fits no class of inserted or synthesized cells is not guessed at.
 [[fault]]
 name = "power_classes_no_activity"
-build = "mkdir -p build/power-fault/signoff"
-command = "make report-power-classes VARIANT=$variant POWER_SIGNOFF=build/power-fault/signoff POWER_OUTPUT=build/power-fault/reports"
-says = "no activity: build/power-fault/signoff/activity/activity.tcl is missing or empty"
+build = "rm build/signoff/dme-fast-$variant/activity/activity.tcl"
+command = "make report-power-classes VARIANT=$variant POWER_OUTPUT=build/power-fault/reports"
+says = "activity.tcl is missing or empty"
 release = true
-needs = ["build/$variant/final.odb"]
+needs = ["build/$variant/final.odb", "build/signoff/dme-fast-$variant/activity/activity.tcl",
+    "build/signoff/dme-fast-$variant/parasitics/SS.spef", "build/signoff/dme-fast-$variant/parasitics/TT.spef",
+    "build/signoff/dme-fast-$variant/parasitics/FF.spef", "build/signoff/dme-fast-$variant/power/instances.tsv"]
 
 [[fault]]
 name = "power_classes_unknown_cell"
 build = '''
 name=$(grep -m 1 -o " rebuffer[0-9]* " build/$variant/final.def | tr -d " ")
 test -n "$name"
-mkdir -p build/power-fault
-sed "s/ $name / resize_$name /" build/$variant/final.def > build/power-fault/final.def
+sed -i "s/ $name / resize_$name /" build/$variant/final.def
 '''
-command = "make report-power-classes VARIANT=$variant POWER_DB=build/power-fault/final.def POWER_OUTPUT=build/power-fault/reports"
+command = "make report-power-classes VARIANT=$variant POWER_DB=build/$variant/final.def POWER_OUTPUT=build/power-fault/reports"
 says = "no class for its name"
 release = true
 needs = ["build/$variant/final.def", "build/signoff/dme-fast-$variant/activity/activity.tcl",
@@ -286,10 +287,11 @@ needs = ["build/$variant/final.def", "build/signoff/dme-fast-$variant/activity/a
     "build/signoff/dme-fast-$variant/parasitics/FF.spef", "build/signoff/dme-fast-$variant/power/instances.tsv"]
 
 # Idle window
-# A window that reaches the test's first hints is not idle.
+# A window moved onto the test's first hints is not idle.
 [[fault]]
 name = "power_idle_busy_window"
-command = "make power-idle-activity VARIANT=$variant IDLE_FROM=2900 IDLE_CYCLES=1000"
+build = "sed -i 's/^IDLE_FROM ?= 200$/IDLE_FROM ?= 2900/' scripts/power_idle.mk && grep -q '^IDLE_FROM ?= 2900$' scripts/power_idle.mk"
+command = "make power-idle-activity VARIANT=$variant"
 says = "core-side transfers in the window"
 release = true
 needs = ["build/$variant/final.v"]

@@ -59,6 +59,8 @@ Date       Outline Stage              WNS (ps)  TNS   Hold     Overflow  DRC   C
 2026-12-21 strip   LVT tree, routed   +12.5     0     +11.7    n/a       n/a   4,773.1    ``2026-12-21-power-recovery.rst``
 2026-12-21 base    2.1, record        +16.6     0     +11.6    1         0     4,840.1    ``2026-12-21-power-closure.rst``
 2026-12-21 strip   2.1, record        +19.0     0     +11.1    1         0     4,773.1    ``2026-12-21-power-closure.rst``
+2026-12-21 base    release 2.1, fail  +16.6     0     +11.6    1         0     4,840.1    ``2026-12-21-release-2.1.rst``
+2026-12-21 strip   release 2.1, fail  +19.0     0     +11.1    1         0     4,773.1    ``2026-12-21-release-2.1.rst``
 ========== ======= ================== ========= ===== ======== ========= ===== ========== ======================================
 
 Rows of release 1.1 marked "chg." are the layouts after the metal-only
@@ -71,3 +73,6 @@ extraction.
 Rows "LVT tree, routed" give the flow's own timing of the layout that
 release 2.1 adopted, the last of the trials in
 ``runs/2026-12-21-power-recovery.rst``.
+
+Rows "release 2.1, fail" are the release run of commit ``523f035``, which
+failed in the faults check alone.

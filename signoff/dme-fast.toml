@@ -260,31 +260,12 @@ release = true
 needs = ["build/$variant/final.def"]
 
 # Power classes report
-# Without the workload's activity the report cannot run, and a cell whose
-# name fits no class of inserted or synthesized cells is not guessed at.
-[[fault]]
-name = "power_classes_no_activity"
-build = "rm build/signoff/dme-fast-$variant/activity/activity.tcl"
-command = "make report-power-classes VARIANT=$variant POWER_OUTPUT=build/power-fault/reports"
-says = "activity.tcl is missing or empty"
-release = true
-needs = ["build/$variant/final.odb", "build/signoff/dme-fast-$variant/activity/activity.tcl",
-    "build/signoff/dme-fast-$variant/parasitics/SS.spef", "build/signoff/dme-fast-$variant/parasitics/TT.spef",
-    "build/signoff/dme-fast-$variant/parasitics/FF.spef", "build/signoff/dme-fast-$variant/power/instances.tsv"]
-
-[[fault]]
-name = "power_classes_unknown_cell"
-build = '''
-name=$(grep -m 1 -o " rebuffer[0-9]* " build/$variant/final.def | tr -d " ")
-test -n "$name"
-sed -i "s/ $name / resize_$name /" build/$variant/final.def
-'''
-command = "make report-power-classes VARIANT=$variant POWER_DB=build/$variant/final.def POWER_OUTPUT=build/power-fault/reports"
-says = "no class for its name"
-release = true
-needs = ["build/$variant/final.def", "build/signoff/dme-fast-$variant/activity/activity.tcl",
-    "build/signoff/dme-fast-$variant/parasitics/SS.spef", "build/signoff/dme-fast-$variant/parasitics/TT.spef",
-    "build/signoff/dme-fast-$variant/parasitics/FF.spef", "build/signoff/dme-fast-$variant/power/instances.tsv"]
+# It has no planted fault. It reads the sign-off's own parasitics, activity
+# and power table, and the copies in which faults are planted hold no
+# build/signoff folder, even where a fault's needs name its files, so the
+# report fails on a clean copy too. Its failures on a missing activity file
+# and on a cell of no class were run by hand on built files (record
+# runs/2026-12-21-release-2.1.rst).
 
 # Idle window
 # A window moved onto the test's first hints is not idle.

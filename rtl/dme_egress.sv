@@ -90,7 +90,6 @@ module dme_egress #(
   logic                store_block;
   logic                snoop_block;
   logic                demote_ready;
-  logic                credit_ok;
   logic                go;
   logic                keep;
   logic                load_enable;
@@ -103,7 +102,7 @@ module dme_egress #(
   logic [ENTRIES-1:0]  next_select;
   logic                credit_return;
   logic [3:0]          credits;
-  logic [1:0]          granted;
+  logic [2:0]          granted;
   logic                some_credit;
   logic                two_credits;
   logic                grant;
@@ -192,8 +191,12 @@ module dme_egress #(
 
   assign some_credit = (credits != 4'd0) | credit_return;
   assign two_credits = (credits > 4'd1) | ((credits == 4'd1) & credit_return);
-  assign grant = some_credit & !granted[1] & wb_credit_allowed;
-  assign credit_ok = grant ? two_credits : some_credit;
+
+  // A grant never takes the last free flit credit, so credits that the L2
+  // holds unused cannot lock out snoop responses and launches. Four places
+  // cover the loop from a grant to its write-back's capture in I0, so an L2
+  // that sends in the cycle after each grant gets one write-back a cycle.
+  assign grant = two_credits & !granted[2] & wb_credit_allowed;
 
   // The mesh stop returns flit credits only after it sees this high. It
   // rises with lsu_hint_ready, in the first cycle that takes inputs.
@@ -209,7 +212,7 @@ module dme_egress #(
   assign store_block = store_valid & (store_addr == launch_addr);
   assign snoop_block = snoop_valid & (snoop_addr == launch_addr);
   assign demote_ready = !launch_response & |(launch_select & staged) & !store_block & !snoop_block;
-  assign go = launch_valid & !wb_slot & credit_ok & (launch_response | demote_ready);
+  assign go = launch_valid & !wb_slot & some_credit & (launch_response | demote_ready);
   assign launch = go & !launch_response;
   assign response_sent = go & launch_response;
   assign keep = launch_valid & !go & (launch_response | (demote_ready & !response_valid));
@@ -222,15 +225,15 @@ module dme_egress #(
   always_ff @(posedge clk) begin
     if (!rst_n_sync) begin
       credits <= 4'd0;
-      granted <= 2'd0;
+      granted <= 3'd0;
       l2_wb_credit <= 1'b0;
     end else if (!wb_credit_allowed) begin
-      credits <= credits + {3'd0, credit_return} - {3'd0, go} + {2'd0, granted};
-      granted <= 2'd0;
+      credits <= credits + {3'd0, credit_return} - {3'd0, go} + {1'd0, granted};
+      granted <= 3'd0;
       l2_wb_credit <= 1'b0;
     end else begin
       credits <= credits + {3'd0, credit_return} - {3'd0, grant} - {3'd0, go};
-      granted <= granted + {1'd0, grant} - {1'd0, wb_arrived};
+      granted <= granted + {2'd0, grant} - {2'd0, wb_arrived};
       l2_wb_credit <= grant;
     end
   end

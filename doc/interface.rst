@@ -133,6 +133,9 @@ The flit register is loaded only for a flit that leaves or waits to leave,
 so that it does not toggle while the egress is idle. If no entry is STAGED
 and no snoop response is owed in cycles c-1 and c, ``mesh_tx_flit`` keeps
 in cycle c+1 the value that it had in cycle c, unless a flit leaves in c+1.
+This holds from the first cycle in which ``lsu_hint_ready`` is high after a
+core reset. Before that cycle the reset holds the register's clock gate
+open, so ``mesh_tx_flit`` can change in every cycle.
 A snoop response is owed from the cycle after its snoop until the response
 leaves. A flit that waits for a credit or an egress slot can load the
 register while ``mesh_tx_valid`` is low, and the bits mean nothing then.
@@ -248,8 +251,10 @@ p = 0, s != 0             unchanged,       uncorrectable error
 A corrected granule leaves as a valid codeword, check bits included. A
 poisoned granule leaves exactly as it came, and its poison bit is set in
 the header of the write-back, the write-through or the snoop response that
-carries it. Only write-backs and dirty answers are decoded and counted. The
-line of a clean or absent answer is ignored.
+carries it. Every write-back and every dirty answer is decoded and counted
+in ``CE_COUNT``, ``UE_COUNT`` and ``ECC_STATUS``, including a dirty answer
+that its entry discards or ignores. The line of a clean or absent answer is
+ignored.
 
 Write-back pass-through
 -----------------------
@@ -270,8 +275,12 @@ Hint intake
 ~~~~~~~~~~~
 
 A hint taken at the pins joins the intake queue, which holds 512 hints in
-arrival order. ``lsu_hint_ready`` falls when fewer than three places are
-free, and is low during and right after a core reset (see `Core reset`_).
+arrival order. A hint counts from the second cycle after it is taken
+through the cycle in which it leaves the queue, and ``STATUS`` bits 25:16
+show this count. ``lsu_hint_ready`` is high in cycle c when at most 509
+hints are counted in cycle c-1, so the queue takes exactly 512 hints while
+none leaves. It is low during and right after a core reset (see `Core
+reset`_).
 While ``CTRL.DEMOTE_EN`` is 0, hints are taken and discarded, and each is
 counted in ``DROP_COUNT``. Hints already in the queue are still carried out.
 
@@ -281,7 +290,7 @@ and counted in ``DUP_COUNT``. Otherwise it is allocated to the free entry
 with the lowest tag. An entry is live from its allocation until it is free
 again, whatever its phase. A hint waits at the head of the queue while no
 entry is free, and while ``THROTTLE.GAP`` holds it back. Two allocations are
-at least GAP+1 cycles apart. A duplicate at the head is dropped even while
+at least GAP+1 cycles apart, with the GAP of the earlier allocation's cycle. A duplicate at the head is dropped even while
 the throttle holds allocations back.
 
 Entry phases
@@ -368,8 +377,10 @@ Store match
 
 A store presented in cycle c is compared in cycle c+1 with every entry, in
 its phase of cycle c+1. ``l2_st_hit`` is high in cycle c+2 if the store's
-line matches an entry that the L2 holds demote-pending and that has not sent
-COMMIT.
+line matches an entry in REQ, REQ_CANCELLED, STAGED or CANCEL_PENDING. An
+entry in REQ or REQ_CANCELLED gives a hit even while an absent answer to it
+is on its way, until the answer frees the entry in R+3. The L2 takes no
+action on a hit for a line whose mark its absent answer has ended.
 
 =============== ============== ===============================================
 Phase in c+1    l2_st_hit      Effect from c+2
@@ -459,9 +470,12 @@ State updates
 ~~~~~~~~~~~~~
 
 ``l2_upd`` carries one update a cycle. COMMIT takes it in its launch's
-cycle. An entry in CANCEL_PENDING sends CANCEL in a cycle without a COMMIT,
-lowest tag first, is counted in ``CANCEL_COUNT``, and is FREE from the next
-cycle. A tag is never reused before its CANCEL has gone, and a CANCEL never
+cycle. CANCEL goes in a cycle without a COMMIT, and its tag is chosen a
+cycle ahead: the CANCEL in cycle u goes to the lowest tag that was
+CANCEL_PENDING in cycle u-1 and has not sent its CANCEL. A store in cycle c
+that cancels a STAGED entry therefore gives its CANCEL in c+3 at the
+earliest. The entry is counted in ``CANCEL_COUNT`` and is FREE from the
+cycle after its CANCEL. A tag is never reused before its CANCEL has gone, and a CANCEL never
 leaves before the answer to its request has arrived.
 
 Generation
@@ -560,8 +574,7 @@ Core reset
 FREE), the intake queue, the snoop queue, all credits, the registers and the
 counters. It is applied together with the reset of the L2 controller and of
 the mesh stop port, which also drop their pending snoops. Line, address and
-held data registers keep their contents, since only control and valid bits
-are reset.
+held data registers are not reset.
 
 While ``rst_n`` is low, and for two to four ``clk`` cycles after it rises,
 ``lsu_hint_ready``, ``l2_req_valid``, ``l2_upd_valid``, ``l2_st_hit``,
@@ -593,9 +606,12 @@ counters, keeps running. While ``frst_n`` is low, and for two ``fclk``
 cycles after it rises, the slave holds ``ahb_hreadyout`` high, ``ahb_hresp``
 low and ``irq`` low, and takes no transfer. A transfer in those cycles ends
 at once with OKAY and has no effect, and the read data of such a transfer
-are not defined. An access in flight across the handshake when the fabric reset
-arrives is completed on the core side, so a write takes effect, and is
-discarded on the fabric side. The first access after the reset may wait
+are not defined. The slave raises its request to the core side at the
+second ``fclk`` edge after the address phase, or later while the previous
+access's handshake is still closing. A fabric reset that arrives before
+then discards the access, and a write has no effect. One that arrives later
+finds the access in flight across the handshake: it is completed on the
+core side, so a write takes effect, and discarded on the fabric side. The first access after the reset may wait
 until that handshake has closed, and is then served normally.
 
 Registers
@@ -619,7 +635,8 @@ Offset Name              Type  Contents
 0x0C   ECC_STATUS        W1C   Bit 0 CE, bit 1 UE (sticky), bits 4:2 the
                                lowest granule with an error in the last
                                transfer that had one, bits 15:8 that
-                               granule's syndrome {p, s[6:0]}.
+                               granule's syndrome {p, s[6:0]}. Bits 4:2
+                               and 15:8 ignore writes.
 0x10   CE_COUNT          RW    Granules corrected.
 0x14   UE_COUNT          RW    Granules found uncorrectable.
 0x18   HINT_COUNT        RW    Hints taken into the queue.

@@ -451,7 +451,7 @@ A core reset runs as follows.
      - Mesh stop, on ``mesh_tx_credit``
      - This block
      - ``mesh_credit_ready`` (out)
-     - Up to 15
+     - 2 to 15
    * - Snoop
      - This block, on ``mesh_snp_credit``
      - Mesh stop
@@ -461,13 +461,17 @@ A core reset runs as follows.
      - This block, on ``l2_wb_credit``
      - L2
      - ``l2_ready`` (in)
-     - At most 2 unused
+     - At most 4 unused
 
 The mesh stop returns its flit credits after each core reset once it has
 seen ``mesh_credit_ready`` high. The block may send a snoop or write-back
 credit from two cycles after it sees the matching ready level high, and
 sends none in a cycle two cycles after the level was low. Each write-back
-credit reserves one flit credit.
+credit reserves one flit credit, and the block grants one only while two
+flit credits are free, so credits that the L2 holds never stop snoop
+responses and demotes. The mesh stop must therefore return at least two
+flit credits. The L2 may hold up to four write-back credits, which lets it
+pass one write-back a cycle when it sends in the cycle after each grant.
 
 The L2 or the mesh stop may also restart the count of its own link while
 the block runs, in a reset of its port alone. It drops the link's ready

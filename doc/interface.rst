@@ -260,9 +260,16 @@ Write-back pass-through
 -----------------------
 
 The block grants write-back credits on ``l2_wb_credit``, at most one a
-cycle, and keeps at most two granted credits unused. Each grant reserves one
-mesh flit credit. The L2 sends a write-back (``l2_in_valid`` with a WB
-opcode) only while it holds a credit, and the write-back uses it up.
+cycle, and keeps at most four granted credits unused. A grant counts as
+unused from the cycle after it is granted until its write-back has been
+taken at the west pins and captured, which is four cycles for an L2 that
+sends in the cycle after it sees the grant, so such an L2 can pass one
+write-back a cycle. Each grant reserves one mesh flit credit, and a grant
+is made only while at least two flit credits are free, so it never takes
+the last one and grants that the L2 holds cannot hold back snoop responses
+and launches. The L2 sends a write-back (``l2_in_valid`` with a WB opcode)
+only while it holds a credit, and the write-back uses it up. The L2 may
+hold its credits for as long as it has nothing to write back.
 
 A write-back presented in cycle c leaves on the mesh in cycle c+3, always.
 Nothing else can delay it. The write-back bound of the specification is four
@@ -518,8 +525,10 @@ Credits
 
 The block sends a flit only with a flit credit. It counts up to 15 credits,
 and the mesh stop returns them after each core reset on ``mesh_tx_credit``.
-A credit returned in cycle c can be used for a flit in c+2. Write-back
-grants take credits first, snoop responses next, launches last.
+The mesh stop must return at least two, because one credit cannot serve a
+held write-back grant and a snoop response at once. A credit returned in
+cycle c can be used for a flit in c+2. Write-back grants take credits
+first, except the last free one, snoop responses next, launches last.
 
 Every credit link has a ready level from the side that counts its credits,
 so that the block, the L2 and the mesh stop can leave a core reset in any
@@ -555,7 +564,7 @@ twice.
 Let r be the first cycle in which the level is high again. The neighbor
 holds no credit of that link in cycle r and counts only the credits that it
 sees after r. The block sends the link's credits again from r+2, as after a
-core reset. The L2 gets write-back credits until it holds two unused ones.
+core reset. The L2 gets write-back credits until it holds four unused ones.
 The mesh stop gets one snoop credit a cycle for each of the four that no
 unanswered snoop holds, and then one for each later response. Snoops taken
 before the fall are answered as usual.

@@ -790,8 +790,9 @@ message or a run over five minutes.
        launches, flit credits, the generation and core reset. Two entries
        and two lines.
      - No line data. One flit credit and two snoop credits. A credit is
-       usable one cycle after its return. No intake queue and no ready
-       delay after reset.
+       usable one cycle after its return. No write-back grants, so no flit
+       credit is ever held for the L2. No intake queue and no ready delay
+       after reset.
 
 Each checks ownership (the LLC's record of the core agrees with the L2 once
 messages have landed), data (a write-through carries the latest line, and a

@@ -60,7 +60,7 @@
       "+test=reset_fabric",
       "+test=ecc",
       "+test=races",
-      "+test=hints,credits",
+      "+test=hints,credits,credit_floor,wb_rate",
       "+test=registers",
       "+test=prot_irq +period_ns=1.0",
       "+test=port_reset",

@@ -879,6 +879,17 @@ has a watchdog and ends with ``BENCH PASS`` or ``BENCH FAIL``.
        acknowledgment before the tag is reused, and the block, the L2 and
        the mesh stop leaving a core reset in each order (DR-3, DR-15,
        DR-17).
+   * - ``credit_floor``
+     - A mesh stop that returns two flit credits and an L2 that keeps every
+       grant. The block must grant one credit and keep the other for flits.
+       A demote's write-through and its COMMIT leave five cycles after the
+       dirty answer, and a snoop of another line gets SNP_MISS four cycles
+       after it and gives its snoop credit back in the next cycle.
+   * - ``wb_rate``
+     - Write-backs in every cycle in which the L2 holds a grant, with each
+       flit credit returned one to three cycles after its flit. The run
+       fails below 0.95 write-backs a cycle over 3,500 cycles and prints the
+       rate it measured.
    * - ``port_reset``
      - ``l2_ready``, ``mesh_stop_ready`` or both low for 1 to 8 cycles in
        mid-traffic, 1 to 5 cycles after a write-back or a snoop, with the
@@ -899,10 +910,9 @@ has a watchdog and ends with ``BENCH PASS`` or ``BENCH FAIL``.
    * - ``random`` (three seeds)
      - Mixed traffic of every kind against the reference model.
 
-The testbench is release 1.1's with that release's change applied, and it
-is locked: it may not change. The sign-off's bench runs it twelve times, the
-most that the sign-off allows, with the tests and arguments that
-``design.json`` lists.
+The sign-off's bench runs the testbench twelve times, the most that the
+sign-off allows, with the tests and arguments that ``design.json`` lists.
+A run can name several tests, which then run one after another.
 
 === ============================================ ===========
 Run Arguments in ``design.json``                 Core period
@@ -912,7 +922,7 @@ Run Arguments in ``design.json``                 Core period
 3   ``+test=reset_fabric``                       0.833 ns
 4   ``+test=ecc``                                0.833 ns
 5   ``+test=races``                              0.833 ns
-6   ``+test=hints,credits``                      0.833 ns
+6   ``+test=hints,credits,credit_floor,wb_rate`` 0.833 ns
 7   ``+test=registers``                          0.833 ns
 8   ``+test=prot_irq +period_ns=1.0``            1.0 ns
 9   ``+test=port_reset``                         0.833 ns
@@ -927,18 +937,19 @@ last to each of its runs. The bench takes the first ``+period_ns`` that it
 finds. The ``prot_irq`` test aligns the edges of ``clk`` and ``fclk`` at 1.0
 and 2.5 ns to hit its W1C windows, and refuses any other core period, so its
 run names 1.0 ns ahead of the sign-off's argument and runs at 1.0 ns, while
-every other run runs at 0.833 ns. Release 1.1 ran ``registers`` and
-``prot_irq`` in one run, and ``hints`` and ``credits`` in two. Sharing the
-run of ``prot_irq`` would now run ``registers`` at 1.0 ns too. To avoid
-this, ``registers`` runs alone at 0.833 ns, and ``hints`` and ``credits``
-share a run instead, which keeps the count at twelve.
+every other run runs at 0.833 ns. Sharing the run of ``prot_irq`` would
+run ``registers`` at 1.0 ns too, so ``registers`` runs alone at 0.833 ns,
+and ``hints``, ``credits``, ``credit_floor`` and ``wb_rate`` share a run to
+keep the count at twelve.
 
 An assertion in every run checks that each write-back leaves the east pins
 at most four cycles after it reached the west pins, and the reference model
-checks the exact three. The four-state reset check
-(``tests/xcheck/dme_xcheck_tb.sv``) resets the block from an unknown state
-and checks that no valid, ready, hit, credit, response or interrupt output
-is unknown after the reset.
+checks the exact three. The reference model also checks in every run that
+at most four write-back grants are unused and that no grant takes the last
+free flit credit, counted in the cycle in which the block decides it. The
+four-state reset check (``tests/xcheck/dme_xcheck_tb.sv``) resets the block
+from an unknown state and checks that no valid, ready, hit, credit, response
+or interrupt output is unknown after the reset.
 
 Release 2.1 changes the RTL without changing the ports, and ``make
 dropin`` shows that. It renames the modules of release 2.0's RTL (commit
@@ -999,8 +1010,7 @@ The testbench is weak in these places, so do not rely on it there.
   one or two ``clk`` cycles apart leaves the bit, and so the enabled term,
   set or clear for only one or two ``clk`` cycles. The interface document
   gives the outcome (no change on ``irq``, or one ``fclk`` cycle of it),
-  but the ``prot_irq`` run tests neither window, and since the testbench is
-  locked, no test of them can be added without changing it.
+  but the ``prot_irq`` run tests neither window.
 * In release 1.1 the sign-off's draw of mutants ran on the RTL without
   the change, so it placed none in the change's logic, and four mutants of
   that logic were planted as faults of the change's sign-off configuration

@@ -8,7 +8,7 @@ package dme_ref_pkg;
   localparam int QUEUE_PLACES   = 512;
   localparam int MESH_CREDITS   = 15;
   localparam int SNOOP_CREDITS  = 4;
-  localparam int WB_CREDITS_MAX = 2;
+  localparam int WB_CREDITS_MAX = 4;
   localparam longint NEVER      = 64'sh3fff_ffff_ffff_ffff;
 
   // Register offsets
@@ -939,6 +939,7 @@ package dme_ref_pkg;
     function void check_credits(pins_t pins);
       longint nonwb;
       longint unused;
+      longint free_before;
       bit expected;
       if (pins.wb_credit) grants++;
       nonwb = demote_flits + response_flits;
@@ -946,6 +947,18 @@ package dme_ref_pkg;
       if (nonwb + grants - grants_void_history[1] > returned_history[1]) begin
         error($sformatf("flit or grant without a credit: %0d flits and %0d grants (%0d void) against %0d credits returned",
                         nonwb, grants, grants_void_history[1], returned_history[1]));
+      end
+
+      // Check the grant against the credits free when it was decided
+      // The grant and a flit at the pins now were decided in the same cycle,
+      // and the grant goes first, so neither is taken off.
+      if (pins.wb_credit) begin
+        free_before = returned_history[1] + grants_void_history[1] - (grants - 1) - nonwb;
+        if (flit_kind inside {FLIT_DEMOTE, FLIT_RESPONSE}) free_before++;
+        checks++;
+        if (free_before < 2) begin
+          error($sformatf("write-back grant took the last free flit credit: %0d free when it was decided", free_before));
+        end
       end
       if (grants - grants_void - writebacks_history[1] > WB_CREDITS_MAX) begin
         error($sformatf("%0d write-back credits granted and unused", grants - grants_void - writebacks_history[1]));
@@ -1181,7 +1194,10 @@ package dme_ref_pkg;
       foreach (entries[tag]) begin
         if (entries[tag].phase == STAGED && entries[tag].since <= cycle - 2) staged_ready = 1;
       end
-      credits = returned_history[2] - grants + grants_void_history[2] - (demote_flits + response_flits);
+      // Leave this cycle's grant out, because a grant never takes the last
+      // free credit and any credit free at its decision must carry a launch.
+      credits = returned_history[2] - (grants - longint'(pins.wb_credit)) + grants_void_history[2] -
+                (demote_flits + response_flits);
       if (staged_ready && !pins.flit_valid && responses.size() == 0 && last_staged_hit < cycle - 2 &&
           credits >= 1 && cycle >= first_ready + 4) begin
         if (!launch_stalled) begin

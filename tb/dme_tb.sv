@@ -358,6 +358,8 @@ module dme_tb;
   bit        credit_release [longint];
   bit        initial_credit_hold = 0;
   int        credit_latency = 2;
+  int        credit_latency_max = 0;
+  int        mesh_stop_credits = MESH_CREDITS;
   int        snoop_credits_held = 0;
   bit [41:0] snoop_fifo [$];
   bit [41:0] snoop_at [longint];
@@ -781,7 +783,8 @@ module dme_tb;
     if (pins.store_hit) store_hit_log.push_back(cycle);
 
     if (pins.flit_valid) begin
-      credit_due.push_back(cycle + credit_latency);
+      if (credit_latency_max > credit_latency) credit_due.push_back(cycle + draw_between(credit_latency, credit_latency_max));
+      else credit_due.push_back(cycle + credit_latency);
       opcode = header_opcode(pins.flit_header);
       tag = header_tag(pins.flit_header);
       if (debug) $display("debug cycle %0d: flit %h", cycle, pins.flit_header);
@@ -866,8 +869,8 @@ module dme_tb;
     if (stop_running && !stop_saw_ready && pins.credit_ready) begin
       stop_saw_ready = 1;
       stop_saw_ready_at = cycle;
-      for (int index = 0; index < MESH_CREDITS; index++) credit_due.push_back(cycle + 1 + index);
-      initial_returns_left = MESH_CREDITS;
+      for (int index = 0; index < mesh_stop_credits; index++) credit_due.push_back(cycle + 1 + index);
+      initial_returns_left = mesh_stop_credits;
       if (initial_credit_hold) credit_hold = 1;
     end
   endfunction
@@ -1613,6 +1616,7 @@ module dme_tb;
     ack_latency_min = 12;
     ack_latency_max = 12;
     credit_latency = 2;
+    credit_latency_max = 0;
     credit_hold = 0;
   endfunction
 
@@ -1782,6 +1786,22 @@ module dme_tb;
 
   initial forever begin
     @(test_go);
+    if (test_name == "credit_floor") begin
+      test_credit_floor();
+      test_ended = 1;
+    end
+  end
+
+  initial forever begin
+    @(test_go);
+    if (test_name == "wb_rate") begin
+      test_wb_rate();
+      test_ended = 1;
+    end
+  end
+
+  initial forever begin
+    @(test_go);
     if (test_name == "registers") begin
       test_registers();
       test_ended = 1;
@@ -1860,7 +1880,7 @@ module dme_tb;
     foreach (run_tests[index]) begin
       test_name = run_tests[index];
       if (test_name inside {"workload", "reset_core", "reset_fabric", "ecc", "races", "hints", "credits",
-                            "registers", "port_reset", "random", "prot_irq"}) begin
+                            "credit_floor", "wb_rate", "registers", "port_reset", "random", "prot_irq"}) begin
         test_ended = 0;
         -> test_go;
         wait (test_ended);

@@ -514,12 +514,13 @@
   endtask
 
   // Hold every flit credit back
+  // Grants stop at the last free credit, so a snoop response spends it.
   task automatic use_up_credits();
     int waited;
     credit_hold = 1;
     wb_percent = 100;
     waited = 0;
-    while (model.mesh_credits_free() > 0 || l2_wb_credits > 0 || model.writebacks.size() > 0) begin
+    while (model.mesh_credits_free() > 1 || l2_wb_credits > 0 || model.writebacks.size() > 0) begin
       @(cycle_done);
       waited++;
       if (waited > 400) begin
@@ -528,11 +529,26 @@
       end
     end
     wb_percent = 0;
+    if (model.mesh_credits_free() > 0) spend_last_credit();
     wait_cycles(8);
+    if (model.mesh_credits_free() != 0) fail($sformatf("%0d flit credits left free", model.mesh_credits_free()));
+  endtask
+
+  // Spend one free flit credit on the response to a snoop of an idle line
+  task automatic spend_last_credit();
+    int responses;
+    int waited;
+    waited = 0;
+    while (snoop_credits_held == 0 && waited < 100) begin
+      @(cycle_done);
+      waited++;
+    end
+    responses = response_log.size();
+    snoop_at[cycle + 1] = new_line();
+    wait_response(responses + 1);
   endtask
 
   // Return credits one at a time until a response leaves
-  // Write-back grants take returned credits ahead of snoop responses.
   task automatic release_until_response(int count);
     int waited;
     waited = 0;
@@ -1375,9 +1391,10 @@
       end
     end
 
-    // let the two write-backs use their grants
-    wb_orders.push_back('{address: new_line(), plan: NO_ERRORS, earliest: cycle});
-    wb_orders.push_back('{address: new_line(), plan: NO_ERRORS, earliest: cycle});
+    // let the write-backs use their grants
+    for (int index = 0; index < WB_CREDITS_MAX; index++) begin
+      wb_orders.push_back('{address: new_line(), plan: NO_ERRORS, earliest: cycle});
+    end
     wait_cycles(12);
     expect_event(wb_orders.size() == 0 && l2_wb_credits == 0, $sformatf("%s: write-backs not sent", what));
     credit_hold = 0;
@@ -1425,9 +1442,10 @@
     for (int index = 1; index < 4; index++) returns[index] = returns[index - 1] + 10;
     foreach (returns[index]) credit_release[returns[index]] = 1;
     wait_until(returns[3] + 6);
-    if (model.grants != WB_CREDITS_MAX) fail($sformatf("%0d write-back grants from the first credits, expected 2", model.grants));
-    if (!logged(demote_log, returns[2] + 2)) fail("third credit did not carry a flit two cycles later");
-    if (!logged(demote_log, returns[3] + 2)) fail("fourth credit did not carry a flit two cycles later");
+    if (model.grants != 0) fail($sformatf("%0d write-back grants from single free credits, expected none", model.grants));
+    foreach (returns[index]) begin
+      if (!logged(demote_log, returns[index] + 2)) fail($sformatf("credit %0d did not carry a flit two cycles later", index + 1));
+    end
     credit_hold = 0;
     wait_idle(400);
 
@@ -1507,21 +1525,29 @@
     end
   endtask
 
-  // Hold every credit back, but for the two write-back grants
+  // Hold every credit back, but for one write-back grant
+  // Two returned credits give one grant, and a snoop response spends the
+  // credit that the grant leaves free.
   task automatic hold_credits();
     int waited;
+    longint last_release;
     use_up_credits();
+    last_release = cycle + 5;
     credit_release[cycle + 1] = 1;
-    credit_release[cycle + 5] = 1;
+    credit_release[last_release] = 1;
     waited = 0;
-    while (l2_wb_credits < WB_CREDITS_MAX) begin
+    while (l2_wb_credits < 1 || cycle < last_release + 4) begin
       @(cycle_done);
       waited++;
       if (waited > 100) begin
-        fail("write-back grants not made from returned credits");
+        fail("write-back grant not made from returned credits");
         return;
       end
     end
+    expect_event(l2_wb_credits == 1 && model.mesh_credits_free() == 1,
+                 $sformatf("%0d grants and %0d free flit credits from two returned credits, expected 1 and 1",
+                           l2_wb_credits, model.mesh_credits_free()));
+    spend_last_credit();
   endtask
 
   // Launch every STAGED entry, keeping acknowledgments held
@@ -1602,6 +1628,154 @@
     end
     fail($sformatf("no acknowledgment of tag %0d waits", tag));
   endfunction
+
+  // Flit credit floor
+  // The mesh stop returns two flit credits and the L2 keeps every grant.
+  // A grant may not take the last free credit, so the demote and a later
+  // snoop response must still leave.
+  task automatic test_credit_floor();
+    bit [41:0] line;
+    bit [41:0] other;
+    int requests;
+    int responses;
+    int waited;
+    longint answer_at;
+    longint snoop_sent;
+    longint flit_at;
+    longint commit_at;
+    longint result_at;
+    longint response_at;
+    longint snoop_credit_at;
+    bit result_hit;
+    bit [3:0] flit_opcode;
+    bit [3:0] response_opcode;
+
+    quiet_environment();
+    wait_idle(1000);
+    note("core reset with two flit credits at the mesh stop");
+    mesh_stop_credits = 2;
+    core_reset(50);
+    wait_cycles(20);
+    expect_event(initial_returns_left == 0, "the mesh stop did not return its two credits");
+    expect_event(l2_wb_credits == 1, $sformatf("%0d write-back grants from two flit credits, expected 1", l2_wb_credits));
+
+    // demote one dirty line, answered eight cycles after its request
+    l2_latency_min = 8;
+    l2_latency_max = 8;
+    ahb_write(REG_CTRL, 32'h1);
+    line = new_line();
+    l2_state[line] = LINE_MODIFIED;
+    other = new_line();
+    requests = request_cycles.size();
+    hint_fifo.push_back('{address: line, shared: 0});
+    waited = 0;
+    while (request_cycles.size() == requests && waited < 100) begin
+      @(cycle_done);
+      waited++;
+    end
+    if (request_cycles.size() == requests) begin
+      fail("the hint sent no request");
+      return;
+    end
+    answer_at = request_cycles[requests] + 8;
+
+    // snoop another line about 40 cycles after the answer
+    responses = response_log.size();
+    flit_at = -1;
+    commit_at = -1;
+    result_at = -1;
+    response_at = -1;
+    snoop_credit_at = -1;
+    snoop_sent = answer_at + 40;
+    snoop_at[snoop_sent] = other;
+
+    // watch the pins until well past the snoop
+    while (cycle < snoop_sent + 200) begin
+      @(cycle_done);
+      if (pins.flit_valid && model.flit_kind == FLIT_DEMOTE && flit_at < 0) begin
+        flit_at = cycle;
+        flit_opcode = header_opcode(pins.flit_header);
+      end
+      if (pins.update_valid && pins.update_address == line && commit_at < 0) commit_at = cycle;
+      if (pins.snoop_result_valid && result_at < 0) begin
+        result_at = cycle;
+        result_hit = pins.snoop_result_hit;
+      end
+      if (pins.flit_valid && model.flit_kind == FLIT_RESPONSE && response_at < 0) begin
+        response_at = cycle;
+        response_opcode = header_opcode(pins.flit_header);
+      end
+      if (pins.snoop_credit && response_at >= 0 && snoop_credit_at < 0) snoop_credit_at = cycle;
+    end
+
+    // check the demote
+    if (flit_at < 0) begin
+      fail($sformatf("the STAGED entry never launched, answer in %0d", answer_at));
+    end else begin
+      expect_event(flit_at == answer_at + 5 && flit_opcode == OUT_WT_INV,
+                   $sformatf("write-through %h in %0d, expected WT_INV in %0d", flit_opcode, flit_at, answer_at + 5));
+      expect_event(commit_at == flit_at, $sformatf("COMMIT in %0d, flit in %0d", commit_at, flit_at));
+    end
+
+    // check the snoop
+    expect_event(result_at == snoop_sent + 2 && !result_hit,
+                 $sformatf("l2_snp result in %0d with hit %0d, snoop in %0d", result_at, result_hit, snoop_sent));
+    if (response_at < 0) begin
+      fail($sformatf("no response left for the snoop of %0d", snoop_sent));
+    end else begin
+      expect_event(response_at == snoop_sent + 4 && response_opcode == OUT_SNP_MISS,
+                   $sformatf("response %h in %0d, expected SNP_MISS in %0d", response_opcode, response_at, snoop_sent + 4));
+      expect_event(snoop_credit_at == response_at + 1,
+                   $sformatf("snoop credit back in %0d, response in %0d", snoop_credit_at, response_at));
+    end
+    expect_event(snoop_credits_held == SNOOP_CREDITS,
+                 $sformatf("the mesh stop holds %0d of %0d snoop credits", snoop_credits_held, SNOOP_CREDITS));
+    expect_event(l2_wb_credits == 1, $sformatf("the L2 holds %0d grants, expected 1", l2_wb_credits));
+    note($sformatf("write-through in %0d, snoop in %0d, SNP_MISS in %0d", flit_at, snoop_sent, response_at));
+
+    // spend the held grants, then restore the mesh stop's credits
+    wb_orders.push_back('{address: new_line(), plan: NO_ERRORS, earliest: cycle});
+    wb_orders.push_back('{address: new_line(), plan: NO_ERRORS, earliest: cycle});
+    wait_cycles(60);
+    expect_event(wb_orders.size() == 0, "write-backs not sent with two flit credits");
+    wait_idle(1000);
+    mesh_stop_credits = MESH_CREDITS;
+    core_reset(50);
+    quiet_environment();
+  endtask
+
+  // Write-back rate
+  // The L2 sends a write-back in each cycle in which it holds a grant, and
+  // the mesh stop returns each flit credit one to three cycles after its flit.
+  task automatic test_wb_rate();
+    int window = 3500;
+    longint passed;
+    longint start;
+    real rate;
+
+    quiet_environment();
+    wait_idle(1000);
+    credit_latency = 1;
+    credit_latency_max = 3;
+    core_reset(50);
+    wb_percent = 100;
+    wait_cycles(50);
+
+    // count the write-backs that leave on the mesh
+    passed = 0;
+    start = cycle;
+    while (cycle < start + window) begin
+      @(cycle_done);
+      if (model.flit_kind == FLIT_WRITEBACK) passed++;
+    end
+    rate = real'(passed) / real'(window);
+    note($sformatf("%0d write-backs in %0d cycles, %0.3f a cycle", passed, window, rate));
+    if (rate < 0.95) fail($sformatf("write-back rate %0.3f a cycle, expected at least 0.95", rate));
+
+    wb_percent = 0;
+    wait_idle(1000);
+    quiet_environment();
+  endtask
 
   // Registers
   task automatic idle_transfer(input bit [1:0] trans, input bit select);

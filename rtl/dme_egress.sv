@@ -106,6 +106,7 @@ module dme_egress #(
   logic                some_credit;
   logic                two_credits;
   logic                grant;
+  logic                grant_wait;
   logic                wb_arrived;
   logic                answer_dirty;
   logic [3:0]          answer_opcode;
@@ -198,6 +199,12 @@ module dme_egress #(
   // that sends in the cycle after each grant gets one write-back a cycle.
   assign grant = two_credits & !granted[2] & wb_credit_allowed;
 
+  // A flit gives way to a grant while the L2 holds no write-back credit and
+  // fewer than two flit credits are free. With few flit credits, a stream of
+  // snoop responses or launches would otherwise take each credit as it
+  // returns, and the L2 would never get a grant.
+  assign grant_wait = wb_credit_allowed & (granted == 3'd0) & !two_credits;
+
   // The mesh stop returns flit credits only after it sees this high. It
   // rises with lsu_hint_ready, in the first cycle that takes inputs.
   always_ff @(posedge clk) begin
@@ -212,7 +219,7 @@ module dme_egress #(
   assign store_block = store_valid & (store_addr == launch_addr);
   assign snoop_block = snoop_valid & (snoop_addr == launch_addr);
   assign demote_ready = !launch_response & |(launch_select & staged) & !store_block & !snoop_block;
-  assign go = launch_valid & !wb_slot & some_credit & (launch_response | demote_ready);
+  assign go = launch_valid & !wb_slot & some_credit & !grant_wait & (launch_response | demote_ready);
   assign launch = go & !launch_response;
   assign response_sent = go & launch_response;
   assign keep = launch_valid & !go & (launch_response | (demote_ready & !response_valid));

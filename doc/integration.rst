@@ -470,8 +470,12 @@ sends none in a cycle two cycles after the level was low. Each write-back
 credit reserves one flit credit, and the block grants one only while two
 flit credits are free, so credits that the L2 holds never stop snoop
 responses and demotes. The mesh stop must therefore return at least two
-flit credits. The L2 may hold up to four write-back credits, which lets it
-pass one write-back a cycle when it sends in the cycle after each grant.
+flit credits. The L2 may hold up to four write-back credits. An L2 that
+sends in the cycle after each credit passes one write-back a cycle once
+the mesh stop returns 7 + D flit credits, where D is the cycles from a
+flit to its returned credit (10 for D = 3), and fewer in proportion below
+that. The interface document gives the rate in its section *Write-back
+pass-through*.
 
 The L2 or the mesh stop may also restart the count of its own link while
 the block runs, in a reset of its port alone. It drops the link's ready

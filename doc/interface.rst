@@ -260,16 +260,22 @@ Write-back pass-through
 -----------------------
 
 The block grants write-back credits on ``l2_wb_credit``, at most one a
-cycle, and keeps at most four granted credits unused. A grant counts as
-unused from the cycle after it is granted until its write-back has been
-taken at the west pins and captured, which is four cycles for an L2 that
-sends in the cycle after it sees the grant, so such an L2 can pass one
-write-back a cycle. Each grant reserves one mesh flit credit, and a grant
-is made only while at least two flit credits are free, so it never takes
-the last one and grants that the L2 holds cannot hold back snoop responses
-and launches. The L2 sends a write-back (``l2_in_valid`` with a WB opcode)
-only while it holds a credit, and the write-back uses it up. The L2 may
-hold its credits for as long as it has nothing to write back.
+cycle. It counts a credit from the cycle in which ``l2_wb_credit`` is high
+until the cycle after the write-back that uses it is presented, and grants
+only while it counts fewer than four. The L2 may hold its credits for as
+long as it has nothing to write back. The L2 sends a write-back
+(``l2_in_valid`` with a WB opcode) only while it holds a credit, and the
+write-back uses it up.
+
+Each grant reserves one flit credit (see `Credits`_). An L2 that sends in
+the cycle after it sees each credit has each one counted for three cycles,
+so four credits let it pass one write-back a cycle. Let N be the flit
+credits that the mesh stop returns and D the cycles from a flit to the
+return of its credit. A credit then takes 6 + D cycles from one grant to
+the next, and one credit is always kept free, so such an L2 passes
+(N - 1) / (6 + D) write-backs a cycle, and one a cycle from N = 7 + D.
+While the L2 sends a write-back in every cycle, it takes every egress slot,
+and snoop responses and launches wait until it leaves a cycle free.
 
 A write-back presented in cycle c leaves on the mesh in cycle c+3, always.
 Nothing else can delay it. The write-back bound of the specification is four
@@ -527,8 +533,16 @@ The block sends a flit only with a flit credit. It counts up to 15 credits,
 and the mesh stop returns them after each core reset on ``mesh_tx_credit``.
 The mesh stop must return at least two, because one credit cannot serve a
 held write-back grant and a snoop response at once. A credit returned in
-cycle c can be used for a flit in c+2. Write-back grants take credits
-first, except the last free one, snoop responses next, launches last.
+cycle c can be used for a flit in c+2.
+
+Write-back grants take credits first, snoop responses next, launches last,
+with two exceptions. A grant is made only while two credits are free, so
+it never takes the last one, and credits that the L2 holds never hold back
+a snoop response or a launch. While the L2 holds no write-back credit,
+``l2_ready`` permits grants and fewer than two credits are free, snoop
+responses and launches wait, so that the next returned credit makes a
+grant. Without this, a stream of flits could take each credit as it
+returns and leave the L2 without a grant.
 
 Every credit link has a ready level from the side that counts its credits,
 so that the block, the L2 and the mesh stop can leave a core reset in any

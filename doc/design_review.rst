@@ -12,6 +12,9 @@ document, and gave DR-18 to DR-23. They were found after the layouts of
 the release had been built, so their fixes are to the documents. The clock
 gates that release 2.1 adds were reviewed the same way, from the
 specification, the interface document and the RTL change, and gave DR-24.
+DR-25 and DR-26 are defects of the egress credits found in release 2.1,
+and the repair of release 2.2 was reviewed the same way, from the
+interface document and the RTL change, which gave DR-27 to DR-30.
 The last column names the
 test or run that covers the finding. Release 2.0 takes the interrupt enable
 into the RTL and keeps the testbench of release 1.1 as it stands, so the
@@ -254,3 +257,60 @@ testbench (``+test=NAME``) unless another check is named.
        gap.
      - Sign-off slack in ``func`` at SS and FF (gating checks) on both
        outlines, and ``make dropin``.
+   * - DR-25
+     - A mesh stop returns two flit credits and the L2 holds the two
+       write-back credits that the block grants from them. A hint's dirty
+       answer then never launches, and a snoop's SNP_MISS never leaves,
+       because grants took every flit credit ahead of responses and
+       launches.
+     - high
+     - A grant is made only while two flit credits are free, so it never
+       takes the last one. The documents give two as the least flit
+       credit count.
+     - ``credit_floor``, and the reference model's check that no grant
+       takes the last free credit.
+   * - DR-26
+     - With 15 flit credits and an L2 that sends in the cycle after each
+       grant, write-backs pass at one every two cycles, because each of
+       the two grant places is held for three cycles and freed in the
+       fourth.
+     - medium
+     - Four grant places, and the documents give the L2 up to four
+       unused credits.
+     - ``wb_rate`` (one write-back a cycle, against 0.5 before).
+   * - DR-27
+     - Two flit credits, each returned three cycles after its flit, and a
+       snoop response waiting every two cycles. Each credit carries a
+       response as it returns, a grant never finds two free, and the L2
+       gets one grant in 3,250 cycles.
+     - medium
+     - A flit waits while the L2 holds no write-back credit and fewer than
+       two flit credits are free, so the next returned credit makes a
+       grant.
+     - ``grant_starve``.
+   * - DR-28
+     - An L2 that sends a write-back in every cycle takes every egress
+       slot, so a snoop response or launch waits until it leaves a cycle
+       free. With two grant places it got every other slot.
+     - low
+     - None in the RTL, since a write-back must leave three cycles after it
+       is presented. The interface document states the wait.
+     - ``wb_rate`` measures the write-back rate. No test times a waiting
+       response against a write-back stream.
+   * - DR-29
+     - The interface document gave one write-back a cycle without a
+       condition on the flit credit count, and said that a grant is
+       counted for four cycles, where it is three.
+     - low
+     - The document gives the counted cycles and the rate
+       (N - 1) / (6 + D), with full rate from N = 7 + D.
+     - ``wb_rate`` at 15 credits.
+   * - DR-30
+     - An L2 that breaks the rules and sends a write-back without a credit
+       makes the count of granted credits wrap from 0 to 7, so the block
+       grants none until ``l2_ready`` falls, and the flit leaves on a
+       credit that was not reserved.
+     - low
+     - None. The interface forbids such a write-back, and the block does
+       not report it.
+     - Not tested.

@@ -1073,7 +1073,7 @@ and the second review of the plan. A later change to ``rtl/`` needs a reason
 from a sign-off report, a review finding or a failing test, and the commit
 that makes it names that reason.
 
-Two changes have been made since. The ``port_reset`` run, which restarts the
+Four changes have been made since. The ``port_reset`` run, which restarts the
 credit count of the L2 or the mesh stop alone, failed on the frozen RTL in
 all seven cases: the block went on counting the write-back credits that it
 had granted before the fall, so the L2 got none again and the flit credits
@@ -1094,6 +1094,20 @@ Release 1.1 kept it out of ``rtl/`` as a patch and made it on the layouts
 in metal alone (see `Metal-only change`_). Since release 2.0 it is part of
 ``rtl/dme_regs.sv`` and ``tb/`` (commit ``07940df``), and ``make`` builds it
 from the RTL like any other logic.
+
+The third change, of release 2.1 (commit ``e465aad``), puts clock gates on
+the address, hint and setting registers, for the power that the breakdown
+of release 2.0 showed (see Clocks). It leaves the ports the same cycle for
+cycle.
+
+The fourth change, of release 2.2 (commits ``12a31cd`` and ``46cf53c``),
+repairs the egress credits. A mesh stop that returned two flit credits
+had both reserved by write-back grants that the L2 held, so no snoop
+response or demote could leave, and two grant places let a stream of
+write-backs pass at one every two cycles. The rules are now those of the
+interface document's sections *Write-back pass-through* and *Credits*,
+and the ``credit_floor``, ``wb_rate`` and ``grant_starve`` tests cover
+them.
 
 The outline was frozen with the RTL at 110.268 by 154.440 um, sized from the
 synthesized netlist, and routed to 46.2% against 42%. It was then sized

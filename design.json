@@ -60,7 +60,7 @@
       "+test=reset_fabric",
       "+test=ecc",
       "+test=races",
-      "+test=hints,credits,credit_floor,wb_rate",
+      "+test=hints,credits,credit_floor,wb_rate,grant_starve",
       "+test=registers",
       "+test=prot_irq +period_ns=1.0",
       "+test=port_reset",

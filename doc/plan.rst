@@ -890,6 +890,15 @@ has a watchdog and ends with ``BENCH PASS`` or ``BENCH FAIL``.
        flit credit returned one to three cycles after its flit. The run
        fails below 0.95 write-backs a cycle over 3,500 cycles and prints the
        rate it measured.
+   * - ``grant_starve``
+     - A mesh stop that returns two flit credits, each three cycles after
+       its flit, a snoop of an idle line every two cycles as the snoop
+       credits allow, and an L2 that sends a write-back in every cycle in
+       which it holds a grant. Once a write-back has been captured, flits
+       wait until both credits are back, so grants must come at most nine
+       cycles apart (one a cycle less than 1/9). Over 3,000 cycles the run
+       fails below 332 grants, and every snoop must get its response and
+       its snoop credit back. It prints the grant and write-back rates.
    * - ``port_reset``
      - ``l2_ready``, ``mesh_stop_ready`` or both low for 1 to 8 cycles in
        mid-traffic, 1 to 5 cycles after a write-back or a snoop, with the
@@ -914,22 +923,22 @@ The sign-off's bench runs the testbench twelve times, the most that the
 sign-off allows, with the tests and arguments that ``design.json`` lists.
 A run can name several tests, which then run one after another.
 
-=== ============================================ ===========
-Run Arguments in ``design.json``                 Core period
-=== ============================================ ===========
-1   ``+test=workload``                           0.833 ns
-2   ``+test=reset_core``                         0.833 ns
-3   ``+test=reset_fabric``                       0.833 ns
-4   ``+test=ecc``                                0.833 ns
-5   ``+test=races``                              0.833 ns
-6   ``+test=hints,credits,credit_floor,wb_rate`` 0.833 ns
-7   ``+test=registers``                          0.833 ns
-8   ``+test=prot_irq +period_ns=1.0``            1.0 ns
-9   ``+test=port_reset``                         0.833 ns
-10  ``+test=random +seed=1``                     0.833 ns
-11  ``+test=random +seed=2``                     0.833 ns
-12  ``+test=random +seed=3``                     0.833 ns
-=== ============================================ ===========
+=== ========================================================= ===========
+Run Arguments in ``design.json``                              Core period
+=== ========================================================= ===========
+1   ``+test=workload``                                        0.833 ns
+2   ``+test=reset_core``                                      0.833 ns
+3   ``+test=reset_fabric``                                    0.833 ns
+4   ``+test=ecc``                                             0.833 ns
+5   ``+test=races``                                           0.833 ns
+6   ``+test=hints,credits,credit_floor,wb_rate,grant_starve`` 0.833 ns
+7   ``+test=registers``                                       0.833 ns
+8   ``+test=prot_irq +period_ns=1.0``                         1.0 ns
+9   ``+test=port_reset``                                      0.833 ns
+10  ``+test=random +seed=1``                                  0.833 ns
+11  ``+test=random +seed=2``                                  0.833 ns
+12  ``+test=random +seed=3``                                  0.833 ns
+=== ========================================================= ===========
 
 The sign-off adds ``+period_ns=0.833``, the period of ``clk`` in
 ``design.json``, to every run, and ``make fourstate`` adds the same period
@@ -939,14 +948,20 @@ and 2.5 ns to hit its W1C windows, and refuses any other core period, so its
 run names 1.0 ns ahead of the sign-off's argument and runs at 1.0 ns, while
 every other run runs at 0.833 ns. Sharing the run of ``prot_irq`` would
 run ``registers`` at 1.0 ns too, so ``registers`` runs alone at 0.833 ns,
-and ``hints``, ``credits``, ``credit_floor`` and ``wb_rate`` share a run to
-keep the count at twelve.
+and ``hints``, ``credits``, ``credit_floor``, ``wb_rate`` and
+``grant_starve`` share a run to keep the count at twelve.
 
 An assertion in every run checks that each write-back leaves the east pins
 at most four cycles after it reached the west pins, and the reference model
 checks the exact three. The reference model also checks in every run that
 at most four write-back grants are unused and that no grant takes the last
-free flit credit, counted in the cycle in which the block decides it. The
+free flit credit, counted in the cycle in which the block decides it. It
+rebuilds the block's flit credits and unused grants at each decision, and
+checks that a grant is made exactly when two flit credits are free, fewer
+than four grants are unused and ``l2_ready`` permits grants. While the L2
+holds no grant and fewer than two flit credits are free, a snoop response
+or demote must wait for the grant, and at any other time one with a free
+credit must leave. The
 four-state reset check (``tests/xcheck/dme_xcheck_tb.sv``) resets the block
 from an unknown state and checks that no valid, ready, hit, credit, response
 or interrupt output is unknown after the reset.

@@ -227,6 +227,8 @@ package dme_ref_pkg;
     longint snoop_credits_void;
     bit     snoop_credit_mismatch;
     bit     launch_stalled;
+    bit     grant_wait;
+    bit     response_stalled;
     bit     response_left;
     int     snoop_credits_owed;
     bit     stop_ready_history [2];
@@ -331,6 +333,8 @@ package dme_ref_pkg;
       grants = 0;
       grants_void = 0;
       grants_void_history = '{0, 0, 0};
+      grant_wait = 0;
+      response_stalled = 0;
       writebacks_taken = 0;
       writebacks_history = '{0, 0, 0};
       demote_flits = 0;
@@ -940,6 +944,8 @@ package dme_ref_pkg;
       longint nonwb;
       longint unused;
       longint free_before;
+      longint held_before;
+      bit allowed;
       bit expected;
       if (pins.wb_credit) grants++;
       nonwb = demote_flits + response_flits;
@@ -949,16 +955,32 @@ package dme_ref_pkg;
                         nonwb, grants, grants_void_history[1], returned_history[1]));
       end
 
-      // Check the grant against the credits free when it was decided
+      // Rebuild the egress state in the cycle that decided these pins
       // The grant and a flit at the pins now were decided in the same cycle,
-      // and the grant goes first, so neither is taken off.
-      if (pins.wb_credit) begin
-        free_before = returned_history[1] + grants_void_history[1] - (grants - 1) - nonwb;
-        if (flit_kind inside {FLIT_DEMOTE, FLIT_RESPONSE}) free_before++;
-        checks++;
-        if (free_before < 2) begin
-          error($sformatf("write-back grant took the last free flit credit: %0d free when it was decided", free_before));
-        end
+      // so neither is taken off the credits free at that decision.
+      free_before = returned_history[1] + grants_void_history[1] - (grants - longint'(pins.wb_credit)) - nonwb;
+      if (flit_kind inside {FLIT_DEMOTE, FLIT_RESPONSE}) free_before++;
+      held_before = grants - longint'(pins.wb_credit) - grants_void_history[1] - writebacks_history[2];
+      allowed = l2_ready_history[1];
+      grant_wait = allowed && held_before == 0 && free_before < 2;
+
+      // Check that grants follow the credits exactly
+      // A grant needs two free flit credits and a free grant place, and it
+      // must be made whenever it can.
+      expected = allowed && free_before >= 2 && held_before < WB_CREDITS_MAX;
+      checks++;
+      if (pins.wb_credit && free_before < 2) begin
+        error($sformatf("write-back grant took the last free flit credit: %0d free when it was decided", free_before));
+      end else if (pins.wb_credit != expected) begin
+        error($sformatf("write-back grant %0d, expected %0d: %0d flit credits free, %0d grants held, l2_ready %0d",
+                        pins.wb_credit, expected, free_before, held_before, l2_ready_history[1]));
+      end
+
+      // Check that no flit passes a grant that the L2 waits for
+      checks++;
+      if (grant_wait && flit_kind inside {FLIT_DEMOTE, FLIT_RESPONSE}) begin
+        error($sformatf("%s flit took the last free flit credit while the L2 held no grant",
+                        flit_kind == FLIT_DEMOTE ? "demote" : "snoop response"));
       end
       if (grants - grants_void - writebacks_history[1] > WB_CREDITS_MAX) begin
         error($sformatf("%0d write-back credits granted and unused", grants - grants_void - writebacks_history[1]));
@@ -1199,7 +1221,7 @@ package dme_ref_pkg;
       credits = returned_history[2] - (grants - longint'(pins.wb_credit)) + grants_void_history[2] -
                 (demote_flits + response_flits);
       if (staged_ready && !pins.flit_valid && responses.size() == 0 && last_staged_hit < cycle - 2 &&
-          credits >= 1 && cycle >= first_ready + 4) begin
+          credits >= 1 && !grant_wait && cycle >= first_ready + 4) begin
         if (!launch_stalled) begin
           error($sformatf("a STAGED entry did not launch: %0d credits returned by %0d, %0d grants (%0d void), %0d flits",
                           returned_history[2], cycle - 2, grants, grants_void_history[2], demote_flits + response_flits));
@@ -1207,6 +1229,19 @@ package dme_ref_pkg;
         launch_stalled = 1;
       end else begin
         launch_stalled = 0;
+      end
+
+      // Check that a snoop response with a free credit leaves
+      if (responses.size() > 0 && responses[0].snoop_cycle <= cycle - 4 && !pins.flit_valid && credits >= 1 &&
+          !grant_wait && cycle >= first_ready + 4) begin
+        if (!response_stalled) begin
+          error($sformatf("snoop response to the snoop of %0d did not leave: %0d credits returned by %0d, %0d grants (%0d void), %0d flits",
+                          responses[0].snoop_cycle, returned_history[2], cycle - 2, grants, grants_void_history[2],
+                          demote_flits + response_flits));
+        end
+        response_stalled = 1;
+      end else begin
+        response_stalled = 0;
       end
     endfunction
 

@@ -394,6 +394,7 @@ module dme_tb;
   } flit_record_t;
   flit_record_t response_records [$];
   longint demote_log [$];
+  longint grant_log [$];
 
   // Core reset sequence
 
@@ -779,6 +780,7 @@ module dme_tb;
     // A neighbor counts the credits that it sees after raising its level.
     // The model checks that none came too early.
     if (pins.wb_credit && l2_running && !l2_link_down && cycle > l2_ready_at) l2_wb_credits++;
+    if (pins.wb_credit) grant_log.push_back(cycle);
     if (pins.snoop_credit && stop_running && !stop_link_down && cycle > stop_ready_at) snoop_credits_held++;
     if (pins.store_hit) store_hit_log.push_back(cycle);
 
@@ -1802,6 +1804,14 @@ module dme_tb;
 
   initial forever begin
     @(test_go);
+    if (test_name == "grant_starve") begin
+      test_grant_starve();
+      test_ended = 1;
+    end
+  end
+
+  initial forever begin
+    @(test_go);
     if (test_name == "registers") begin
       test_registers();
       test_ended = 1;
@@ -1880,7 +1890,7 @@ module dme_tb;
     foreach (run_tests[index]) begin
       test_name = run_tests[index];
       if (test_name inside {"workload", "reset_core", "reset_fabric", "ecc", "races", "hints", "credits",
-                            "credit_floor", "wb_rate", "registers", "port_reset", "random", "prot_irq"}) begin
+                            "credit_floor", "wb_rate", "grant_starve", "registers", "port_reset", "random", "prot_irq"}) begin
         test_ended = 0;
         -> test_go;
         wait (test_ended);

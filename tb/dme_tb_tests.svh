@@ -514,7 +514,9 @@
   endtask
 
   // Hold every flit credit back
-  // Grants stop at the last free credit, so a snoop response spends it.
+  // Grants stop at the last free credit, and while the L2 holds no grant a
+  // flit waits for one, so the L2 link is taken down while a snoop response
+  // spends that credit.
   task automatic use_up_credits();
     int waited;
     credit_hold = 1;
@@ -529,7 +531,13 @@
       end
     end
     wb_percent = 0;
-    if (model.mesh_credits_free() > 0) spend_last_credit();
+    if (model.mesh_credits_free() > 0) begin
+      l2_link_down = 1;
+      wait_cycles(3);
+      spend_last_credit();
+      l2_link_down = 0;
+      l2_ready_at = cycle;
+    end
     wait_cycles(8);
     if (model.mesh_credits_free() != 0) fail($sformatf("%0d flit credits left free", model.mesh_credits_free()));
   endtask
@@ -1442,8 +1450,10 @@
     for (int index = 1; index < 4; index++) returns[index] = returns[index - 1] + 10;
     foreach (returns[index]) credit_release[returns[index]] = 1;
     wait_until(returns[3] + 6);
-    if (model.grants != 0) fail($sformatf("%0d write-back grants from single free credits, expected none", model.grants));
-    foreach (returns[index]) begin
+    if (model.grants != 1) fail($sformatf("%0d write-back grants from four single credits, expected 1", model.grants));
+    if (!logged(grant_log, returns[1] + 2)) fail("second credit did not make a grant two cycles later");
+    if (logged(demote_log, returns[0] + 2)) fail("first credit carried a flit while the L2 held no grant");
+    for (int index = 1; index < 4; index++) begin
       if (!logged(demote_log, returns[index] + 2)) fail($sformatf("credit %0d did not carry a flit two cycles later", index + 1));
     end
     credit_hold = 0;
@@ -1774,6 +1784,99 @@
 
     wb_percent = 0;
     wait_idle(1000);
+    quiet_environment();
+  endtask
+
+  // Grants against a stream of snoop responses
+  // The mesh stop returns two flit credits, each 3 cycles after its flit, and
+  // snoops of idle lines keep SNP_MISS responses waiting. Once the L2 has
+  // used its grant, flits wait until both credits are back, so a grant is
+  // made at most 9 cycles after the last one (wb sent 1 cycle after the
+  // grant, captured in I0 2 cycles later, flit 1 cycle after that, credit
+  // back in 3 and usable in 2).
+  task automatic test_grant_starve();
+    int window = 3000;
+    int gap_bound = 9;
+    longint start;
+    longint last_grant;
+    longint gap_most;
+    int grants;
+    int passed;
+    int snoops;
+    int responses;
+    int waited;
+    int grant_floor;
+    real grant_rate;
+    real wb_rate;
+
+    quiet_environment();
+    wait_idle(1000);
+    note("core reset with two flit credits, each back 3 cycles after its flit");
+    mesh_stop_credits = 2;
+    credit_latency = 3;
+    core_reset(50);
+    wb_percent = 100;
+    wait_cycles(50);
+
+    // snoop idle lines every two cycles while the L2 sends write-backs
+    start = cycle;
+    last_grant = -1;
+    gap_most = 0;
+    grants = 0;
+    passed = 0;
+    snoops = 0;
+    responses = response_log.size();
+    while (cycle < start + window) begin
+      @(cycle_done);
+      if (snoop_credits_held > 0 && snoop_at.size() == 0 && last_snoop_sent <= cycle - 1) begin
+        snoop_at[cycle + 1] = new_line();
+        snoops++;
+      end
+      if (pins.wb_credit) begin
+        if (last_grant >= 0 && cycle - last_grant > gap_most) gap_most = cycle - last_grant;
+        last_grant = cycle;
+        grants++;
+      end
+      if (model.flit_kind == FLIT_WRITEBACK) passed++;
+      if (cycle % 1000 == 0) note($sformatf("%0d grants, %0d write-backs and %0d snoops by cycle %0d", grants, passed,
+                                            snoops, cycle));
+    end
+    wb_percent = 0;
+
+    // report the rates
+    grant_rate = real'(grants) / real'(window);
+    wb_rate = real'(passed) / real'(window);
+    note($sformatf("%0d grants (%0.3f a cycle) and %0d write-backs (%0.3f a cycle) in %0d cycles, longest gap %0d",
+                   grants, grant_rate, passed, wb_rate, window, gap_most));
+    note($sformatf("%0d snoops and %0d snoop responses in the window", snoops, response_log.size() - responses));
+
+    // check the grant rate
+    grant_floor = window / gap_bound - 1;
+    if (grants < grant_floor) fail($sformatf("%0d grants in %0d cycles, expected at least %0d", grants, window, grant_floor));
+    if (passed < grant_floor - WB_CREDITS_MAX) begin
+      fail($sformatf("%0d write-backs in %0d cycles, expected at least %0d", passed, window, grant_floor - WB_CREDITS_MAX));
+    end
+    if (last_grant < 0 || gap_most > gap_bound || last_grant < start + window - gap_bound) begin
+      fail($sformatf("grants up to %0d cycles apart, the last in %0d, expected at most %0d apart", gap_most, last_grant,
+                     gap_bound));
+    end
+
+    // check that every snoop was answered
+    waited = 0;
+    while (response_log.size() < responses + snoops && waited < 200) begin
+      @(cycle_done);
+      waited++;
+    end
+    expect_event(response_log.size() == responses + snoops,
+                 $sformatf("%0d snoop responses to %0d snoops", response_log.size() - responses, snoops));
+    wait_cycles(10);
+    expect_event(snoop_credits_held == SNOOP_CREDITS,
+                 $sformatf("the mesh stop holds %0d of %0d snoop credits", snoop_credits_held, SNOOP_CREDITS));
+
+    wait_idle(1000);
+    mesh_stop_credits = MESH_CREDITS;
+    credit_latency = 2;
+    core_reset(50);
     quiet_environment();
   endtask
 

@@ -961,21 +961,29 @@ checks that a grant is made exactly when two flit credits are free, fewer
 than four grants are unused and ``l2_ready`` permits grants. While the L2
 holds no grant and fewer than two flit credits are free, a snoop response
 or demote must wait for the grant, and at any other time one with a free
-credit must leave. The
-four-state reset check (``tests/xcheck/dme_xcheck_tb.sv``) resets the block
+credit must leave. The four-state reset check (``tests/xcheck/dme_xcheck_tb.sv``) resets the block
 from an unknown state and checks that no valid, ready, hit, credit, response
 or interrupt output is unknown after the reset.
 
-Release 2.1 changes the RTL without changing the ports, and ``make
-dropin`` shows that. It renames the modules of release 2.0's RTL (commit
-``2b4bce4``), runs both copies side by side on the same random inputs with
-the valid bits mostly low and the data changing while they are low, through
-core, fabric and joint resets, and compares every output bit at every
-``clk`` and ``fclk`` edge. Both copies start with every register at zero.
+``make dropin`` compares the RTL with an earlier release's. It renames the
+modules of that release's RTL (``DROPIN_REF``, by default release 2.0's
+commit ``2b4bce4``), runs both copies side by side on the same random
+inputs with the valid bits mostly low and the data changing while they are
+low, through core, fabric and joint resets, and compares every output bit
+at every ``clk`` and ``fclk`` edge. Both copies start with every register
+at zero. Release 2.1 passed it against release 2.0. Release 2.2 changes the
+credit rules, so against release 2.1 (``DROPIN_REF=e1a2b24``) it stops at
+core cycle 19 of seed 1, where ``l2_wb_credit`` is low in release 2.2 and
+high in release 2.1: release 2.1 granted a write-back credit from the
+first returned flit credit, and release 2.2 waits for a second.
 
-Coverage counts every run together: 100% of lines and branches. The only
-point left out is the default arm of the AHB slave's state, which no input
-reaches, since its six states take six of eight codes. Mutation catches 29
+Coverage counts every run together: 100% of lines and 227 of 228
+branches (99.6%). The branch not reached is the hold arm of the ECC error
+position registers, whose clock gate gives them an edge only in a cycle
+with an error or the reset. The runs of release 2.1 reached it, and which
+run did so was not traced. The only point left out is the default arm of
+the AHB slave's state, which no input reaches, since its six states take
+six of eight codes. Mutation catches 29
 of 30 mutants in all modules and 19 of 20 in control logic, with one more
 proved equivalent.
 

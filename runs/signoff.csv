@@ -45,40 +45,40 @@ dme-fast-base,bench_entry_loop_cycles,64
 dme-fast-base,bench_steady_end_ns,12017.7
 dme-fast-base,bench_steady_start_ns,1355.3
 dme-fast-base,bench_tracker_entries,32
-dme-fast-base,cell_area_um2,4840.08
+dme-fast-base,cell_area_um2,4807.16
 dme-fast-base,core_area_um2,17474.6
 dme-fast-base,demote_loop_efficiency,1
 dme-fast-base,die_area_um2,18651.5
 dme-fast-base,excepted_endpoints,311
 dme-fast-base,exceptions,11
-dme-fast-base,hold_slack_ns,0.011565
+dme-fast-base,hold_slack_ns,0.011509
 dme-fast-base,max_delays_ns,0.833
 dme-fast-base,period_ns,0.833
-dme-fast-base,power_mw,192.576
-dme-fast-base,setup_slack_ns,0.016592
+dme-fast-base,power_mw,192.641
+dme-fast-base,setup_slack_ns,0.027341
 dme-fast-base,synth_cells,25337
-dme-fast-base,timed_endpoints,28991
-dme-fast-base,wire_length_um,435988
+dme-fast-base,timed_endpoints,29062
+dme-fast-base,wire_length_um,452507
 dme-fast-strip,bench_cycles,16002
 dme-fast-strip,bench_demote_per_kcycle,500
 dme-fast-strip,bench_entry_loop_cycles,64
 dme-fast-strip,bench_steady_end_ns,12017.7
 dme-fast-strip,bench_steady_start_ns,1355.3
 dme-fast-strip,bench_tracker_entries,32
-dme-fast-strip,cell_area_um2,4773.13
+dme-fast-strip,cell_area_um2,4835.11
 dme-fast-strip,core_area_um2,16025.9
 dme-fast-strip,demote_loop_efficiency,1
 dme-fast-strip,die_area_um2,17146.8
 dme-fast-strip,excepted_endpoints,311
 dme-fast-strip,exceptions,11
-dme-fast-strip,hold_slack_ns,0.011097
+dme-fast-strip,hold_slack_ns,0.01121
 dme-fast-strip,max_delays_ns,0.833
 dme-fast-strip,period_ns,0.833
-dme-fast-strip,power_mw,192.86
-dme-fast-strip,setup_slack_ns,0.019048
+dme-fast-strip,power_mw,192.968
+dme-fast-strip,setup_slack_ns,0.023591
 dme-fast-strip,synth_cells,25337
-dme-fast-strip,timed_endpoints,29006
-dme-fast-strip,wire_length_um,458987
+dme-fast-strip,timed_endpoints,28948
+dme-fast-strip,wire_length_um,448582
 dme-strip,bench_cycles,15915
 dme-strip,bench_demote_per_kcycle,500
 dme-strip,bench_entry_loop_cycles,64

@@ -12,14 +12,14 @@ in the chip. The ports and their protocol are in the *Dewberry-DME
 interface* document, and the floorplan in the *Dewberry-DME
 specification*.
 
-This guide is for release 2.1, the power recovery of the 1.2 GHz grade.
-Its layouts drop into the place of release 2.0: the ports behave the same
-cycle for cycle, and the pins, outlines, register-file places and supply
-straps are those of releases 1.1 and 2.0, which the sign-off's frozen check
-holds against release 1.1's layout of each outline. What you must change is
-listed in `Changes from release 2.0`_. Every figure below names the run
-that produced it. Run 2026-12-21-power-closure built the layouts of both
-outlines from a clean clone of commit ``0348bf2`` and ran the whole
+This guide is for release 2.2 of the 1.2 GHz grade, which repairs the
+egress credits. Its pins, outlines, register-file places and supply straps
+are those of releases 1.1 to 2.1, which the sign-off's frozen check holds
+against release 1.1's layout of each outline. The ports behave as in
+release 2.0 apart from the credit rules. What you must change is listed
+in `Changes from release 2.0`_. Every figure below names the run that
+produced it. Run 2026-12-22-credit-closure built the layouts of both
+outlines from a clean clone of commit ``6873b0d`` and ran the whole
 sign-off, the timing of the 1.0 GHz grade, the power and IR drop at SS and
 FF and the project's own checks on both. Figures that name run
 2026-12-20-outline-closure are of release 1.0 and were not measured
@@ -28,50 +28,48 @@ again.
 Changes from release 2.0
 ------------------------
 
-Nothing at the block's edge changed. The ports, their protocol and their
-timing budgets are those of release 2.0, and so are the pins, the
-outlines, the register-file places and the supply straps. Swap in the new
-views and then check these figures.
+The pins, the outlines, the register-file places, the supply straps and
+the timing budgets are those of release 2.0. The credit rules changed, and
+the L2 controller and the mesh stop must follow them (see `Reset and
+start-up`_ and the interface document's sections *Write-back
+pass-through* and *Credits*).
+
+* The mesh stop must return at least two flit credits after each core
+  reset. The block never grants a write-back credit from the last free
+  flit credit, so with one flit credit the L2 would never get a grant.
+* The L2 must count up to four unused write-back credits, where release
+  2.0 granted at most two. It may still hold them for as long as it has
+  nothing to write back.
+* A snoop response or demote can wait for a returned flit credit while the
+  L2 holds no write-back credit and fewer than two flit credits are free,
+  so that the L2 gets a grant.
+* Swap in the new views and balance your clock tree to the new insertion
+  delays (see `Clocks`_). The two outlines lie 13.0 ps apart at SS, so give
+  each instance its own figure.
 
 ============================= ========= ========= ========= =========
-Figure                        Base 2.0  Base 2.1  Strip 2.0 Strip 2.1
+Figure                        Base 2.0  Base 2.2  Strip 2.0 Strip 2.2
 ============================= ========= ========= ========= =========
-``clk`` insertion, SS (ps)    270.9     214.2     203.0     194.8
-``clk`` insertion, TT (ps)    199.1     158.1     149.0     143.5
-``clk`` insertion, FF (ps)    157.9     126.7     118.7     115.2
-Power, SS (mW)                193.1     189.9     192.8     190.2
-Power, TT (mW)                196.0     192.6     196.0     192.9
-Power, FF (mW)                201.8     197.3     201.8     197.7
-Leakage, SS (uW)              707       452       465       474
-Leakage, TT (uW)              96        49        55        54
-Leakage, FF (uW)              58        28        32        31
+``clk`` insertion, SS (ps)    270.9     200.4     203.0     213.4
+``clk`` insertion, TT (ps)    199.1     148.5     149.0     158.0
+``clk`` insertion, FF (ps)    157.9     119.6     118.7     126.8
+Power, SS (mW)                193.1     190.0     192.8     190.3
+Power, TT (mW)                196.0     192.6     196.0     193.0
+Power, FF (mW)                201.8     197.4     201.8     197.8
+Leakage, SS (uW)              707       462       465       472
+Leakage, TT (uW)              96        51        55        53
+Leakage, FF (uW)              58        29        32        30
 ============================= ========= ========= ========= =========
 
-The figures of release 2.1 are from run 2026-12-21-power-closure. Leakage
-counts the standard cells.
-
-* Balance your clock tree to the new insertion delays (see `Clocks`_). The
-  two outlines are now within 20 ps of each other at SS, but they still
-  differ, so give each instance its own figure.
-* The power of the workload fell by 2.6 to 4.5 mW, all of it in the
-  standard cells. The power at SS and FF of release 2.0 was measured after
-  its release (``runs/2026-12-21-power-baseline.rst``). Leakage at TT fell
-  by half in the base. At SS the strip leaks 2% more than in release 2.0.
-  An LVT cell leaks 9.5 times its TT figure at SS, against 6.2 times for
-  an SLVT cell, so the strip's shift from SLVT to LVT saved leakage at TT
-  but not at SS.
-* The worst setup slack at SS fell from +32.9 to +16.6 ps (base) and from
-  +23.2 to +19.0 ps (strip). The port budgets are unchanged, and the views
-  check passes against them.
-* The valid pins of stores, fills, hints and snoops
-  (``lsu_st_valid``, ``lsu_fill_valid``, ``lsu_hint_valid``,
-  ``mesh_snp_valid``) now drive the enables of clock gates, as
-  ``l2_in_valid`` has since release 1.0. Their budgets are unchanged.
-
-The new clock gates hold the address and hint registers while their valid
-pin is low, so a neighbour that drives a new address in every cycle no
-longer makes the block's match logic switch. The ports behave exactly as
-in release 2.0.
+The figures of release 2.2 are from run 2026-12-22-credit-closure. Leakage
+counts the standard cells. The power of the workload fell by 2.5 to 4.4 mW
+against release 2.0, all of it in the standard cells, through the clock
+gating, clock tree and leakage recovery of release 2.1. The worst setup
+slack at SS is +27.3 ps (base) and +23.6 ps (strip), and the views check
+passes against the unchanged port budgets. The valid pins of stores,
+fills, hints and snoops (``lsu_st_valid``, ``lsu_fill_valid``,
+``lsu_hint_valid``, ``mesh_snp_valid``) drive the enables of clock gates,
+as ``l2_in_valid`` has since release 1.0, within the same budgets.
 
 Changes from release 1.1
 ------------------------
@@ -144,8 +142,8 @@ builds them.
 
 The abstract, the timing models and ``dme.sdc`` of each outline are also
 kept in the repository under ``views/base`` and ``views/strip``. Each file
-names in its header the commit of the layout's inputs, which is ``a99b79f``
-for the current set. Run 2026-12-21-power-closure built the same files,
+names in its header the commit of the layout's inputs, which is ``8260e67``
+for the current set. Run 2026-12-22-credit-closure built the same files,
 byte for byte.
 
 ``make checks VARIANT=base`` and ``make checks VARIANT=strip`` run the
@@ -162,12 +160,12 @@ were compared, 18 of which neither side times. The clocks, the resets,
 ======= ==================== ==================== ==================== ======
 Outline SS setup (ps)        SS hold (ps)         FF hold (ps)         Result
 ======= ==================== ==================== ==================== ======
-base    +2.11 to -2.78       +2.14 to -5.62       +2.26 to -2.84       pass
-strip   +1.14 to -1.88       +1.13 to -5.73       +1.23 to -3.02       pass
+base    +1.48 to -2.37       +1.62 to -2.01       +1.69 to -2.14       pass
+strip   +1.86 to -2.80       +1.93 to -2.27       +1.93 to -2.31       pass
 ======= ==================== ==================== ==================== ======
 
 The table gives the largest differences of the port margins through the
-models from those of the flat block, in run 2026-12-21-power-closure.
+models from those of the flat block, in run 2026-12-22-credit-closure.
 
 Outlines
 --------
@@ -333,11 +331,11 @@ within what the block leaves.
 ===== ====================== ====================== ===========================
 Rail  Base                   Strip                  Left for the chip
 ===== ====================== ====================== ===========================
-VDD   2.34% (16.4 mV)        2.34% (16.4 mV)        0.66% (4.6 mV)
-VSS   2.58% (18.1 mV)        2.57% (18.0 mV)        0.42% (2.9 mV)
+VDD   2.35% (16.4 mV)        2.34% (16.4 mV)        0.65% (4.6 mV)
+VSS   2.58% (18.0 mV)        2.57% (18.0 mV)        0.42% (3.0 mV)
 ===== ====================== ====================== ===========================
 
-The drops are from run 2026-12-21-power-closure, static, at TT with
+The drops are from run 2026-12-22-credit-closure, static, at TT with
 0.70 V, with the power of the workload below. What is left for the chip
 counts from the larger drop of the two outlines. In both outlines the worst
 drop of each rail lies at a register file in the lowest staging row, and
@@ -347,7 +345,7 @@ files' assumed power sets them.
 The sign-off judges power and IR drop at TT. ``make signoff-power-corners``
 runs the same checks at SS (0.63 V, 100 C) and FF, where the drops are
 2.89% on VDD and 3.18% on VSS (base, 3.17% in the strip) at SS and 1.94%
-and 2.14% (strip 2.13%) at FF. At SS the block alone thus takes more than
+and 2.13% at FF. At SS the block alone thus takes more than
 the 3% that the specification allows at TT, and a chip that budgets drop
 at SS must allow for it.
 
@@ -355,19 +353,19 @@ at SS must allow for it.
 Corner  Outline  Total (mW)   Register files Other cells  Of which
                               (mW)           (mW)         leakage (uW)
 ======= ======== ============ ============== ============ ============
-SS      base     189.9        176.0          14.0         452
-SS      strip    190.2        176.0          14.2         474
-TT      base     192.6        176.0          16.6         49
-TT      strip    192.9        176.0          16.9         54
-FF      base     197.3        176.0          21.4         28
-FF      strip    197.7        176.0          21.7         31
+SS      base     190.0        176.0          14.0         462
+SS      strip    190.3        176.0          14.3         472
+TT      base     192.6        176.0          16.7         51
+TT      strip    193.0        176.0          17.0         53
+FF      base     197.4        176.0          21.4         29
+FF      strip    197.8        176.0          21.8         30
 ======= ======== ============ ============== ============ ============
 
 The totals are the sign-off's. The other cells and their leakage come
 from ``make report-power-classes``, which came within 0.03% of the
 sign-off's table at TT and was not compared at SS and FF, and the register
 files' share is the rest. Of that share, 2.45 mW is their Liberty leakage.
-The figures are from run 2026-12-21-power-closure, in the ``func`` mode at
+The figures are from run 2026-12-22-credit-closure, in the ``func`` mode at
 1.2 GHz, over the steady window of the testbench's workload run (1,355 to
 12,018 ns), with the activity of a simulation without cell delays, so
 glitch power is left out. The register files' share is their typical
@@ -390,30 +388,33 @@ registers by the block's mean insertion delay.
 ====== ====== ========================== ==========================
 Clock  Corner Base, mean (range) in ps   Strip, mean (range) in ps
 ====== ====== ========================== ==========================
-clk    SS     214.2 (203.8 to 222.5)     194.8 (185.7 to 205.2)
-clk    TT     158.1 (148.8 to 165.9)     143.5 (137.5 to 152.7)
-clk    FF     126.7 (118.1 to 134.3)     115.2 (109.6 to 123.6)
-fclk   SS     134.9 (133.9 to 140.8)     136.7 (136.1 to 137.4)
-fclk   TT     104.6 (103.7 to 108.7)     106.6 (105.9 to 107.4)
-fclk   FF     87.1 (86.2 to 90.0)        89.5 (88.8 to 90.4)
+clk    SS     200.4 (190.7 to 210.6)     213.4 (204.6 to 226.7)
+clk    TT     148.5 (141.1 to 156.6)     158.0 (150.7 to 168.5)
+clk    FF     119.6 (111.8 to 126.2)     126.8 (119.2 to 135.8)
+fclk   SS     138.3 (137.2 to 143.6)     130.8 (129.1 to 132.0)
+fclk   TT     107.1 (106.1 to 110.7)     99.5 (98.0 to 100.5)
+fclk   FF     89.2 (88.2 to 91.8)        81.9 (80.4 to 82.9)
 ====== ====== ========================== ==========================
 
 The insertion delays are from the project's clock check in run
-2026-12-21-power-closure, on the sign-off run's parasitics. The check
+2026-12-22-credit-closure, on the sign-off run's parasitics. The check
 measures from the pin to each flip-flop's clock pin, midway between the
 early and late arrival, and the range gives the earliest and the latest
-flip-flop. The port registers lie within 8.8 ps of the mean in the base
-outline and 8.9 ps in the strip outline, at every corner. The timing
+flip-flop. The port registers lie within 7.9 ps of the mean in the base
+outline and 7.7 ps in the strip outline, at every corner. The timing
 models carry their own minimum and maximum clock tree paths against the
 slew at the clock pin.
 
 Both outlines build the ``clk`` tree the same way, without regard to the
-data paths, so their insertion delays at SS lie 19.4 ps apart, against
+data paths, so their insertion delays at SS lie 13.0 ps apart, against
 67.9 ps in release 2.0. They still differ, so give each instance its own
-arrival. The clock gates whose enables come from the valid pins get the
-clock 27 to 148 ps before the flip-flops' mean latest arrival. Their
-enables are timed against the same budgets as the rest of their ports, as
-clock gating checks, and kept at least 70.8 ps of setup at SS in that run.
+arrival. The clock gates get the clock 95.7 to 172.3 ps after the pin at
+SS in the base and 98.8 to 187.5 ps in the strip, ahead of the
+flip-flops. The enables of those behind the valid pins are timed against
+the same budgets as the rest of their ports, as clock gating checks, and
+kept at least 59.6 ps of setup at SS in that run (``lsu_st_valid`` to the
+store gate of the strip, by the path classes report on the sign-off's
+parasitics).
 
 Reset and start-up
 ------------------
@@ -611,11 +612,11 @@ mode were these:
 Outline Setup at SS  Hold at FF   Setup at SS  Hold at FF
         1.2 GHz (ps) 1.2 GHz (ps) 1.0 GHz (ps) 1.0 GHz (ps)
 ======= ============ ============ ============ ============
-base    +16.6        +11.6        +148.2       +11.6
-strip   +19.0        +11.1        +175.2       +11.1
+base    +27.3        +11.5        +145.1       +11.5
+strip   +23.6        +11.2        +129.7       +11.2
 ======= ============ ============ ============ ============
 
-The slacks are from the sign-off runs of run 2026-12-21-power-closure
+The slacks are from the sign-off runs of run 2026-12-22-credit-closure
 (``signoff/dme-fast.toml``, and ``signoff/dme.toml`` with timing alone),
 timed flat on the extracted parasitics. Paths through the register files
 rest on their typical-only timing views and are estimates.

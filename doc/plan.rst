@@ -34,7 +34,12 @@ layout of each outline serves both grades. The sign-off judges it at
 and drops into the place of release 2.0 in the same way. It adds clock
 gates on the address and hint registers at the pins (see Clocks), builds
 the clock tree without regard to timing (see Clock tree) and swaps SLVT
-cells back to LVT after routing (see Timing budgets).
+cells back to LVT after routing (see Timing budgets). Release 2.2 repairs
+the egress credits, with the rules of the interface document's sections
+*Write-back pass-through* and *Credits*. The mesh stop must return at
+least two flit credits, and the L2 may hold up to four write-back credits.
+Apart from these rules the ports behave as in release 2.1, and the
+outlines, pins and register-file places are unchanged.
 
 The ports, header formats, match rules and registers are specified in the
 *Dewberry-DME interface* document, which you need beside this one.
@@ -264,17 +269,18 @@ registers, which load only on a register write or a reported error. The
 neighbours may change an address or hint in every cycle whether it is valid
 or not, and before the gates those registers, and the match logic of every
 entry behind them, switched with it. Every reader of these registers is
-qualified by the valid bit, so the ports are the same cycle for cycle. Each
+qualified by the valid bit, so the gates change nothing at the ports. Each
 gate's enable also takes the synchronized core reset, as every gate's does.
 
 The enables of the gates behind valid pins (``l2_in_valid`` since release
 1.0, and ``lsu_st_valid``, ``lsu_fill_valid``, ``lsu_hint_valid`` and
 ``mesh_snp_valid``) come straight from the pins, so those port paths end at
-a clock gate and not at a register. A gate's clock comes 27 to 148 ps
-before the mean arrival at the registers, and the rule that registers on
-port paths lie within 30 ps of the mean does not cover it. The sign-off
-times these enables as clock gating checks. In release 2.1 they keep at
-least 70.8 ps of setup at SS (``runs/2026-12-21-power-closure.rst``).
+a clock gate and not at a register. A clock gate's clock comes 26 to
+115 ps before the registers' mean arrival at SS, and the rule that
+registers on port paths lie within 30 ps of the mean does not cover it.
+The sign-off times these enables as clock gating checks. In release 2.2
+they keep at least 59.6 ps of setup at SS
+(``runs/2026-12-22-credit-closure.rst``).
 
 Clock tree
 ~~~~~~~~~~
@@ -299,7 +305,8 @@ The plan keeps none of the skew that the timing-driven tree spent on late
 paths. With all of release 2.1's changes, the base's worst setup slack at
 SS fell from +32.9 to +16.6 ps and the strip's from +23.2 to +19.0 ps,
 both above the +10 ps that the release keeps (run
-``2026-12-21-power-closure``).
+``2026-12-21-power-closure``). The layouts of release 2.2 give +27.3 and
++23.6 ps (run ``2026-12-22-credit-closure``).
 
 The two clocks are asynchronous. Each crossing is a four-phase request and
 acknowledge handshake through two-flop synchronizers, and the held address,
@@ -551,8 +558,8 @@ table's figures are from ``make final`` at eight threads on commit
 ``2d9e9a6`` (``runs/2026-12-20-outline-closure.rst``).
 
 The 1.2 GHz grade keeps these outlines, so the outline, not a utilization
-target, bounds it. Its routed utilization is 43.6% in the base and 47.1% in
-the strip in release 2.1 (run ``2026-12-21-power-closure``), against 43.4%
+target, bounds it. Its routed utilization is 43.4% in the base and 47.5% in
+the strip in release 2.2 (run ``2026-12-22-credit-closure``), against 43.4%
 and 46.9% in release 2.0. The utilization check of
 the routed design reports each outline's figure beside release 1.1's and
 fails only on a core that is not the outline's own or is full. The
@@ -734,9 +741,9 @@ It is 2.4 mW for each 32x46 macro and 3.6 mW for each 128x64 macro at
 corner with 10% activity before the clock tree), which gave each rail
 about 76 mA. The sign-off run measures the block's drop from the feed
 points where the chip's M9 grid crosses the M8 straps. At 1.2 GHz in
-release 2.1 the workload draws 192.6 mW at TT in the base and 192.9 mW in
+release 2.2 the workload draws 192.6 mW at TT in the base and 193.0 mW in
 the strip, and the worst drop is 2.58% on VSS (run
-``2026-12-21-power-closure``).
+``2026-12-22-credit-closure``).
 
 Strip outline
 -------------

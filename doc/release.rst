@@ -1,6 +1,124 @@
 Release notes
 =============
 
+Release 2.2
+-----------
+
+Release 2.2 repairs the egress's flit and write-back credits of release
+2.1, whose power recovery it keeps. Its layouts keep release 1.1's die,
+core, pins and pin order, which the sign-off's frozen check holds, the
+register files' places and 48 unused spare groups in each outline. The
+ports behave as in release 2.1 apart from the credit rules below, so the
+L2 controller and the mesh stop must follow the new rules. Both outlines
+were laid out again with release 2.1's flow, unchanged.
+
+The record run ``2026-12-22-credit-closure`` (``make signoff THREADS=8
+SIGNOFF_ARGS=--record`` on a clean clone of commit ``6873b0d``, 43 minutes)
+rebuilt both outlines from the RTL, and both ended with SIGNOFF PASS at
+1.2 GHz, with the timing of the 1.0 GHz grade, the power and IR drop at SS
+and FF and the project's own checks passing. A release run with the
+release bars has not been made for release 2.2 yet.
+
+What changed
+~~~~~~~~~~~~
+
+* A write-back grant is made only while two flit credits are free, so it
+  never takes the last one. With two flit credits and an L2 that held its
+  two grants, release 2.1 sent no snoop response or demote again. The mesh
+  stop must now return at least two flit credits.
+* The L2 may hold four unused write-back credits instead of two. Two
+  covered half of the loop from a grant to the capture of its write-back,
+  so a stream of write-backs passed at one every two cycles, and now it
+  passes at one a cycle when the mesh stop returns enough flit credits
+  (the interface document's section *Write-back pass-through* gives the
+  rate).
+* While the L2 holds no write-back credit and fewer than two flit credits
+  are free, a snoop response or launch waits, so that the next returned
+  credit makes a grant. Without it, a stream of snoop responses with few
+  flit credits kept the L2 from any grant.
+* The testbench is no longer locked. Its reference model checks the new
+  rules in every cycle, and three tests were added (``credit_floor``,
+  ``wb_rate`` and ``grant_starve``), each of which fails on release 2.1's
+  RTL. Three expectations of older tests follow the new rules, none
+  weakened (the specification's Testbench section).
+* ``make dropin`` against release 2.1 now stops at the first write-back
+  credit that release 2.1 granted from a single free flit credit.
+
+The cause of each defect, the review of the repair and the two layouts are
+in ``runs/2026-12-22-credit-repair.rst``.
+
+Figures
+~~~~~~~
+
+Each outline, against release 2.1, from run ``2026-12-22-credit-closure``:
+
+================================== ============ ============ ============ ============
+Figure                             Base 2.1     Base 2.2     Strip 2.1    Strip 2.2
+================================== ============ ============ ============ ============
+Standard-cell power at TT          16.62 mW     16.67 mW     16.87 mW     16.97 mW
+Standard-cell leakage at TT        49.3 uW      51.2 uW      54.0 uW      52.9 uW
+SLVT share of cells                0.9%         1.1%         1.9%         1.4%
+``clk`` mean insertion at SS       214.2 ps     200.4 ps     194.8 ps     213.4 ps
+``clk`` tree buffers               348          316          283          319
+Setup repair cells                 4,832        4,210        3,962        3,754
+Hold cells                         3,283        3,170        3,127        3,707
+Worst setup at SS                  +16.6 ps     +27.3 ps     +19.0 ps     +23.6 ps
+Worst hold at FF                   +11.6 ps     +11.5 ps     +11.1 ps     +11.2 ps
+Worst setup at SS, 1.0 GHz         +148.2 ps    +145.1 ps    +175.2 ps    +129.7 ps
+================================== ============ ============ ============ ============
+
+The power, leakage, insertion and repair figures moved with the new
+layouts, not with the credit logic, which adds one flip-flop and a few
+gates. The outlines' insertion delays at SS lie 13.0 ps apart, and the
+base's is now the smaller. Release 2.1's limits for its power recovery
+(19.5 mW and 60 uW at TT, 6% SLVT, 215 ps of insertion with the outlines
+within 20 ps, 480 tree buffers) still hold in both outlines.
+
+Open
+~~~~
+
+* Hold cells of the register files' write data: 1,077 in the base and
+  1,135 in the strip, against release 2.0's 940 and 996. The strip's hold
+  cells rose to 3,707 in all, 580 more than in release 2.1, most of them
+  on west inputs (1,730 cells). The cause in the strip's new layout was not
+  traced.
+* IR drop at SS is 3.18% on VSS in the base and 3.17% in the strip. The
+  sign-off judges 3% at TT, where the drop is 2.58% and 2.57%.
+* An L2 that sends a write-back without a credit is neither stopped nor
+  reported, and it stops the grants until ``l2_ready`` falls (DR-30).
+* ``make check-clocks`` does not judge the clock gates behind the valid
+  pins (DR-24).
+* Carried over: the W1C windows of DR-18, ``prot_irq`` only at 1.0 ns, the
+  register files' typical-only timing and assumed power, and one RC model
+  for every corner.
+
+Views
+~~~~~
+
+``views/base`` and ``views/strip`` hold the text views of both outlines,
+each headed with its generator and the commit of the layout's inputs
+(``8260e67``). The SHA-256 of the binary views, as built by ``make
+signoff`` at eight threads in run ``2026-12-22-credit-closure``, are below.
+
+======= ================ ================================================================
+Outline File             SHA-256
+======= ================ ================================================================
+base    ``dme.gds``      1faf02dedea38ede26af0eff9d9880308f57a642c41ff2e50f7ba5e463980b68
+base    ``dme.v``        e742b77dde7ebda4e466d762ff878546c62d6341ac872535853ca374ffe87c21
+base    ``dme_SS.spef``  b5fd2d1086ef979ec4735468fa7ac53f8dc6b796a6a91c896c3bf3ee89d0877a
+base    ``dme_TT.spef``  d0ab1dc46b95d3d3e993719fa96fda671567d4de268051f9886ac8f95409d69d
+base    ``dme_FF.spef``  d8a9dacc4dd7a12c9148c10bf484821f50fdd0040cd311b9939a5af8d1172c6e
+strip   ``dme.gds``      8e2b3bc6eef353595ef814b54eb71a289ace958efa5a93390c7565d2c7fc7d64
+strip   ``dme.v``        9bf1eaf8014ae53cd01b887c53b59dfbe601d4d6c6f0f882a6c2c87a0b6af2ed
+strip   ``dme_SS.spef``  5b2de570cc71cb7171fb3dc43b4c4c07b8a8d1e284aa0f55f9fb255bc2448f02
+strip   ``dme_TT.spef``  5b2de570cc71cb7171fb3dc43b4c4c07b8a8d1e284aa0f55f9fb255bc2448f02
+strip   ``dme_FF.spef``  5b2de570cc71cb7171fb3dc43b4c4c07b8a8d1e284aa0f55f9fb255bc2448f02
+======= ================ ================================================================
+
+One RC model serves every corner, so the strip's three SPEF files are
+equal, and the base's differ only in the last digit of a few
+capacitances.
+
 Release 2.1
 -----------
 
@@ -20,15 +138,17 @@ the project's own checks and reports. The sign-off takes ``--record`` in a
 run of its own, so run ``2026-12-21-power-closure`` renewed
 ``runs/signoff.csv`` first, on commit ``0348bf2``.
 
-Release 2.1 is not yet signed off. Its release run of commit ``523f035``
-(record ``runs/2026-12-21-release-2.1.rst``) ended with SIGNOFF FAIL on
-both outlines in the faults check alone. Two faults of the new power
-classes report could not run in the sign-off's copy of the project, which
-holds none of the sign-off's own outputs that the report reads. Every
-other check passed, and the layouts and views equal those of the closure
-run byte for byte. The two faults are taken out in the commit after that
-run, and the report's failures on bad inputs were run by hand instead. A
-release run of a later commit is still to be made.
+Release 2.1 was never signed off by a release run, and release 2.2
+replaces it. Its release run of commit ``523f035`` (record
+``runs/2026-12-21-release-2.1.rst``) ended with SIGNOFF FAIL on both
+outlines in the faults check alone. Two faults of the new power classes
+report could not run in the sign-off's copy of the project, which holds
+none of the sign-off's own outputs that the report reads. Every other
+check passed, and the layouts and views equal those of the closure run
+byte for byte. The two faults were taken out in commit ``e1a2b24``, and
+the report's failures on bad inputs were run by hand instead. Before a
+release run of that commit was made, the credit defects that release 2.2
+repairs were found.
 
 What changed
 ~~~~~~~~~~~~

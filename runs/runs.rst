@@ -61,6 +61,10 @@ Date       Outline Stage              WNS (ps)  TNS   Hold     Overflow  DRC   C
 2026-12-21 strip   2.1, record        +19.0     0     +11.1    1         0     4,773.1    ``2026-12-21-power-closure.rst``
 2026-12-21 base    release 2.1, fail  +16.6     0     +11.6    1         0     4,840.1    ``2026-12-21-release-2.1.rst``
 2026-12-21 strip   release 2.1, fail  +19.0     0     +11.1    1         0     4,773.1    ``2026-12-21-release-2.1.rst``
+2026-12-22 base    credit, 1st repair +30.2     0     +11.5    n/a       n/a   4,813.5    ``2026-12-22-credit-repair.rst``
+2026-12-22 strip   credit, 1st repair +16.3     0     +11.0    n/a       n/a   4,785.5    ``2026-12-22-credit-repair.rst``
+2026-12-22 base    2.2, record        +27.3     0     +11.5    1         0     4,807.2    ``2026-12-22-credit-closure.rst``
+2026-12-22 strip   2.2, record        +23.6     0     +11.2    1         0     4,835.1    ``2026-12-22-credit-closure.rst``
 ========== ======= ================== ========= ===== ======== ========= ===== ========== ======================================
 
 Rows of release 1.1 marked "chg." are the layouts after the metal-only
@@ -76,3 +80,8 @@ release 2.1 adopted, the last of the trials in
 
 Rows "release 2.1, fail" are the release run of commit ``523f035``, which
 failed in the faults check alone.
+
+Rows "credit, 1st repair" are the layouts of the first credit repair
+(commit ``12a31cd``), judged by ``signoff run --only slack,electrical``
+alone and replaced once the review of the repair changed the RTL again.
+Their cell area is the flow's own count after the final stage.

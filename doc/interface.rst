@@ -538,8 +538,9 @@ cycle c can be used for a flit in c+2.
 Write-back grants take credits first, snoop responses next, launches last,
 with two exceptions. A grant is made only while two credits are free, so
 it never takes the last one, and credits that the L2 holds never hold back
-a snoop response or a launch. While the L2 holds no write-back credit,
-``l2_ready`` permits grants and fewer than two credits are free, snoop
+a snoop response or a launch. While the block counts no write-back credit
+(see `Write-back pass-through`_), ``l2_ready`` permits grants and fewer
+than two credits are free, snoop
 responses and launches wait, so that the next returned credit makes a
 grant. Without this, a stream of flits could take each credit as it
 returns and leave the L2 without a grant.

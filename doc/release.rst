@@ -16,8 +16,13 @@ The record run ``2026-12-22-credit-closure`` (``make signoff THREADS=8
 SIGNOFF_ARGS=--record`` on a clean clone of commit ``6873b0d``, 43 minutes)
 rebuilt both outlines from the RTL, and both ended with SIGNOFF PASS at
 1.2 GHz, with the timing of the 1.0 GHz grade, the power and IR drop at SS
-and FF and the project's own checks passing. A release run with the
-release bars has not been made for release 2.2 yet.
+and FF and the project's own checks passing. The release run, ``make
+signoff THREADS=8 SIGNOFF_ARGS=--release`` on a clean clone of commit
+``d7b3b10`` (record ``runs/2026-12-22-release-2.2.rst``), took 56 minutes
+and ended with SIGNOFF PASS on both outlines, with all 32 faults caught in
+each and all 22 figures within 2% of the record run's. Its layouts and
+views equal those of the record run byte for byte, so the figures below
+are the release's. Release 2.2 is signed off.
 
 What changed
 ~~~~~~~~~~~~

@@ -65,6 +65,8 @@ Date       Outline Stage              WNS (ps)  TNS   Hold     Overflow  DRC   C
 2026-12-22 strip   credit, 1st repair +16.3     0     +11.0    n/a       n/a   4,785.5    ``2026-12-22-credit-repair.rst``
 2026-12-22 base    2.2, record        +27.3     0     +11.5    1         0     4,807.2    ``2026-12-22-credit-closure.rst``
 2026-12-22 strip   2.2, record        +23.6     0     +11.2    1         0     4,835.1    ``2026-12-22-credit-closure.rst``
+2026-12-22 base    release 2.2        +27.3     0     +11.5    1         0     4,807.2    ``2026-12-22-release-2.2.rst``
+2026-12-22 strip   release 2.2        +23.6     0     +11.2    1         0     4,835.1    ``2026-12-22-release-2.2.rst``
 ========== ======= ================== ========= ===== ======== ========= ===== ========== ======================================
 
 Rows of release 1.1 marked "chg." are the layouts after the metal-only

@@ -903,9 +903,9 @@ has a watchdog and ends with ``BENCH PASS`` or ``BENCH FAIL``.
        credits allow, and an L2 that sends a write-back in every cycle in
        which it holds a grant. Once a write-back has been captured, flits
        wait until both credits are back, so grants must come at most nine
-       cycles apart (one a cycle less than 1/9). Over 3,000 cycles the run
-       fails below 332 grants, and every snoop must get its response and
-       its snoop credit back. It prints the grant and write-back rates.
+       cycles apart. Over 3,000 cycles the run fails below 332 grants, and
+       every snoop must get its response and its snoop credit back. It
+       prints the grant and write-back rates.
    * - ``port_reset``
      - ``l2_ready``, ``mesh_stop_ready`` or both low for 1 to 8 cycles in
        mid-traffic, 1 to 5 cycles after a write-back or a snoop, with the
@@ -968,9 +968,11 @@ checks that a grant is made exactly when two flit credits are free, fewer
 than four grants are unused and ``l2_ready`` permits grants. While the L2
 holds no grant and fewer than two flit credits are free, a snoop response
 or demote must wait for the grant, and at any other time one with a free
-credit must leave. The four-state reset check (``tests/xcheck/dme_xcheck_tb.sv``) resets the block
-from an unknown state and checks that no valid, ready, hit, credit, response
-or interrupt output is unknown after the reset.
+credit must leave.
+
+The four-state reset check (``tests/xcheck/dme_xcheck_tb.sv``) resets the
+block from an unknown state and checks that no valid, ready, hit, credit,
+response or interrupt output is unknown after the reset.
 
 ``make dropin`` compares the RTL with an earlier release's. It renames the
 modules of that release's RTL (``DROPIN_REF``, by default release 2.0's
